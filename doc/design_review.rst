@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second review of the plan added cases
+R1 to R4. Each row gives the failing case, its severity, the fix, and the test
+or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Link B's pins lay along the partition, 24 to 93 um from any always-on
+       site, so ``rxb_tready`` could be neither clamped nor registered next to
+       its pin.
+     - serious
+     - An always-on strip at least 10 um wide between the partition and the
+       west edge holds link B's pin registers and the ``rxb_tready`` clamp,
+       with taps placed by script.
+     - floorplan check in CI; unclamped-net count on the final netlist
+   * - 2
+     - Each lane tested lateness against its own copy of the time count, and
+       the count could step between the test and the decision, so a head on
+       time at the test left late and the lanes judged at different instants.
+     - serious
+     - One slot sample *S*\ :sub:`k` per slot, delivered to both lanes in the
+       same cycle; the reference is delayed so that it equals the sample at
+       departure (specification, Time reference).
+     - bench run ``test=ticks``: deadlines that expire on tick boundaries,
+       compared with the model bit for bit
+   * - 3
+     - Beat 0 was written before the CAM result, and the descriptor carried
+       only the program, so two PIDs of one program could not get different
+       output PIDs.
+     - serious
+     - Ingest holds beat 0 during the lookup and writes it with the output
+       PID; the descriptor keeps a link word and a packet word.
+     - bench run ``test=remap``
+   * - 4
+     - A registered ``scan_en`` or isolate shifted with the chains, so the
+       partition captured functional data on alternate shift cycles and its
+       scan outputs were clamped half the time.
+     - serious
+     - Clocks, ``scan_en``, ``test_mode``, the scan ports and the clamps'
+       ``b_isolate`` are never registered; shift mode holds ``b_isolate`` at
+       0.
+     - scan shift simulation through every chain (next milestone)
+   * - 5
+     - The first PCR after reset read unwritten clock state and wrote an
+       unknown drift, which reached the always-on restamp register.
+     - serious
+     - A count per program, cleared by reset, isolation, a discontinuity and
+       an out-of-range step; drift 0 until two PCRs; every SRAM word is
+       guarded by a reset-cleared flop.
+     - bench run ``test=pcr``; four-state check after reset; power-cycle
+       netlist simulation (next milestone)
+   * - 6
+     - A lane-B read that met isolation lost its completion strobe, so
+       ``pready`` never rose, or returned 0 with OKAY; a write just after
+       isolation was lost with OKAY.
+     - serious
+     - Lane reads return at a fixed latency with no strobe; PSLVERR when the
+       registered isolation was 1 in any cycle from 16 cycles before issue
+       to return.
+     - bench run ``test=isolate_apb``: accesses at every cycle offset around
+       both isolation edges
+   * - 7
+     - A program's only packet granted in the slot in which a new packet
+       joined: the grant read the old link word and the new packet was lost
+       with its slot.
+     - serious
+     - Joins (cycle 2) and removals (cycles 4 and 6) take fixed cycles of the
+       slot, and each removal reads the link word after the join wrote it.
+     - bench run ``test=queue``: the join swept over every cycle of a slot,
+       with grants and with late drops; free-slot count at the end of every
+       run
+   * - 8
+     - The restamp multiply and modulo-300 add came after the decision, which
+       left *L* = 9 with nothing for the 100 um from the seam to the east
+       edge.
+     - minor
+     - The lane forms the offset as quotient and remainder by 300 before the
+       reads begin; only the add is in the beat-0 path; *L* = 8.
+     - bench departure-cycle comparison in every run; latency script (next
+       milestone)
+   * - 9
+     - The IR-drop split gave the partition 0.7%, most of it unused, and the
+       thin M8 and M9 mesh at the top too little.
+     - minor
+     - 0.4% in the partition and 2.0% at the top.
+     - sign-off ir at both levels, fed at the bumps (next milestone)
+   * - 10
+     - Bump columns at x = 20 + 40 *k* put a bump on the seam, touching VDD
+       and VDD_B straps.
+     - minor
+     - The bump grid's offset puts every seam midway between bump rows or
+       columns.
+     - bump source list; routing and LVS shorts at the top (next milestone)
+   * - 11
+     - Link A's buffers at R0 or MY put their read pins 88 um from the output
+       stage; the default 10 um halo did not fit 84 um macros in the
+       partition.
+     - minor
+     - Orientations chosen by data flow with the pin edge vertical; halos
+       of about 2 um at core and partition edges.
+     - floorplan check in CI; placed timing of the read paths
+   * - 12
+     - CAM entries behind a write-enabled clock gate never saw reset, and an
+       isolate copy that reset to 0 reported an unpowered lane as on.
+     - minor
+     - Clock gates are open during reset; the isolate copy resets to 1.
+     - four-state check after reset (next milestone)
+   * - 13
+     - The locked cell ceilings are twice each level's estimate.
+     - minor
+     - None: deliberate, because synthesis settings alone move the count by
+       half; the project counts cells at every synthesis.
+     - cell counts in the runs table
+   * - R1
+     - Supply bumps over the always-on north-east corner lie in the block's
+       northern part, which the package gives the switched rail; declaring
+       them VDD shorts the two supplies on the real package.
+     - serious
+     - No supply bump over the northern part carries VDD. The always-on
+       north-east corner is fed from the southern VDD bumps through M8 and
+       M9, and static drop is checked with those sources alone.
+     - sign-off ir at the top with the package's bump map (next milestone)
+   * - R2
+     - A packet that joined while its program's only packet was dropped as
+       late was written into the dropped packet's link word and lost, with
+       its slot.
+     - serious
+     - The same fixed order as finding 7 covers drops: the drop reads the
+       link word in cycle 4, after the join in cycle 2.
+     - bench run ``test=queue`` (drop half)
+   * - R3
+     - ``b_isolate`` had no input delay, so its edge could clamp some bits of
+       link B's offer and not others in the capturing cycle.
+     - serious
+     - ``b_isolate`` has a 0.300 ns input delay in mode ``func``, without case
+       analysis, and is timed through every clamp; the interface document
+       states it for the power controller.
+     - sign-off timing in mode ``func``; bench run ``test=isolate``
+   * - R4
+     - A ``clk`` reset alone during an APB access with a toggle handshake
+       completed a write that never happened, or repeated the last one.
+     - serious
+     - Four-phase handshake; each side sees the other's reset; PSLVERR while
+       ``clk`` is in reset; the ``clk`` side serves a request only after
+       seeing it low.
+     - bench run ``test=resets``

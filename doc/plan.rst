@@ -1,0 +1,365 @@
+Oeta-RMX specification
+======================
+
+Oeta-RMX is one slice of a statistical transport-stream remultiplexer. Two
+128-bit AXI4-Stream input links carry 188-byte packets of up to 64 programs,
+``PROGRAMS_PER_LINK`` (32) on each link. The slice maps each packet's PID
+through a content-addressable table, tracks each program's clock from its
+PCRs, queues packets per program, and sends one packet every 12-cycle slot on
+one 128-bit output link, earliest deadline first. PCRs are restamped for the
+exact departure cycle. Link B's half of the slice runs from a rail that the
+line card can switch off.
+
+The core clock ``clk`` runs at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C. The
+ports, registers and the outcome of every collision are in the interface
+document. This document gives the function, the cycle timing that the
+reference model follows, the floorplan, clocking, power and test.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - value
+     - derivation
+   * - beats per packet
+     - 12
+     - 188 bytes in 16-byte beats, 12 bytes in the last
+   * - slot
+     - 12 cycles
+     - one beat a cycle on the output link
+   * - throughput
+     - 106.6 Gb/s
+     - 1504 bits in 12 x 1.176 ns
+   * - packet slots per lane
+     - 85
+     - 4 banks x 256 rows / 12 beats, 3 rows a slot
+   * - CAM entries per lane
+     - 64
+     - one per input PID
+   * - time width *N*
+     - 24 bits
+     - 2\ :sup:`23` ticks (0.31 s) covers the largest delay budget
+   * - delay budget
+     - 22 bits
+     - up to 155 ms in 27 MHz ticks
+   * - drift estimate
+     - 11 bits signed
+     - 2\ :sup:`-24` a unit, range +-61 ppm
+   * - decision-to-first-beat latency *L*
+     - 8 cycles
+     - within the limit of 9, with one cycle of margin
+
+Data flow
+---------
+
+Each lane has an ingest unit, the CAM, the clock model, the queue manager and
+its share of the scheduler. Link A's lane ``u_lane_a`` sits in the top; link
+B's lane ``u_lane_b`` is the partition ``rmx_lane_b``. The top holds the
+final compare (``rmx_sched``), the output stage (``rmx_out``), the APB bridge
+(``rmx_apb``), the registers and counters (``rmx_regs``), the time reference
+(``rmx_time``) and the clamps.
+
+Time reference
+~~~~~~~~~~~~~~
+
+``time_count`` carries the 27 MHz system time in PCR form. The slice works in
+a linear tick count modulo 2\ :sup:`24`::
+
+   lin(t) = (t[41:9] * 300 + t[8:0]) mod 2^24
+
+All differences and comparisons below are modulo 2\ :sup:`24`. A difference
+is negative when its bit 23 is set.
+
+The slot sample of slot *k* is *S*\ :sub:`k` = lin(``time_count`` during cycle
+*s*\ :sub:`k` - 6). The reference of cycle *n* is
+ref(*n*) = lin(``time_count`` during cycle *n* - 19). The packet of slot *k*
+leaves in cycle *s*\ :sub:`k` + 13, so ref(*s*\ :sub:`k` + 13) =
+*S*\ :sub:`k`: the reference at departure is the slot sample. The time count
+changes at most once in 31 cycles, so ``rmx_time`` builds the delay from a
+held value and a cycle counter rather than a register chain.
+
+Ingest
+~~~~~~
+
+Ingest checks framing as the interface document defines it. A packet that
+fails is dropped and counted as a framing error at its last beat. The first
+beat is held while the CAM is searched. The arrival stamp of a packet is
+ref(*n*\ :sub:`0`), where *n*\ :sub:`0` is the cycle in which its first beat
+is accepted.
+
+A packet slot is taken from the free-slot map in cycle *n*\ :sub:`0` + 4,
+from the map as it stands in that cycle. With no free slot the packet is
+dropped and counted as buffer full. Beat *b* of the packet in slot *s* is
+written to bank *b* mod 4 at row 3\ *s* + *b* div 4. Bank *j* is read only in
+cycles with (slot cycle + 3) mod 4 = *j*, and ingest writes avoid those
+cycles through a one-beat skid register. The first beat is written with the
+output PID on bank 0's next free cycle.
+
+The CAM key is the stream number and the PID. The lowest matching entry whose
+key is valid and whose result word has been written gives the result word:
+enable, PCR-PID flag, program and output PID. A miss or a disabled entry drops
+the packet as unknown PID. A program at or above ``PROGRAMS_PER_LINK``, or not
+configured, drops it as unconfigured. Enable and configuration are read during
+the lookup.
+
+A packet whose last beat is accepted in cycle *n* and that has not been
+dropped is committed: it joins its program's queue in the first slot *k* with
+*s*\ :sub:`k` >= *n* + 6 and can first be chosen in slot *k* + 1. Its
+deadline is its arrival stamp plus its program's delay budget. A dropped
+packet's slot is free again from cycle *n* + 6.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Cycle *c* of slot *k* is cycle *s*\ :sub:`k` + *c*. In every slot each lane
+works to this schedule, with the lane's own registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - action
+   * - 0
+     - the heads are taken as they stand; for each program with a head,
+       key = deadline - *S*\ :sub:`k`; a head with a negative key is late;
+       the committed packet's budget is read
+   * - 1
+     - the committed packet's descriptor (packet word) is written
+   * - 2
+     - the committed packet joins its queue (link word of the old tail, or
+       the head registers of an empty queue); its clock-model update starts;
+       the lane's offer is registered: the non-late head with the smallest
+       key, the lower program on a tie
+   * - 3
+     - the offered head's packet word is read (arrival stamp, PCR flag)
+   * - 4
+     - the top compares the two offers and registers the decision; the
+       lowest-numbered program with a late head has its head dropped (link
+       word read); the drift of the offered program is taken for the
+       restamp
+   * - 5
+     - the dropped head's successor is loaded; its slot is free from cycle 6
+   * - 6
+     - the granted lane reads the granted head's link word
+   * - 7
+     - the granted head's successor is loaded
+   * - 9 to 20
+     - beat *b* of the granted packet is read in cycle 9 + *b*; its slot is
+       free from cycle 21
+   * - 10
+     - the clock-model update of the committed packet is written
+   * - 13 to 24
+     - beat *b* leaves on ``tx_*`` in cycle 13 + *b*
+
+Because the join in cycle 2 and the removals in cycles 4 and 6 of one slot
+are in a fixed order, and each removal reads the link word after the join has
+written it, a packet that joins a program whose only packet is granted or
+dropped in the same slot becomes the new head. The loop from the heads through
+compare, grant and link read to the new heads ends in cycle 7, five cycles
+before the next slot takes the heads.
+
+Queues
+~~~~~~
+
+Each program has a queue in arrival order with head and tail registers and
+the head's deadline and slot in flops. The descriptor memory holds two words
+for each slot: the link word (next slot and its deadline) and the packet word
+(arrival stamp, PCR flag). A link word is read only when the queue holds more
+than one packet, and a packet word only for a head, so no word is read before
+it is written.
+
+Scheduling
+~~~~~~~~~~
+
+Each lane offers its earliest non-late head with key = deadline -
+*S*\ :sub:`k`. ``rmx_sched`` grants the smaller key and link A on a tie. Link
+B's offer is ignored while the registered isolation is 1. With no offer the
+slot carries a null packet. The decision is registered in cycle 4 and the
+first beat leaves *L* = 8 cycles after that register is loaded. In each lane
+at most one late head is dropped in a slot, and a late head is never offered,
+so a drop never takes a slot from a packet that can still be sent. Deadlines
+within a queue rise with arrival for a fixed budget, so the head holds the
+queue's earliest deadline.
+
+Program clock
+~~~~~~~~~~~~~
+
+A packet updates its program's clock when it is committed, its CAM entry has
+the PCR-PID flag set and it carries a PCR or a discontinuity indicator (byte
+5, bit 7, with the adaptation field present and its length at least 1). The
+PCR in linear form is pcr = (base mod 2\ :sup:`24`) x 300 + ext modulo
+2\ :sup:`24`. Each program has a count (0 to 2) and a drift *d* in flops and a
+state word in memory with the last PCR and the last arrival stamp.
+
+1. A discontinuity indicator sets count to 0 and *d* to 0 first.
+2. Count 0: a PCR loads the state word; count becomes 1.
+3. Count 1 or 2: with dP = pcr - last PCR, dA = arrival - last arrival and
+   e = dP - dA (signed), the step is out of range when
+   \|e\| x 2\ :sup:`14` >= dA. Out of range: load, count 1, *d* = 0.
+   Otherwise m = trunc(e x 2\ :sup:`24` / dA) (toward zero, \|m\| < 1024);
+   with count 1, *d* = m; with count 2, *d* = *d* + floor((m - *d*) / 4);
+   count becomes 2, and the state word is loaded.
+
+The drift used for a restamp is *d* when count is 2 and 0 otherwise. Reset,
+isolation and memory test clear every count and drift. An update started in
+slot *k* is used by decisions from slot *k* + 1 on, which is the first slot
+in which its packet can be chosen.
+
+Restamp
+~~~~~~~
+
+For the packet offered in slot *k*, with arrival stamp *a* and the drift
+*d* taken in cycle 4::
+
+   elapsed = S_k - a                        (24 bits)
+   corr    = floor(elapsed * d / 2^24)      (elapsed unsigned, d signed)
+   offset  = (elapsed + corr) mod 2^24
+   q, r    = offset div 300, offset mod 300
+
+The lane forms q and r before the buffer reads begin. ``rmx_out`` adds them
+to the PCR in beat 0 (base in bytes 6 to 10, six reserved bits kept,
+extension in bytes 10 and 11)::
+
+   x        = ext + r
+   ext_out  = x - 300 when x >= 300, else x
+   base_out = (base + q + (x >= 300)) mod 2^33
+
+Only this add lies in the path of beat 0, so *L* does not depend on the lane.
+
+Lateness and drops
+~~~~~~~~~~~~~~~~~~
+
+A head is late in slot *k* when deadline - *S*\ :sub:`k` is negative. Both
+lanes and the reference model judge on the one sample *S*\ :sub:`k`, which the
+top delivers to both lanes in the same cycle.
+
+Isolation and domain B
+----------------------
+
+``b_isolate`` drives the clamps directly, from its pin, so every output of
+``rmx_lane_b`` reads 0 in the cycle in which it rises. Its registered copy,
+set by reset, drives all control: it resets link B's lane synchronously, makes
+the scheduler ignore link B, and enters the APB error window. The outcomes on
+the output link are in the interface document. The clamps are
+``AND2x2_ASAP7_75t_R`` cells on the always-on side of the seam with the
+isolate input inverted, instantiated in ``rmx_clamp`` and kept by name. The
+UPF (``upf/oeta_rmx.upf``) states the domains and the isolation strategy that
+these clamps implement.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` assert asynchronously and each passes a reset
+synchronizer (``rmx_reset_sync``). Every other flop resets synchronously,
+because ASAP7 scan flops have no asynchronous reset. Clock gates are open
+while their domain's reset is asserted, so every flop sees the reset. Each
+lane has its own synchronous reset: ``rst_n``'s for link A, and for link B
+that or the registered isolation.
+
+The APB bridge uses a four-phase request and acknowledge between ``pclk`` and
+``clk``, each crossing through ``rmx_sync``. Each side sees the other's reset:
+``rst_n`` passes a reset synchronizer clocked by ``pclk``, and ``presetn`` one
+clocked by ``clk``. While ``clk`` is in reset as seen from ``pclk``, the APB
+side drops its request and ends every access with PSLVERR. After either reset,
+the ``clk`` side serves a new request only once it has seen the request low,
+so no access is repeated.
+
+Configuration and register access
+---------------------------------
+
+The ``clk`` side issues at most one register access a slot, in cycle 5 of a
+slot, to the top's registers or to one lane's window. A lane performs it in
+cycle 6 or 7 and returns read data in cycle 9, at a fixed latency with no
+strobe. The CAM results and the program budgets are held in memory, guarded
+by flops that reset clears (result written, program configured).
+
+Memory test
+-----------
+
+Each lane has a March C- test (``rmx_mbist``) over its seven SRAMs, started
+by a CTRL write. While it runs the lane is held in reset, ``rx*_tready`` is 0,
+the lane offers nothing and its register window answers PSLVERR. The test
+writes and reads all-zero and all-one words, ascending and descending, in all
+seven memories at once, each to its own depth. It ends with done set and
+failed set on any mismatch. The memories' contents are lost, so software
+configures the lane again.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - macro
+     - per lane
+     - use
+   * - fakeram7_64x21
+     - 1
+     - CAM results
+   * - fakeram7_128x64
+     - 1
+     - words 0 to 63: program budget; words 64 to 127: clock state (last PCR,
+       last arrival)
+   * - fakeram_256x64
+     - 1
+     - descriptors: word 2\ *s* link word, word 2\ *s* + 1 packet word
+   * - fakeram_256x128
+     - 4
+     - packet buffer banks
+
+All are single-port, without write mask, with read data valid in the cycle
+after a read. Each sits behind an ``rmx_sram_*`` wrapper that multiplexes the
+memory test onto its pins. The kit's models OR a write into the old word and
+fakeram7_128x64 has none, so the project's models in ``sim/`` replace them.
+
+Floorplan
+---------
+
+The outline is about twice as wide as tall at 54% utilization, counting cells
+and macros over the core. ``rmx_lane_b`` takes the north-west block against
+the north edge, under the VDD_B bumps. An always-on strip at least 10 um wide
+between it and the west edge holds link B's pin registers and the
+``rxb_tready`` clamp. Link A's ingest, CAM, clock model, APB and registers lie
+in a south strip under the partition; link A's buffers stand in an east
+column against the south edge in two facing pairs; the scheduler, clamps and
+output stage fill the north-east corner. Buffer macros keep their pin edge
+vertical and face the output stage. The sizes follow from the first
+synthesis and are derived in the floorplan scripts.
+
+Clocking
+--------
+
+``clk`` (1.176 ns) and ``pclk`` (10 ns) are asynchronous. There are no
+generated or divided clocks. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+``rmx_icg``, with the test enable tied to ``test_mode``. The modes are
+``func``, ``func_b_off`` (``b_isolate`` held at 1) and ``shift`` (scan shift,
+every clock 10 ns, ``test_mode`` and ``scan_en`` at 1, ``b_isolate`` at 0).
+
+Power
+-----
+
+VDD is always on, VDD_B is switched, VSS is shared and joined in metal across
+the seam. Each domain has M1 rails and straps up to M7; M8 and M9 form the
+mesh under the bumps, which are on a 40 um grid, supply and ground alternating.
+The package gives every supply bump over the block's northern part to VDD_B,
+so no such bump connects to VDD: the always-on north-east corner is fed from
+the southern VDD bumps through M8 and M9, and sign-off feeds VDD at those bumps
+alone. The bump grid's offset puts every seam between VDD and VDD_B midway
+between bump rows or columns. The static drop limit is 0.4% in the partition and 2.0% at the top, 2.4% in
+all, which is the requirement's 3% at 1.25 times the peak workload because
+static drop scales with current.
+
+Test
+----
+
+Full scan with chains kept within each domain and each clock: eight ``clk``
+chains in the always-on domain, one ``pclk`` chain and eight chains in domain
+B, which leave through clamps. No chain ends on a synchronizer's first stage.
+Flops are swapped for scan flops after the floorplan and stitched by location
+after global placement.
