@@ -1,0 +1,32 @@
+package rmx_pkg;
+
+  // sizing
+  parameter int PROGRAMS_PER_LINK = 32;
+  parameter int PROGRAM_BITS = 6;
+  parameter int CAM_ENTRIES = 64;
+  parameter int PACKET_SLOTS = 85;
+  parameter int SLOT_BITS = 7;
+
+  // packet and slot
+  parameter int BEATS = 12;
+  parameter int SLOT_CYCLES = 12;
+  parameter int LATENCY = 8;
+
+  // time
+  parameter int TIME_BITS = 24;
+  parameter int BUDGET_BITS = 22;
+  parameter int DRIFT_BITS = 11;
+  parameter int DRIFT_SHIFT = 24;
+
+  // restamp offset in base and extension form
+  parameter int OFFSET_BASE_BITS = 16;
+  parameter int OFFSET_EXT_BITS = 9;
+
+  // register window of a lane, in words
+  parameter int CFG_ADDR_BITS = 8;
+
+  // scan chains
+  parameter int TOP_CLK_CHAINS = 8;
+  parameter int LANE_CHAINS = 8;
+
+endpackage

@@ -1,0 +1,426 @@
+module rmx_queue
+  import rmx_pkg::*;
+(
+  input  logic                                          clk,
+  input  logic                                          rst,
+  input  logic [3:0]                                    slot_cycle,
+
+  input  logic                                          alloc_request,
+  output logic                                          alloc_ok,
+  output logic [SLOT_BITS-1:0]                          alloc_slot,
+  output logic [7:0]                                    alloc_row,
+  input  logic                                          ingest_free,
+  input  logic [SLOT_BITS-1:0]                          ingest_free_slot,
+
+  input  logic [3:0]                                    write_enable,
+  input  logic [3:0][7:0]                               write_row,
+  input  logic [3:0][127:0]                             write_data,
+
+  input  logic                                          commit_valid,
+  input  logic [PROGRAM_BITS-1:0]                       commit_program,
+  input  logic [SLOT_BITS-1:0]                          commit_slot,
+  input  logic [TIME_BITS-1:0]                          commit_arrival,
+  input  logic                                          commit_pcr,
+  input  logic [BUDGET_BITS-1:0]                        budget,
+  output logic                                          joined,
+
+  output logic [PROGRAMS_PER_LINK-1:0]                  head_valid,
+  output logic [PROGRAMS_PER_LINK-1:0][TIME_BITS-1:0]   head_deadline,
+
+  input  logic                                          offer_active,
+  input  logic [PROGRAM_BITS-1:0]                       offer_program,
+  input  logic                                          drop_valid,
+  input  logic [PROGRAM_BITS-1:0]                       drop_program,
+  input  logic                                          grant,
+  output logic                                          packet_word_valid,
+  output logic [TIME_BITS-1:0]                          packet_arrival,
+  output logic                                          packet_pcr,
+  output logic [127:0]                                  beat_data,
+
+  input  logic                                          bist_select,
+  input  logic                                          bist_enable,
+  input  logic                                          bist_write,
+  input  logic [7:0]                                    bist_address,
+  input  logic                                          bist_data,
+  output logic [63:0]                                   descriptor_rdata,
+  output logic [3:0][127:0]                             buffer_rdata
+);
+
+  localparam int P = PROGRAMS_PER_LINK;
+  localparam int INDEX_BITS = $clog2(P);
+
+  // per-program lists
+  logic [P-1:0][SLOT_BITS-1:0]  head_slot;
+  logic [P-1:0][SLOT_BITS-1:0]  tail_slot;
+
+  // packet joining in this slot
+  logic                         join_valid;
+  logic [PROGRAM_BITS-1:0]      join_program;
+  logic [SLOT_BITS-1:0]         join_slot;
+  logic [TIME_BITS-1:0]         join_arrival;
+  logic                         join_pcr;
+  logic [TIME_BITS-1:0]         join_deadline;
+  logic                         join_nonempty;
+  logic [SLOT_BITS-1:0]         join_tail;
+
+  // removals
+  logic                         drop_active;
+  logic                         drop_more;
+  logic [PROGRAM_BITS-1:0]      drop_index;
+  logic [SLOT_BITS-1:0]         drop_slot;
+  logic                         drop_nonempty;
+  logic [SLOT_BITS-1:0]         drop_head;
+  logic [SLOT_BITS-1:0]         drop_tail;
+  logic                         grant_active;
+  logic                         grant_more;
+  logic [PROGRAM_BITS-1:0]      grant_index;
+  logic [SLOT_BITS-1:0]         grant_slot;
+  logic [7:0]                   grant_base;
+  logic [SLOT_BITS-1:0]         offer_head;
+  logic [SLOT_BITS-1:0]         offer_tail;
+
+  // buffer reads
+  logic                         read_active;
+  logic [3:0]                   read_beat;
+  logic [SLOT_BITS-1:0]         read_slot;
+  logic [7:0]                   read_base;
+  logic [7:0]                   read_row;
+  logic                         capture_valid;
+  logic [1:0]                   capture_bank;
+
+  // free-slot map
+  logic [PACKET_SLOTS-1:0]      free_map;
+  logic [PACKET_SLOTS-1:0]      lowest_free;
+  logic [PACKET_SLOTS-1:0]      taken;
+  logic [PACKET_SLOTS-1:0]      released;
+  logic [SLOT_BITS-1:0]         lowest_index;
+  logic                         any_free;
+
+  // descriptor port
+  logic                         descriptor_enable;
+  logic                         descriptor_write;
+  logic [7:0]                   descriptor_address;
+  logic [63:0]                  descriptor_wdata;
+  logic [TIME_BITS-1:0]         link_deadline;
+  logic [SLOT_BITS-1:0]         link_slot;
+
+  // bank ports
+  logic [3:0]                   bank_read;
+  logic [3:0]                   bank_enable;
+  logic [3:0][7:0]              bank_address;
+
+  // head and tail of selected programs
+  assign join_nonempty = head_valid[join_program[INDEX_BITS-1:0]];
+  assign join_tail = tail_slot[join_program[INDEX_BITS-1:0]];
+  assign drop_nonempty = head_valid[drop_program[INDEX_BITS-1:0]];
+  assign drop_head = head_slot[drop_program[INDEX_BITS-1:0]];
+  assign drop_tail = tail_slot[drop_program[INDEX_BITS-1:0]];
+  assign offer_head = head_slot[offer_program[INDEX_BITS-1:0]];
+  assign offer_tail = tail_slot[offer_program[INDEX_BITS-1:0]];
+
+  // lowest free slot
+  always_comb begin
+    lowest_free = '0;
+    lowest_index = '0;
+    any_free = 1'b0;
+    for (int s = PACKET_SLOTS - 1; s >= 0; s--) begin
+      if (free_map[s]) begin
+        lowest_index = SLOT_BITS'(s);
+        any_free = 1'b1;
+      end
+    end
+    lowest_free[lowest_index] = any_free;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_ok <= 1'b0;
+      alloc_slot <= '0;
+      alloc_row <= '0;
+    end
+    else if (alloc_request) begin
+      alloc_ok <= any_free;
+      alloc_slot <= lowest_index;
+      alloc_row <= {lowest_index, 1'b0} + {1'b0, lowest_index};
+    end
+  end
+
+  // map update
+  always_comb begin
+    taken = '0;
+    released = '0;
+    if (alloc_request) begin
+      taken = lowest_free;
+    end
+    if (ingest_free) begin
+      released[ingest_free_slot] = 1'b1;
+    end
+    if (drop_active) begin
+      released[drop_slot] = 1'b1;
+    end
+    if (read_active && read_beat == 4'd11) begin
+      released[read_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= '1;
+    end
+    else begin
+      free_map <= (free_map & ~taken) | released;
+    end
+  end
+
+  // join: capture in cycle 0, deadline in cycle 1, list in cycle 2
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      join_valid <= 1'b0;
+      join_program <= '0;
+      join_slot <= '0;
+      join_arrival <= '0;
+      join_pcr <= 1'b0;
+    end
+    else if (slot_cycle == 4'd0) begin
+      join_valid <= commit_valid;
+      join_program <= commit_program;
+      join_slot <= commit_slot;
+      join_arrival <= commit_arrival;
+      join_pcr <= commit_pcr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      join_deadline <= '0;
+    end
+    else if (slot_cycle == 4'd1 && join_valid) begin
+      join_deadline <= join_arrival + TIME_BITS'(budget);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      joined <= 1'b0;
+    end
+    else begin
+      joined <= slot_cycle == 4'd2 && join_valid;
+    end
+  end
+
+  // drop of a late head: link read in cycle 4, successor in cycle 5
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_active <= 1'b0;
+      drop_more <= 1'b0;
+      drop_index <= '0;
+      drop_slot <= '0;
+    end
+    else begin
+      drop_active <= slot_cycle == 4'd4 && drop_valid && drop_nonempty;
+      if (slot_cycle == 4'd4) begin
+        drop_more <= drop_head != drop_tail;
+        drop_index <= drop_program;
+        drop_slot <= drop_head;
+      end
+    end
+  end
+
+  // grant: link read in cycle 6, successor in cycle 7
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_active <= 1'b0;
+      grant_more <= 1'b0;
+      grant_index <= '0;
+      grant_slot <= '0;
+      grant_base <= '0;
+    end
+    else begin
+      if (slot_cycle == 4'd6) begin
+        grant_active <= grant && offer_active;
+        grant_more <= offer_head != offer_tail;
+        grant_index <= offer_program;
+        grant_slot <= offer_head;
+      end
+      if (slot_cycle == 4'd7) begin
+        grant_base <= {grant_slot, 1'b0} + {1'b0, grant_slot};
+      end
+    end
+  end
+
+  assign link_deadline = descriptor_rdata[TIME_BITS-1:0];
+  assign link_slot = descriptor_rdata[TIME_BITS+SLOT_BITS-1:TIME_BITS];
+
+  // head and tail registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= '0;
+      head_slot <= '0;
+      head_deadline <= '0;
+      tail_slot <= '0;
+    end
+    else begin
+      if (slot_cycle == 4'd2 && join_valid) begin
+        tail_slot[join_program[INDEX_BITS-1:0]] <= join_slot;
+        if (!join_nonempty) begin
+          head_valid[join_program[INDEX_BITS-1:0]] <= 1'b1;
+          head_slot[join_program[INDEX_BITS-1:0]] <= join_slot;
+          head_deadline[join_program[INDEX_BITS-1:0]] <= join_deadline;
+        end
+      end
+      if (slot_cycle == 4'd5 && drop_active) begin
+        if (drop_more) begin
+          head_slot[drop_index[INDEX_BITS-1:0]] <= link_slot;
+          head_deadline[drop_index[INDEX_BITS-1:0]] <= link_deadline;
+        end
+        else begin
+          head_valid[drop_index[INDEX_BITS-1:0]] <= 1'b0;
+        end
+      end
+      if (slot_cycle == 4'd7 && grant_active) begin
+        if (grant_more) begin
+          head_slot[grant_index[INDEX_BITS-1:0]] <= link_slot;
+          head_deadline[grant_index[INDEX_BITS-1:0]] <= link_deadline;
+        end
+        else begin
+          head_valid[grant_index[INDEX_BITS-1:0]] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // descriptor accesses by slot cycle
+  always_comb begin
+    descriptor_enable = 1'b0;
+    descriptor_write = 1'b0;
+    descriptor_address = '0;
+    descriptor_wdata = '0;
+    case (slot_cycle)
+      4'd1: begin
+        descriptor_enable = join_valid;
+        descriptor_write = 1'b1;
+        descriptor_address = {join_slot, 1'b1};
+        descriptor_wdata[TIME_BITS:0] = {join_pcr, join_arrival};
+      end
+      4'd2: begin
+        descriptor_enable = join_valid && join_nonempty;
+        descriptor_write = 1'b1;
+        descriptor_address = {join_tail, 1'b0};
+        descriptor_wdata[TIME_BITS+SLOT_BITS-1:0] = {join_slot, join_deadline};
+      end
+      4'd3: begin
+        descriptor_enable = offer_active;
+        descriptor_address = {offer_head, 1'b1};
+      end
+      4'd4: begin
+        descriptor_enable = drop_valid && drop_nonempty && drop_head != drop_tail;
+        descriptor_address = {drop_head, 1'b0};
+      end
+      4'd6: begin
+        descriptor_enable = grant && offer_active && offer_head != offer_tail;
+        descriptor_address = {offer_head, 1'b0};
+      end
+      default: begin
+        descriptor_enable = 1'b0;
+      end
+    endcase
+  end
+
+  rmx_sram_256x64 u_descriptor (
+    .clk          (clk),
+    .bist_select  (bist_select),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_data    (bist_data),
+    .enable       (descriptor_enable),
+    .write        (descriptor_write),
+    .address      (descriptor_address),
+    .write_data   (descriptor_wdata),
+    .read_data    (descriptor_rdata)
+  );
+
+  // packet word of the offered head
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_word_valid <= 1'b0;
+    end
+    else begin
+      packet_word_valid <= slot_cycle == 4'd3 && offer_active;
+    end
+  end
+
+  assign packet_arrival = descriptor_rdata[TIME_BITS-1:0];
+  assign packet_pcr = descriptor_rdata[TIME_BITS];
+
+  // beat reads in cycles 9 to 20
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      read_beat <= '0;
+      read_slot <= '0;
+      read_base <= '0;
+    end
+    else if (slot_cycle == 4'd8 && grant_active) begin
+      read_active <= 1'b1;
+      read_beat <= '0;
+      read_slot <= grant_slot;
+      read_base <= grant_base;
+    end
+    else if (read_active) begin
+      read_active <= read_beat != 4'd11;
+      read_beat <= read_beat + 4'd1;
+    end
+  end
+
+  assign read_row = read_base + {6'd0, read_beat[3:2]};
+
+  always_comb begin
+    bank_read = '0;
+    if (read_active) begin
+      bank_read[read_beat[1:0]] = 1'b1;
+    end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_bank
+    assign bank_enable[j] = bank_read[j] || write_enable[j];
+    assign bank_address[j] = bank_read[j] ? read_row : write_row[j];
+
+    rmx_sram_256x128 u_buffer (
+      .clk          (clk),
+      .bist_select  (bist_select),
+      .bist_enable  (bist_enable),
+      .bist_write   (bist_write),
+      .bist_address (bist_address),
+      .bist_data    (bist_data),
+      .enable       (bank_enable[j]),
+      .write        (write_enable[j]),
+      .address      (bank_address[j]),
+      .write_data   (write_data[j]),
+      .read_data    (buffer_rdata[j])
+    );
+  end
+
+  // output beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+      capture_bank <= '0;
+      beat_data <= '0;
+    end
+    else begin
+      capture_valid <= read_active;
+      capture_bank <= read_beat[1:0];
+      beat_data <= capture_valid ? buffer_rdata[capture_bank] : '0;
+    end
+  end
+
+  // writes never use a bank's read phase
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((bank_read & write_enable) == '0)
+        else $error("buffer write in a read phase");
+    end
+  end
+
+endmodule

@@ -1,0 +1,35 @@
+module rmx_sram_64x21 (
+  input  logic          clk,
+  input  logic          bist_select,
+  input  logic          bist_enable,
+  input  logic          bist_write,
+  input  logic [5:0]    bist_address,
+  input  logic          bist_data,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [5:0]    address,
+  input  logic [20:0]   write_data,
+  output logic [20:0]   read_data
+);
+
+  logic          macro_enable;
+  logic          macro_write;
+  logic [5:0]    macro_address;
+  logic [20:0]   macro_data;
+
+  // test multiplexer
+  assign macro_enable = bist_select ? bist_enable : enable;
+  assign macro_write = bist_select ? bist_write : write;
+  assign macro_address = bist_select ? bist_address : address;
+  assign macro_data = bist_select ? {21{bist_data}} : write_data;
+
+  fakeram7_64x21 u_macro (
+    .rd_out  (read_data),
+    .addr_in (macro_address),
+    .we_in   (macro_write),
+    .wd_in   (macro_data),
+    .clk     (clk),
+    .ce_in   (macro_enable)
+  );
+
+endmodule
