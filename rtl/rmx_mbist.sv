@@ -35,7 +35,8 @@ module rmx_mbist (
   logic         check_value;
   logic         check_small;
   logic         check_medium;
-  logic         mismatch;
+  logic [6:0]   mismatch;
+  logic         finishing_late;
 
   assign descending = element == 3'd3 || element == 3'd4;
   assign reading = running && element != 3'd0 && !write_half;
@@ -102,23 +103,22 @@ module rmx_mbist (
     end
   end
 
-  always_comb begin
-    mismatch = 1'b0;
-    if (check_small && cam_rdata != {21{check_value}}) begin
-      mismatch = 1'b1;
+  // one compare register for each memory, so that no wide read bus runs
+  // across the lane to a single flop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mismatch <= '0;
+      finishing_late <= 1'b0;
     end
-    if (check_medium && clock_rdata != {64{check_value}}) begin
-      mismatch = 1'b1;
-    end
-    if (descriptor_rdata != {64{check_value}}) begin
-      mismatch = 1'b1;
-    end
-    for (int j = 0; j < 4; j++) begin
-      if (buffer_rdata[j] != {128{check_value}}) begin
-        mismatch = 1'b1;
+    else begin
+      mismatch[0] <= check_valid && check_small && cam_rdata != {21{check_value}};
+      mismatch[1] <= check_valid && check_medium && clock_rdata != {64{check_value}};
+      mismatch[2] <= check_valid && descriptor_rdata != {64{check_value}};
+      for (int j = 0; j < 4; j++) begin
+        mismatch[3+j] <= check_valid && buffer_rdata[j] != {128{check_value}};
       end
+      finishing_late <= finishing;
     end
-    mismatch = mismatch && check_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -133,11 +133,11 @@ module rmx_mbist (
       fail <= 1'b0;
     end
     else begin
-      if (finishing) begin
+      if (finishing_late) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
-      if (mismatch) begin
+      if (|mismatch) begin
         fail <= 1'b1;
       end
     end
