@@ -1,7 +1,7 @@
 package rmx_pkg;
 
   // sizing
-  parameter int PROGRAMS_PER_LINK = 32;
+  parameter int PROGRAMS_PER_LINK = 24;
   parameter int PROGRAM_BITS = 6;
   parameter int CAM_ENTRIES = 64;
   parameter int PACKET_SLOTS = 85;
