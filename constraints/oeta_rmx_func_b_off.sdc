@@ -1,0 +1,27 @@
+set constraints [file dirname [info script]]
+
+# clocks
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# domain b is isolated, so every partition output reads 0 at its clamp
+set_case_analysis 1 [get_ports b_isolate]
+# clock gates follow their enables in functional operation
+set_case_analysis 0 [get_ports test_mode]
+# flops load their functional data
+set_case_analysis 0 [get_ports scan_en]
+
+# ports
+source $constraints/port_drive.sdc
+source /opt/signoff/sdc.tcl
+set clk_registers [at_mean_arrival clk]
+set pclk_registers [at_mean_arrival pclk]
+source $constraints/top_links.sdc
+source $constraints/top_apb.sdc
+source $constraints/top_scan.sdc
+
+# crossings and resets
+source $constraints/top_crossings.sdc
+
+# margins
+source $constraints/margins.sdc

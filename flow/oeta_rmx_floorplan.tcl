@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+lassign [site_size asap7sc7p5t] site_width row_height
+lassign [content_area rmx_lane_b] cell_area macro_area
+set partition [$block findInst u_lane_b]
+lassign [master_size rmx_lane_b] partition_width partition_height
+set halo 2.0
+
+# outline
+# the core holds all cells and srams of both domains at 54%, twice as wide as
+# tall; a margin of two rows keeps the rails inside the die
+set core_area [expr {($cell_area + $macro_area) / 0.54}]
+set rows [expr {int(ceil(sqrt($core_area / 2) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil(2 * $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set margin [expr {2 * $row_height}]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+puts [format "core %.3f x %.3f um, cells %.0f um2, macros and partition content %.0f um2, utilization %.1f%%" \
+  $core_width $core_height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+
+# partition
+# against the north edge, with an always-on strip of at least 10 um between it
+# and the west edge for link b's pin registers and the rxb_tready clamp
+set strip 10.0
+set partition_x [expr {$margin + ceil(($strip + $halo) / $site_width) * $site_width}]
+set partition_y [expr {$margin + $core_height - $partition_height}]
+place_macro -macro_name u_lane_b -location [list $partition_x $partition_y] -orientation R0
+set seam_y $partition_y
+
+# link a's buffers
+# two facing pairs against the south edge of the east column; MX and R180 put
+# the read pins, the lowest 37 um of the pin edge, north, toward the output
+# stage in the north-east corner
+lassign [master_size fakeram_256x128] buffer_width buffer_height
+set buffer_pins [llength [[[ord::get_db] findMaster fakeram_256x128] getMTerms]]
+set channel [expr {max(2 * $halo, ceil(2 * $buffer_pins * 0.048 / 2))}]
+set core_right [expr {$margin + $core_width}]
+set buffer_y [expr {$margin + $halo}]
+lassign [instances_of fakeram_256x128] bank0 bank1 bank2 bank3
+set bank3_x [expr {$core_right - $halo - $buffer_width}]
+set bank2_x [expr {$bank3_x - $channel - $buffer_width}]
+set bank1_x [expr {$bank2_x - 2 * $halo - $buffer_width}]
+set bank0_x [expr {$bank1_x - $channel - $buffer_width}]
+place_macro -macro_name [$bank3 getName] -location [list $bank3_x $buffer_y] -orientation MX
+place_macro -macro_name [$bank2 getName] -location [list $bank2_x $buffer_y] -orientation R180
+place_macro -macro_name [$bank1 getName] -location [list $bank1_x $buffer_y] -orientation MX
+place_macro -macro_name [$bank0 getName] -location [list $bank0_x $buffer_y] -orientation R180
+
+# link a's descriptor, clock model and cam results
+# in the south strip: the descriptor back to back with bank 0, pins west; the
+# clock model faces it across a channel sized like the buffers'
+lassign [master_size fakeram_256x64] descriptor_width descriptor_height
+lassign [master_size fakeram7_128x64] clock_width clock_height
+lassign [master_size fakeram7_64x21] cam_width cam_height
+set small_pins [expr {[llength [[[ord::get_db] findMaster fakeram_256x64] getMTerms]] + [llength [[[ord::get_db] findMaster fakeram7_128x64] getMTerms]]}]
+set small_channel [expr {max(2 * $halo, ceil($small_pins * 0.048 / 2))}]
+set descriptor_x [expr {$bank0_x - 2 * $halo - $descriptor_width}]
+set clock_x [expr {$descriptor_x - $small_channel - $clock_width}]
+set cam_x [expr {$margin + $core_width / 4}]
+place_macro -macro_name [[instances_of fakeram_256x64] getName] -location [list $descriptor_x $buffer_y] -orientation R0
+place_macro -macro_name [[instances_of fakeram7_128x64] getName] -location [list $clock_x $buffer_y] -orientation MY
+place_macro -macro_name [[instances_of fakeram7_64x21] getName] -location [list $cam_x $buffer_y] -orientation R0
+
+# pins
+# link a on the south half of the west edge, link b beside the partition and
+# the time count at the seam; the output link east; apb, clocks, resets, test
+# and isolation south
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_name $port }
+}
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {$core_width + 2 * $margin}]
+set seam_band 8.0
+set link_a [port_names {rxa_*}]
+set link_b [port_names {rxb_*}]
+set time_count [port_names {time_count*}]
+set output_link [port_names {tx_*}]
+set south_ports {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {$name ni [concat $link_a $link_b $time_count $output_link]} { lappend south_ports $name }
+}
+set_io_pin_constraint -region left:0-[expr {$seam_y - $seam_band}] -pin_names $link_a
+set_io_pin_constraint -region left:[expr {$seam_y - $seam_band}]-[expr {$seam_y + $seam_band}] -pin_names $time_count
+set_io_pin_constraint -region left:[expr {$seam_y + $seam_band}]-$die_height -pin_names $link_b
+set_io_pin_constraint -region right:* -pin_names $output_link
+set_io_pin_constraint -region bottom:* -pin_names $south_ports
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+tap_bare_rows TAPCELL_ASAP7_75t_R

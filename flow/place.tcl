@@ -1,0 +1,65 @@
+set flow [file dirname [info script]]
+set level $::env(LEVEL)
+set out $::env(OUT)
+source $flow/kit.tcl
+set_thread_count 8
+
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+# the platform's clock wire value assumes a thin layer; the tree will be on M5
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# global placement
+# the target density is the cells' share of the rows with ten points of room
+# for repair and the clock tree, and at least 60%, so that logic in sparse
+# rows stays close together
+set block [ord::get_db_block]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box getDX]) * [$box getDY]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set density [format %.2f [expr {min(0.95, max(0.60, $cell_area / $row_area + 0.10))}]]
+puts "rows hold cells at [format %.1f [expr {100 * $cell_area / $row_area}]]%, target density $density"
+global_placement -timing_driven -density $density
+write_db $out/4_global.odb
+write_def $out/4_global.def
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+write_db $out/5_placed.odb
+write_def $out/placed.def
+write_verilog -remove_cells {TAPCELL*} $out/placed.v
+
+# reports at the slow corner
+set reports $out/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $reports/setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/hold.txt
+report_worst_slack -max -digits 1 > $reports/summary.txt
+report_tns -digits 1 >> $reports/summary.txt
+report_worst_slack -min -digits 1 >> $reports/summary.txt
+report_design_area >> $reports/summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+check_setup -verbose > $reports/check_setup.txt
+
+# congestion, from a global route that is not kept
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+
+# the run ends in failure on an unclocked or untimed end, a constraint that
+# matched nothing, an illegal cell or macro, or a supply pin off the grid
+check_run -last {placement power_grid clocked timed}

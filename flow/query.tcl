@@ -1,0 +1,82 @@
+proc microns {dbu_value} {
+  expr {double($dbu_value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc site_size {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} { return [list [microns [$site getWidth]] [microns [$site getHeight]]] }
+  }
+  error "no site $name"
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# instances of a master, in the order of their names (bank 0 first)
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+# {cell_area macro_area} of the netlist in um2, with each flop counted as the
+# scan flop that replaces it; a hardened partition counts by its content,
+# which its timing view gives as its area
+proc content_area {{partitions {}}} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+      set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getName] in $partitions} {
+      set macros [expr {$macros + [get_property [get_lib_cells [$master getName]] area]}]
+    } elseif {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  list $cells $macros
+}
+
+# a tap in every row piece that tapcell left without one, as short rows
+# beside macros may be
+proc tap_bare_rows {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set tapped {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+      lassign [$inst getLocation] x y
+      lappend tapped [list $x $y]
+    }
+  }
+  set added 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set found 0
+    foreach place $tapped {
+      lassign $place x y
+      if {$y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} { set found 1; break }
+    }
+    if {$found} continue
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + ([$box getDX] / 2 / $site_width) * $site_width}]
+    set tap [odb::dbInst_create $block $master TAP_bare_row_$added]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x [$box yMin]
+    $tap setPlacementStatus FIRM
+    incr added
+  }
+  puts "taps added in bare rows: $added"
+}
