@@ -1,0 +1,91 @@
+include = "signoff/oeta_rmx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/oeta_rmx/synth/synth.v"
+def = "build/flow/oeta_rmx/place/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oeta_rmx_func.sdc"]
+
+[[mode]]
+name = "func_b_off"
+sdc = ["constraints/oeta_rmx_func_b_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oeta_rmx_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/models/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "rmx_lane_b"
+lef = "build/flow/rmx_lane_b/views/rmx_lane_b.lef"
+lib = { slow = "build/flow/rmx_lane_b/views/rmx_lane_b_slow.lib", typical = "build/flow/rmx_lane_b/views/rmx_lane_b_typical.lib", fast = "build/flow/rmx_lane_b/views/rmx_lane_b_fast.lib" }
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["b_isolate"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["rxa_tready", "rxb_tready"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# shift mode keeps the functional budgets of the specification, which the
+# locked entries state for the functional modes only
+[[timing.port]]
+name = ["rxa_tdata*", "rxa_tkeep*", "rxa_tid*", "rxa_tlast", "rxa_tvalid", "rxb_tdata*", "rxb_tkeep*", "rxb_tid*", "rxb_tlast", "rxb_tvalid"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["time_count*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"

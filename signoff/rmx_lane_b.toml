@@ -1,0 +1,50 @@
+include = "signoff/rmx_lane_b.limits.toml"
+design = "designs/rmx_lane_b.json"
+
+[files]
+synth = "build/flow/rmx_lane_b/synth/synth.v"
+def = "build/flow/rmx_lane_b/place/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmx_lane_b_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmx_lane_b_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/models/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+# every functional port is registered on both sides of the partition edge
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
