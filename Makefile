@@ -1,19 +1,27 @@
 # the layout stages and the tools' command lines
 include flow/flow.mk
 
-SIGNOFF_LEVELS := rmx_lane_b oeta_rmx
-
-.PHONY: all test ci bench early-lane_b early-top signoff clean
+.PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 
 all: place-top pictures
 
-# the checks that every landing runs
-test ci:
-	.ci/run
+# the checks that every landing runs, each sign-off run in a folder of its own
+CI := build/ci
 
-# the bench on the rtl, every run, in the simulator
-bench:
-	$(call simulate_bench,build/bench)
+test: ci
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/oeta_rmx.toml --only lock,design,bench --out $(CI)/oeta_rmx
+	signoff run signoff/rmx_lane_b.toml --only lock,design,bench --out $(CI)/rmx_lane_b
+
+ci-flow: place-lane_b equiv-lane_b
+	python3 checks/floorplan_check.py --level rmx_lane_b --def $(LANE)/place/placed.def
+
+ci-early: place-lane_b synth-top
+	signoff run signoff/rmx_lane_b.toml --early $(LANE)/place/placed.def --out $(CI)/rmx_lane_b.early
+	signoff run signoff/oeta_rmx.toml --early $(TOP)/synth/synth.v --out $(CI)/oeta_rmx.early
 
 # constraints and taps before routing
 early-lane_b: place-lane_b
@@ -28,4 +36,4 @@ signoff: place-top
 	signoff run signoff/oeta_rmx.toml
 
 clean:
-	rm -rf build/flow build/bench build/signoff
+	rm -rf build/flow build/ci build/signoff
