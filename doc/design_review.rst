@@ -50,7 +50,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - Clocks, ``scan_en``, ``test_mode``, the scan ports and the clamps'
        ``b_isolate`` are never registered; shift mode holds ``b_isolate`` at
        0.
-     - scan shift simulation through every chain (next milestone)
+     - scan shift simulation through every chain (not yet run)
    * - 5
      - The first PCR after reset read unwritten clock state and wrote an
        unknown drift, which reached the always-on restamp register.
@@ -59,15 +59,15 @@ or run that covers it. Bench runs are named by their plusargs.
        an out-of-range step; drift 0 until two PCRs; every SRAM word is
        guarded by a reset-cleared flop.
      - bench run ``test=pcr``; four-state check after reset; power-cycle
-       netlist simulation (next milestone)
+       netlist simulation (not yet run)
    * - 6
      - A lane-B read that met isolation lost its completion strobe, so
        ``pready`` never rose, or returned 0 with OKAY; a write just after
        isolation was lost with OKAY.
      - serious
      - Lane reads return at a fixed latency with no strobe; PSLVERR when the
-       registered isolation was 1 in any cycle from 16 cycles before issue
-       to return.
+       registered isolation was 1 in any cycle from 16 cycles before the
+       lane access until its data returns.
      - bench run ``test=isolate_apb``: accesses at every cycle offset around
        both isolation edges
    * - 7
@@ -87,21 +87,21 @@ or run that covers it. Bench runs are named by their plusargs.
      - minor
      - The lane forms the offset as quotient and remainder by 300 before the
        reads begin; only the add is in the beat-0 path; *L* = 8.
-     - bench departure-cycle comparison in every run; latency script (next
-       milestone)
+     - bench departure-cycle comparison in every run; latency script (not yet
+       run)
    * - 9
      - The IR-drop split gave the partition 0.7%, most of it unused, and the
        thin M8 and M9 mesh at the top too little.
      - minor
      - 0.4% in the partition and 2.0% at the top.
-     - sign-off ir at both levels, fed at the bumps (next milestone)
+     - sign-off ir at both levels, fed at the bumps (not yet run)
    * - 10
      - Bump columns at x = 20 + 40 *k* put a bump on the seam, touching VDD
        and VDD_B straps.
      - minor
      - The bump grid's offset puts every seam midway between bump rows or
        columns.
-     - bump source list; routing and LVS shorts at the top (next milestone)
+     - bump source list; routing and LVS shorts at the top (not yet run)
    * - 11
      - Link A's buffers at R0 or MY put their read pins 88 um from the output
        stage; the default 10 um halo did not fit 84 um macros in the
@@ -115,7 +115,7 @@ or run that covers it. Bench runs are named by their plusargs.
        isolate copy that reset to 0 reported an unpowered lane as on.
      - minor
      - Clock gates are open during reset; the isolate copy resets to 1.
-     - four-state check after reset (next milestone)
+     - four-state check after reset (not yet run)
    * - 13
      - The locked cell ceilings are twice each level's estimate.
      - minor
@@ -130,7 +130,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - No supply bump over the northern part carries VDD. The always-on
        north-east corner is fed from the southern VDD bumps through M8 and
        M9, and static drop is checked with those sources alone.
-     - sign-off ir at the top with the package's bump map (next milestone)
+     - sign-off ir at the top with the package's bump map (not yet run)
    * - R2
      - A packet that joined while its program's only packet was dropped as
        late was written into the dropped packet's link word and lost, with

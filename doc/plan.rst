@@ -2,13 +2,13 @@ Oeta-RMX specification
 ======================
 
 Oeta-RMX is one slice of a statistical transport-stream remultiplexer. Two
-128-bit AXI4-Stream input links carry 188-byte packets of up to 64 programs,
-``PROGRAMS_PER_LINK`` (32) on each link. The slice maps each packet's PID
-through a content-addressable table, tracks each program's clock from its
-PCRs, queues packets per program, and sends one packet every 12-cycle slot on
-one 128-bit output link, earliest deadline first. PCRs are restamped for the
-exact departure cycle. Link B's half of the slice runs from a rail that the
-line card can switch off.
+128-bit AXI4-Stream input links carry 188-byte packets of up to
+``PROGRAMS_PER_LINK`` programs each, 24 in this build. The slice maps each
+packet's PID through a content-addressable table, tracks each program's clock
+from its PCRs, queues packets per program, and sends one packet every 12-cycle
+slot on one 128-bit output link, earliest deadline first. PCRs are restamped
+for the exact departure cycle. Link B's half of the slice runs from a rail
+that the line card can switch off.
 
 The core clock ``clk`` runs at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C. The
 ports, registers and the outcome of every collision are in the interface
@@ -40,6 +40,10 @@ Sizes
    * - CAM entries per lane
      - 64
      - one per input PID
+   * - programs per link
+     - 24
+     - the setting, of 24 to 40, that brings the first synthesis nearest
+       the planned 52,000 cells
    * - time width *N*
      - 24 bits
      - 2\ :sup:`23` ticks (0.31 s) covers the largest delay budget
@@ -256,7 +260,11 @@ Resets
 
 ``rst_n`` and ``presetn`` assert asynchronously and each passes a reset
 synchronizer (``rmx_reset_sync``). Every other flop resets synchronously,
-because ASAP7 scan flops have no asynchronous reset. Clock gates are open
+because ASAP7 scan flops have no asynchronous reset. The time reference in
+``rmx_time`` is the exception: it has no reset, so that a packet accepted as
+soon as ``rx*_tready`` rises is stamped with the count of 19 cycles earlier,
+from inside the reset. Its registers are unknown after power-up until
+``time_count`` first changes. Clock gates are open
 while their domain's reset is asserted, so every flop sees the reset. Each
 lane has its own synchronous reset: ``rst_n``'s for link A, and for link B
 that or the registered isolation.

@@ -14,4 +14,5 @@ read_def $::env(DEF)
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 0.1 $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution $::env(IMAGE)

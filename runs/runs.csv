@@ -6,3 +6,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 003,oeta_rmx,global placement,-83.2,-8888,+20.1,0,,28482,"target density 0.42"
 003,oeta_rmx,global placement,-41.3,-3280,-5.6,0,,28369,"target density 0.60"
 004,oeta_rmx,global placement,-27.5,-468,-5.6,0,,28373,"core sized with scan flops, 292.7 x 146.3 um"
+005,rmx_lane_b,global placement,+0.4,0,-5.9,,,10695,"24 programs a link; 22,230 cells at synthesis"
+005,oeta_rmx,global placement,-31.9,-1322,-5.6,,,27824,"24 programs a link; 57.0% utilization flat"
