@@ -56,7 +56,7 @@ module rmx_lane
   logic                         rx_last_entry;
   logic [TIME_BITS-1:0]         arrival_entry;
   logic [3:0]                   slot_cycle_entry;
-  logic [TIME_BITS-1:0]         slot_sample_entry;
+  logic [SAMPLE_COPIES-1:0][TIME_BITS-1:0] slot_sample_entry;
   logic                         grant_entry;
   logic                         cfg_req_entry;
   logic                         cfg_write_entry;
@@ -166,7 +166,7 @@ module rmx_lane
       rx_last_entry <= rx_last;
       arrival_entry <= arrival_ref;
       slot_cycle_entry <= slot_cycle;
-      slot_sample_entry <= slot_sample;
+      slot_sample_entry <= {SAMPLE_COPIES{slot_sample}};
       grant_entry <= grant;
       cfg_req_entry <= cfg_req;
       cfg_write_entry <= cfg_write;

@@ -4,7 +4,7 @@ module rmx_lane_select
   input  logic                                          clk,
   input  logic                                          rst,
   input  logic [3:0]                                    slot_cycle,
-  input  logic [TIME_BITS-1:0]                          slot_sample,
+  input  logic [SAMPLE_COPIES-1:0][TIME_BITS-1:0]       slot_sample,
 
   input  logic [PROGRAMS_PER_LINK-1:0]                  head_valid,
   input  logic [PROGRAMS_PER_LINK-1:0][TIME_BITS-1:0]   head_deadline,
@@ -82,7 +82,7 @@ module rmx_lane_select
   // keys
   always_comb begin
     for (int p = 0; p < P; p++) begin
-      key[p] = head_deadline[p] - slot_sample;
+      key[p] = head_deadline[p] - slot_sample[p/SAMPLE_FANOUT];
       late[p] = head_valid[p] && key[p][TIME_BITS-1];
       eligible[p] = head_valid[p] && !key[p][TIME_BITS-1];
     end
@@ -244,7 +244,7 @@ module rmx_lane_select
       stamp_pcr <= 1'b0;
     end
     else if (packet_word_valid) begin
-      elapsed <= slot_sample - packet_arrival;
+      elapsed <= slot_sample[0] - packet_arrival;
       stamp_drift <= drift;
       stamp_pcr <= packet_pcr;
     end

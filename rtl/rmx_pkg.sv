@@ -25,6 +25,11 @@ package rmx_pkg;
   // register window of a lane, in words
   parameter int CFG_ADDR_BITS = 8;
 
+  // copies of the slot sample, one for each group of programs, so that no
+  // sample bit drives every program's key subtract
+  parameter int SAMPLE_FANOUT = 6;
+  parameter int SAMPLE_COPIES = (PROGRAMS_PER_LINK + SAMPLE_FANOUT - 1) / SAMPLE_FANOUT;
+
   // scan chains
   parameter int TOP_CLK_CHAINS = 8;
   parameter int LANE_CHAINS = 8;
