@@ -27,24 +27,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "oeta_rmx_tb",
-    "files": ["tb/rmx_model.sv", "tb/oeta_rmx_tb.sv"],
+    "files": [
+      "tb/rmx_model.sv",
+      "tb/oeta_rmx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rmx_model.sv",
-  "macros": ["fakeram7_64x21", "fakeram7_128x64", "fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x21",
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "rmx_lane_b"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/oeta_rmx_func.sdc"]},
-  "goal": {"figure": "throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/oeta_rmx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
