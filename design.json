@@ -60,7 +60,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=remap",
+      "+test=framing",
+      "+test=overload",
+      "+test=join",
+      "+test=pcr",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=isolate",
+      "+test=isolate_apb",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,7 +50,17 @@
     "seconds": 40,
     "instance": "dut.u_lane_b",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=remap",
+      "+test=framing",
+      "+test=overload",
+      "+test=join",
+      "+test=pcr",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=isolate",
+      "+test=isolate_apb",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
