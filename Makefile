@@ -1,5 +1,6 @@
 # the layout stages and the tools' command lines
 include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 

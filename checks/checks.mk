@@ -1,0 +1,135 @@
+# the project's own checks, beside sign-off; each target fails when its check
+# fails or cannot run, and none builds the flow's files that it reads, so a
+# missing netlist or layout fails the check
+CHECKS := build/checks
+TOP ?= build/flow/oeta_rmx
+LANE ?= build/flow/rmx_lane_b
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_TIMEOUT ?= 1800
+LATENCY_TOP ?= rmx_latency_tb
+comma := ,
+
+.PHONY: checks check-unclamped check-vt check-utilization check-latency check-throughput \
+  check-four-state check-four-state-rtl check-four-state-gates \
+  check-acceptance check-acceptance-rtl check-acceptance-gates check-skew-lane_b check-skew-top check-cases
+
+checks: check-unclamped check-vt check-utilization check-latency check-throughput check-four-state check-acceptance
+
+# netlists and layouts under check; set these to the routed views once they exist
+UNCLAMPED_NETLIST ?= $(TOP)/place/placed.v
+UNCLAMPED_DEF ?= $(TOP)/place/placed.def
+VT_VIEWS ?= $(TOP)/place/placed.def $(LANE)/place/placed.def
+GATE_TOP ?= $(TOP)/synth/synth.v
+GATE_LANE ?= $(LANE)/synth/synth.v
+SKEW_LANE_DB ?= $(LANE)/cts/6_cts.odb
+SKEW_TOP_DB ?= $(TOP)/cts/6_cts.odb
+
+# sources of the simulations
+SRAM_MODELS := sim/models/fakeram7_64x21.sv sim/models/fakeram7_128x64.sv sim/models/fakeram_256x64.sv \
+  sim/models/fakeram_256x128.sv
+CHECK_RTL := rtl/rmx_pkg.sv $(SRAM_MODELS) $(filter-out rtl/rmx_pkg.sv,$(RTL_FILES))
+BENCH_FILES := tb/rmx_model.sv tb/oeta_rmx_tb.sv
+KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+GATE_MODELS := $(foreach model,$(KIT_MODELS),$(CHECKS)/cells/$(basename $(notdir $(model)))_R.v \
+  $(CHECKS)/cells/$(basename $(notdir $(model)))_L.v $(CHECKS)/cells/$(basename $(notdir $(model)))_SL.v) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+# the kit models only RVT cells; LVT and SLVT models are the same with their names changed
+$(CHECKS)/cells/%_R.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(CHECKS)/cells/%_L.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+$(CHECKS)/cells/%_SL.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# one simulation: run folder, file list, top, cell models, include folder,
+# plusargs, expected result lines, and simulate or simulate_gates
+define check_simulation
+	@mkdir -p $(1)
+	printf '%s\n' $(2) > $(1)/files.f
+	python3 checks/simulation.py --log $(1)/sim.log --timeout $(CHECK_TIMEOUT) --expect "$(7)" -- \
+	  $(call $(8),$(3),$(1)/files.f,$(4),$(5),$(6))
+endef
+
+# unclamped nets leaving domain b
+check-unclamped:
+	python3 checks/unclamped_nets.py $(UNCLAMPED_NETLIST) --partition-lef $(LANE)/views/rmx_lane_b.lef \
+	  $(if $(UNCLAMPED_DEF),--def $(UNCLAMPED_DEF))
+
+# vt mix of both levels
+check-vt:
+	python3 checks/vt_mix.py $(VT_VIEWS)
+
+# utilization of the flat block, with the other floorplan targets of the top
+check-utilization:
+	python3 checks/floorplan_check.py --level oeta_rmx --def $(TOP)/place/placed.def \
+	  --lef $(LANE)/views/rmx_lane_b.lef --partition-def $(LANE)/place/placed.def
+
+# decision to first beat, under the testbench's workload
+check-latency:
+	$(call check_simulation,$(CHECKS)/latency,$(CHECK_RTL) $(BENCH_FILES) tests/rmx_latency_tb.sv,$(LATENCY_TOP),$(KIT_MODELS),,+test=workload,decision slot cycle$(comma)latency$(comma)packet kinds,simulate)
+
+# throughput of the testbench's workload run
+check-throughput:
+	$(call check_simulation,$(CHECKS)/workload,$(CHECK_RTL) $(BENCH_FILES),oeta_rmx_tb,$(KIT_MODELS),,+test=workload,,simulate)
+	python3 checks/throughput.py $(CHECKS)/workload/sim.log
+
+# control outputs after reset, from unknown everywhere
+check-four-state: check-four-state-rtl check-four-state-gates
+
+check-four-state-rtl:
+	$(call check_simulation,$(CHECKS)/four_state_rtl,$(CHECK_RTL) tests/rmx_reset_tb.sv,rmx_reset_tb,$(KIT_MODELS),,,control outputs known$(comma)traffic after reset,simulate)
+
+check-four-state-gates: $(GATE_MODELS)
+	$(call check_simulation,$(CHECKS)/four_state_gates,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) tests/rmx_reset_tb.sv,rmx_reset_tb,$(GATE_MODELS),,,control outputs known$(comma)traffic after reset,simulate_gates)
+
+# domain b off and on in mid-traffic, on the rtl and on netlists: 26 times
+# in the testbench's isolation test, and once in its workload with every
+# program of both links active; the rtl runs walk the registers that the top's
+# synthesized flops are named after
+ACCEPTANCE_RESULTS := cycles,power cycles,power off reaches the clamps,power sequence,reference model,outputs known,always-on flops settle,always-on flops known
+ACCEPTANCE_ISOLATE := +test=isolate
+ACCEPTANCE_WORKLOAD := +test=workload +power_after=300 +power_cycles=900
+
+check-acceptance: check-acceptance-rtl check-acceptance-gates
+
+check-acceptance-rtl:
+	python3 checks/power_hooks.py --partition rtl/rmx_lane_b.sv --flops $(TOP)/synth/synth.v --rtl \
+	  --out $(CHECKS)/acceptance_rtl/rmx_power_hooks.svh
+	$(call check_simulation,$(CHECKS)/acceptance_rtl/isolate,$(CHECK_RTL) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate)
+	$(call check_simulation,$(CHECKS)/acceptance_rtl/workload,$(CHECK_RTL) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_RESULTS),simulate)
+
+check-acceptance-gates: $(GATE_MODELS)
+	python3 checks/power_hooks.py --partition $(GATE_LANE) --flops $(GATE_TOP) --out $(CHECKS)/acceptance_gates/rmx_power_hooks.svh
+	$(call check_simulation,$(CHECKS)/acceptance_gates/isolate,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate_gates)
+	$(call check_simulation,$(CHECKS)/acceptance_gates/workload,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_RESULTS),simulate_gates)
+
+# skew and insertion delay after the clock tree, both corners in one session
+check-skew-lane_b:
+	@mkdir -p $(CHECKS)/skew_lane_b
+	DB=$(SKEW_LANE_DB) SDC=constraints/rmx_lane_b_func.sdc CORNER="SS FF" VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_FF= \
+	  $(call layout,$(CHECKS)/skew_lane_b/run.json,checks/skew.tcl) > $(CHECKS)/skew_lane_b/log.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |passed, ' $(CHECKS)/skew_lane_b/log.txt; exit $$status
+
+check-skew-top:
+	@mkdir -p $(CHECKS)/skew_top
+	DB=$(SKEW_TOP_DB) SDC=constraints/oeta_rmx_func.sdc CORNER="SS FF" VTS="$(VTS)" BLOCK_LEFS=$(LANE)/views/rmx_lane_b.lef \
+	  BLOCK_LIBS_SS=$(LANE)/views/rmx_lane_b_slow.lib BLOCK_LIBS_FF=$(LANE)/views/rmx_lane_b_fast.lib \
+	  $(call layout,$(CHECKS)/skew_top/run.json,checks/skew.tcl) > $(CHECKS)/skew_top/log.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |passed, ' $(CHECKS)/skew_top/log.txt; exit $$status
+
+# each check fails on its bad input in tests/cases
+check-cases:
+	! python3 checks/unclamped_nets.py tests/cases/unclamped_top.v --partition-lef tests/cases/lane_b_abstract.lef
+	! python3 checks/vt_mix.py tests/cases/vt_mix_slvt.v
+	! python3 checks/throughput.py tests/cases/workload_slow.log
+	! python3 checks/throughput.py tests/cases/workload_cut.log
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-four-state-rtl CHECKS=$(CHECKS)/cases \
+	  CHECK_RTL="$(filter-out rtl/rmx_reset_sync.sv,$(CHECK_RTL)) tests/cases/rmx_reset_sync_stuck.sv"
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-rtl CHECKS=$(CHECKS)/cases \
+	  CHECK_RTL="$(filter-out rtl/rmx_clamp.sv,$(CHECK_RTL)) tests/cases/rmx_clamp_open.sv"
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-latency CHECKS=$(CHECKS)/cases \
+	  BENCH_FILES="$(BENCH_FILES) tests/cases/latency_late_beat.sv" LATENCY_TOP=latency_late_beat
