@@ -39,6 +39,7 @@ module rmx_apb (
   logic [13:0] request_address;
   logic [31:0] request_wdata;
   logic        acknowledge_seen;
+  logic        doomed;
 
   // clk side
   logic        apb_reset_seen;
@@ -122,6 +123,19 @@ module rmx_apb (
     end
   end
 
+  // an access that meets a core reset in any phase, its setup phase
+  // included, ends with an error even if the reset is over before the
+  // access phase begins, because the registers it targets were cleared
+  always_ff @(posedge pclk) begin
+    if (apb_reset) begin
+      doomed <= 1'b0;
+    end else if (core_reset_seen & (psel_pin | active)) begin
+      doomed <= 1'b1;
+    end else if (pready | (~psel_pin & ~active)) begin
+      doomed <= 1'b0;
+    end
+  end
+
   // four-phase request, completion
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
@@ -142,6 +156,10 @@ module rmx_apb (
         if (active | start) begin
           prdata <= '0;
         end
+      end else if (start & doomed) begin
+        pready <= 1'b1;
+        pslverr <= 1'b1;
+        prdata <= '0;
       end else if (start) begin
         active <= 1'b1;
         pready <= 1'b0;

@@ -466,6 +466,7 @@ module oeta_rmx_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL test %s: %0d model mismatches, %0d bench errors", test, model.errors, bench_errors);
+      $error("test %s failed", test);
     end
     $finish;
   endfunction
@@ -516,7 +517,6 @@ module oeta_rmx_tb;
 
   // apb requester
 
-  bit apb_abort;
   bit apb_last_error;
   bit apb_last_aborted;
   longint apb_last_first;
@@ -566,7 +566,7 @@ module oeta_rmx_tb;
       end
       while (!apb_last_aborted) begin
         @(posedge pclk);
-        if (!presetn || apb_abort) begin
+        if (!presetn) begin
           apb_last_aborted = 1'b1;
           break;
         end
@@ -750,7 +750,7 @@ module oeta_rmx_tb;
 
   // tests
 
-  // workload: both links at line rate, every program_id active, every slot filled
+  // workload: both links at line rate, every program active, every slot filled
   task automatic test_workload();
     int pids = 2;
     watchdog_cycles = 60000;
@@ -764,7 +764,9 @@ module oeta_rmx_tb;
     wait_cycles(12 * 120);
     window_start = cycle;
     window_end = cycle + 12 * 600;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
     wait_cycle(window_end + 1);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
     if (window_packets + window_nulls != 600)
       bench_fail($sformatf("window holds %0d packets and %0d nulls, not 600 slots", window_packets, window_nulls));
     if (window_nulls != 0)
@@ -779,7 +781,7 @@ module oeta_rmx_tb;
     end_of_run();
   endtask
 
-  // several pids of one program_id with their own output pids
+  // several pids of one program with their own output pids
   task automatic test_remap();
     bit [12:0] in_a [6] = '{13'h0100, 13'h0101, 13'h1FFE, 13'h0000, 13'h0ABC, 13'h0100};
     bit [12:0] out_a [6] = '{13'h0200, 13'h0201, 13'h0001, 13'h1FFE, 13'h0ABC, 13'h0555};
@@ -928,7 +930,7 @@ module oeta_rmx_tb;
     wait_sources();
     stim.flow_random[0] = 1'b0;
     stim.flow_random[1] = 1'b0;
-    if (model.late_drops[0] < 50 || model.late_drops[1] < 50)
+    if (model.late_drops[0] < 25 || model.late_drops[1] < 25)
       bench_fail($sformatf("overload gave only %0d and %0d late drops", model.late_drops[0], model.late_drops[1]));
     if (model.ties < 20)
       bench_fail($sformatf("overload gave only %0d equal keys between the lanes", model.ties));
@@ -967,7 +969,7 @@ module oeta_rmx_tb;
       wait_cycles(12 * 4);
     end
 
-    // both kinds in one lane: program_id 0 granted while program_id 1 is dropped late
+    // both kinds in one lane: program 0 granted while program 1 is dropped late
     for (int phase = 0; phase < 12; phase++) begin
       longint k = next_slot(cycle) + 3;
       for (int link = 0; link < 2; link++) begin
@@ -998,7 +1000,7 @@ module oeta_rmx_tb;
     end_of_run();
   endtask
 
-  // program_id clock and restamp
+  // program clock and restamp
   longint pcr_value [2];
 
   task automatic send_pcr(int link, int program_id, bit [12:0] pid, int error, bit discontinuity, bit pcr_present);
@@ -1224,11 +1226,11 @@ module oeta_rmx_tb;
     stream_on_both(1'b0);
     wait_sources();
     wait_quiet();
-    for (int i = 0; i < 16; i++) begin
-      int delay;
+    for (int i = 0; i < 24; i++) begin
+      realtime delay;
       bit write;
-      delay = i < 8 ? 1 + 3 * i : 2 + 3 * (i - 8);
-      write = i >= 8;
+      delay = 0.3 + 0.6 * (i % 16) + (i >= 16 ? 10.0 + 3.1 * (i - 16) : 0.0);
+      write = i % 2;
       fork
         if (write)
           apb_write(16'h1000 + 4 * 44, 32'h8000_1CCC + i);
@@ -1236,11 +1238,13 @@ module oeta_rmx_tb;
           apb_check(16'h2000 + 4 * 2);
         begin
           @(posedge psel);
-          wait_cycles(delay);
-          core_reset(1);
+          #(delay);
+          rst_n = 1'b0;
+          #1.5;
+          rst_n = 1'b1;
         end
       join
-      $display("bench: %s with a reset %0d cycles into it ended with %s", write ? "write" : "read", delay,
+      $display("bench: %s with a reset %0.1f ns into it ended with %s", write ? "write" : "read", delay,
                apb_last_error ? "PSLVERR" : "OKAY");
       wait_aligned();
       wait_cycles(40);

@@ -229,7 +229,7 @@ package rmx_model_pkg;
     int saved_count [PROGRAMS_PER_LINK];
     int saved_drift [PROGRAMS_PER_LINK];
 
-    // program_id clocks
+    // program clocks
     int clock_count [LINKS][PROGRAMS_PER_LINK];
     int clock_drift [LINKS][PROGRAMS_PER_LINK];
     bit [23:0] clock_pcr [LINKS][PROGRAMS_PER_LINK];
@@ -860,8 +860,8 @@ package rmx_model_pkg;
       keep = (b == BEATS - 1) ? 16'h0FFF : 16'hFFFF;
       user = (b == BEATS - 1) && zeroed;
       if (!tx.valid || tx.data != data || tx.keep != keep || tx.last != (b == BEATS - 1) || tx.user != user) begin
-        fail($sformatf("%s: cycle %0d slot %0d/%0d beat %0d lane %0d program_id %0d: expected valid 1 keep %04h last %0b user %0b data %032h, seen valid %0b keep %04h last %0b user %0b data %032h",
-                       name, n, k, slot.number, b, slot.lane, slot.program_id, keep, b == BEATS - 1, user, data,
+        fail($sformatf("%s: cycle %0d slot %0d beat %0d lane %0d program %0d: expected valid 1 keep %04h last %0b user %0b data %032h, seen valid %0b keep %04h last %0b user %0b data %032h",
+                       name, n, k, b, slot.lane, slot.program_id, keep, b == BEATS - 1, user, data,
                        tx.valid, tx.keep, tx.last, tx.user, tx.data));
       end
       if (b == BEATS - 1)
