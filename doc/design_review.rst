@@ -32,7 +32,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - One slot sample *S*\ :sub:`k` per slot, delivered to both lanes in the
        same cycle; the reference is delayed so that it equals the sample at
        departure (specification, Time reference).
-     - bench run ``test=ticks``: deadlines that expire on tick boundaries,
+     - bench run ``test=overload``: deadlines that expire on tick boundaries,
        compared with the model bit for bit
    * - 3
      - Beat 0 was written before the CAM result, and the descriptor carried
@@ -58,8 +58,9 @@ or run that covers it. Bench runs are named by their plusargs.
      - A count per program, cleared by reset, isolation, a discontinuity and
        an out-of-range step; drift 0 until two PCRs; every SRAM word is
        guarded by a reset-cleared flop.
-     - bench run ``test=pcr``; four-state check after reset; power-cycle
-       netlist simulation (not yet run)
+     - bench run ``test=pcr``; four-state check after reset and the
+       power-cycle simulation (``make check-four-state check-acceptance``),
+       on the RTL and the synthesized netlists
    * - 6
      - A lane-B read that met isolation lost its completion strobe, so
        ``pready`` never rose, or returned 0 with OKAY; a write just after
@@ -77,7 +78,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - serious
      - Joins (cycle 2) and removals (cycles 4 and 6) take fixed cycles of the
        slot, and each removal reads the link word after the join wrote it.
-     - bench run ``test=queue``: the join swept over every cycle of a slot,
+     - bench run ``test=join``: the join swept over every cycle of a slot,
        with grants and with late drops; free-slot count at the end of every
        run
    * - 8
@@ -87,8 +88,8 @@ or run that covers it. Bench runs are named by their plusargs.
      - minor
      - The lane forms the offset as quotient and remainder by 300 before the
        reads begin; only the add is in the beat-0 path; *L* = 8.
-     - bench departure-cycle comparison in every run; latency script (not yet
-       run)
+     - bench departure-cycle comparison in every run; latency check
+       (``make check-latency``): 8 cycles for every packet
    * - 9
      - The IR-drop split gave the partition 0.7%, most of it unused, and the
        thin M8 and M9 mesh at the top too little.
@@ -115,7 +116,8 @@ or run that covers it. Bench runs are named by their plusargs.
        isolate copy that reset to 0 reported an unpowered lane as on.
      - minor
      - Clock gates are open during reset; the isolate copy resets to 1.
-     - four-state check after reset (not yet run)
+     - four-state check after reset (``make check-four-state``), on the RTL
+       and the synthesized netlists
    * - 13
      - The locked cell ceilings are twice each level's estimate.
      - minor
@@ -138,7 +140,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - serious
      - The same fixed order as finding 7 covers drops: the drop reads the
        link word in cycle 4, after the join in cycle 2.
-     - bench run ``test=queue`` (drop half)
+     - bench run ``test=join`` (drop half)
    * - R3
      - ``b_isolate`` had no input delay, so its edge could clamp some bits of
        link B's offer and not others in the capturing cycle.
@@ -154,4 +156,4 @@ or run that covers it. Bench runs are named by their plusargs.
      - Four-phase handshake; each side sees the other's reset; PSLVERR while
        ``clk`` is in reset; the ``clk`` side serves a request only after
        seeing it low.
-     - bench run ``test=resets``
+     - bench runs ``test=reset_core`` and ``test=reset_apb``
