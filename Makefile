@@ -14,7 +14,7 @@ test: ci
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/oeta_rmx.toml --only lock,design,bench --out $(CI)/oeta_rmx
+	signoff run signoff/oeta_rmx.toml --only lock,design,bench,mutants -j 6 --out $(CI)/oeta_rmx
 	signoff run signoff/rmx_lane_b.toml --only lock,design,bench --out $(CI)/rmx_lane_b
 
 ci-flow: place-lane_b equiv-lane_b
