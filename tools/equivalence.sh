@@ -27,6 +27,9 @@ for block_lib in $block_libs; do
   libraries="$libraries, '$(readlink -f "$block_lib")'"
 done
 
+# the reference reads x where a program number above the programs per link
+# indexes a per-program array, which the design never does; synthesis may
+# give such an x any value, so an x of the reference matches either value
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -35,7 +38,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${libraries#, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
