@@ -2,12 +2,12 @@
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)
 
 # one layout step; the run record's exit code says whether its checks passed
-layout = laypnr --run-record $(1) -exit $(2)
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr --run-record $(1) -exit $(2)
 
 # a layout step that also stops at whatever was dropped, defaulted or guessed,
 # so that a constraint that matches nothing fails it; the third word lists
 # message codes that may pass
-layout_strict = laypnr --run-record $(1) --no-guess $(if $(3),--allow $(3)) -exit $(2)
+layout_strict = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr --run-record $(1) --no-guess $(if $(3),--allow $(3)) -exit $(2)
 
 # equivalence of a placed netlist with the rtl: level, synthesis folder, netlist,
 # folder, timing views of hardened partitions
@@ -17,7 +17,7 @@ equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)"
 # scan outputs, which the rtl ties low, so both sides are compared, with
 # scan_en held at 0, on copies that keep scan_out as an inner net; words as
 # for equivalence
-without_scan_out = perl -0pe 's/(\bmodule\s+\w+\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; $$wire = /\bwire\s*(\[[^\]]*\])?\s*scan_out\s*;/; s/\boutput(\s*\[[^\]]*\])?\s*scan_out\s*;/$$wire ? "" : "wire$$1 scan_out;"/e' $(1) > $(2)
+without_scan_out = perl -0pe 's/(\bmodule\s+\w+\s*\([^;]*?)(?:\bscan_out\s*,\s*|,\s*scan_out\s*(?=\)))/$$1/s; $$wire = /\bwire\s*(\[[^\]]*\])?\s*scan_out\s*;/; s/\boutput(\s*\[[^\]]*\])?\s*scan_out\s*;/$$wire ? "" : "wire$$1 scan_out;"/e' $(1) > $(2)
 equivalence_scan = rm -rf $(4).ports && mkdir -p $(4).ports && cp -r $(2)/stages $(2)/reference.v.boxes $(4).ports/ && \
   $(call without_scan_out,$(2)/reference.v,$(4).ports/reference.v) && \
   $(call without_scan_out,$(3),$(4).ports/$(notdir $(3))) && \
