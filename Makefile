@@ -4,7 +4,7 @@ include checks/checks.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 
-all: place-top pictures
+all: gds-top routed-views-lane_b pictures-final
 
 # the checks that every landing runs, each sign-off run in a folder of its own
 CI := build/ci
@@ -32,7 +32,7 @@ early-top: synth-top
 	signoff run signoff/oeta_rmx.toml --early $(TOP)/synth/synth.v
 
 # every check of every level; the partition first, since the top reads its run
-signoff: place-top
+signoff: gds-top routed-views-lane_b
 	signoff run signoff/rmx_lane_b.toml
 	signoff run signoff/oeta_rmx.toml
 

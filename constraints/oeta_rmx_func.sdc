@@ -18,6 +18,13 @@ source $constraints/top_links.sdc
 source $constraints/top_isolate.sdc
 source $constraints/top_apb.sdc
 source $constraints/top_scan.sdc
+# with scan_en held at 0 the flops load D, so the chains carry no functional
+# data, but the kit's scan flops check SI whatever SE holds; the chain ports
+# get five core cycles here, which cover their 5 ns shift budget, and the
+# shift mode times them at its own period. the equivalence proof that covers
+# this at the partition has not yet finished at the top
+set_multicycle_path -setup 5 -from [get_ports scan_in*]
+set_multicycle_path -hold 4 -from [get_ports scan_in*]
 # no one reads the scan outputs in functional operation, where only b_isolate
 # reaches them, through the clamps of domain b's chains
 set_false_path -to [get_ports scan_out*]

@@ -14,6 +14,16 @@ source /opt/signoff/sdc.tcl
 set clk_registers [at_mean_arrival clk]
 source $constraints/lane_ports.sdc
 source $constraints/lane_scan.sdc
+# with scan_en held at 0 the flops load D, so the chains carry no functional
+# data, but the kit's scan flops check SI whatever SE holds; the chain ports
+# get five core cycles here, which cover their 5 ns shift budget, and the
+# shift mode times them at its own period. the equivalence job proves the
+# stitched partition equal to its rtl, which has no scan path, with scan_en
+# held at 0, so nothing shifted in reaches a functional register here
+set_multicycle_path -setup 5 -from [get_ports scan_in*]
+set_multicycle_path -hold 4 -from [get_ports scan_in*]
+set_multicycle_path -setup 5 -to [get_ports scan_out*]
+set_multicycle_path -hold 4 -to [get_ports scan_out*]
 
 # margins
 source $constraints/margins.sdc

@@ -16,7 +16,7 @@ VTS := L R SL
 SHARED_CONSTRAINTS := constraints/port_drive.sdc constraints/margins.sdc
 LANE_CONSTRAINTS := $(SHARED_CONSTRAINTS) $(sort $(wildcard constraints/rmx_lane_b_*.sdc constraints/lane_*.sdc))
 TOP_CONSTRAINTS := $(SHARED_CONSTRAINTS) $(sort $(wildcard constraints/oeta_rmx_*.sdc constraints/top_*.sdc))
-KIT_SCRIPTS := flow/kit.tcl flow/query.tcl
+KIT_SCRIPTS := flow/kit.tcl flow/query.tcl tools/layout_hooks.tcl
 
 LANE := $(BUILD)/rmx_lane_b
 TOP := $(BUILD)/oeta_rmx
@@ -63,7 +63,7 @@ $(LANE)/floorplan/3_scan.odb: $(LANE)/floorplan.stamp
 	  $(call layout,$(@D)/run.json,flow/floorplan.tcl) > $(@D)/log.txt 2>&1
 
 $(LANE)/place.stamp: $(LANE)/floorplan/3_scan.odb FORCE
-	$(call stamp,$(LANE)/floorplan/3_scan.odb $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/place.tcl,$(VTS))
+	$(call stamp,$(LANE)/floorplan/3_scan.odb $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(VTS))
 
 $(LANE)/place/placed.def: $(LANE)/place.stamp
 	@mkdir -p $(@D)
@@ -84,7 +84,7 @@ $(LANE_VIEWS) &: $(LANE)/views.stamp
 	done
 
 $(LANE)/equiv/pass: $(LANE)/place/placed.def
-	$(call equivalence,rmx_lane_b,$(LANE)/synth,$(LANE)/place/placed.v,$(LANE)/equiv) > $(LANE)/equiv.log 2>&1
+	$(call equivalence_scan,rmx_lane_b,$(LANE)/synth,$(LANE)/place/placed.v,$(LANE)/equiv) > $(LANE)/equiv.log 2>&1
 	touch $@
 
 # oeta_rmx, with the partition as a macro
@@ -97,7 +97,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth.stamp
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/synth.v FORCE
 	$(call stamp,$(TOP)/synth/synth.v $(LANE_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/floorplan.tcl \
-	  flow/oeta_rmx_floorplan.tcl flow/oeta_rmx_grid.tcl flow/scan_swap.tcl,$(VTS))
+	  flow/oeta_rmx_floorplan.tcl flow/oeta_rmx_grid.tcl flow/oeta_rmx_supplies.tcl flow/scan_swap.tcl,$(VTS))
 
 $(TOP)/floorplan/3_scan.odb: $(TOP)/floorplan.stamp
 	@mkdir -p $(@D)
@@ -106,7 +106,7 @@ $(TOP)/floorplan/3_scan.odb: $(TOP)/floorplan.stamp
 	  $(call layout,$(@D)/run.json,flow/floorplan.tcl) > $(@D)/log.txt 2>&1
 
 $(TOP)/place.stamp: $(TOP)/floorplan/3_scan.odb FORCE
-	$(call stamp,$(TOP)/floorplan/3_scan.odb $(LANE_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/place.tcl,$(VTS))
+	$(call stamp,$(TOP)/floorplan/3_scan.odb $(LANE_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(VTS))
 
 # the partition's scan outputs are constant until its chains are stitched, so
 # its timing view has no arc to them
@@ -117,7 +117,7 @@ $(TOP)/place/placed.def: $(TOP)/place.stamp
 	  $(call layout_strict,$(@D)/run.json,flow/place.tcl,STA-9716) > $(@D)/log.txt 2>&1
 
 $(TOP)/equiv/pass: $(TOP)/place/placed.def
-	$(call equivalence,oeta_rmx,$(TOP)/synth,$(TOP)/place/placed.v,$(TOP)/equiv,$(LANE)/views/rmx_lane_b_slow.lib) > $(TOP)/equiv.log 2>&1
+	$(call equivalence_scan,oeta_rmx,$(TOP)/synth,$(TOP)/place/placed.v,$(TOP)/equiv,$(LANE)/views/rmx_lane_b_slow.lib) > $(TOP)/equiv.log 2>&1
 	touch $@
 
 # pictures of the placed levels
@@ -126,3 +126,117 @@ pictures: $(LANE)/place/placed.def $(TOP)/place/placed.def
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LANE)/place/picture.log 2>&1
 	DEF=$(TOP)/place/placed.def IMAGE=$(TOP)/place/placed.png BLOCK_LEFS=$(LANE)/views/rmx_lane_b.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(TOP)/place/picture.log 2>&1
+
+# clock tree, routing and the finished layout; both corners in one session,
+# the slow one for setup and the fast one for hold
+.PHONY: cts-lane_b route-lane_b gds-lane_b routed-views-lane_b cts-top route-top gds-top
+
+LANE_ROUTED_VIEWS := $(LANE)/final/views/rmx_lane_b.lef $(LANE)/final/views/rmx_lane_b_slow.lib \
+  $(LANE)/final/views/rmx_lane_b_typical.lib $(LANE)/final/views/rmx_lane_b_fast.lib
+KIT_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VTS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,fakeram7_64x21 fakeram7_128x64 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+
+# the kit's gds merged into the routed def, with the platform's layer map;
+# cells stay instances, and the srams, which have no layout, stay empty
+stream = klayout -zz -rd def_file=$(1) -rd out=$(2) -rd top=$(3) -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  -rd lefs="$(abspath $(KIT_LEFS) $(4))" -rd gds="$(KIT_GDS) $(5)" -r flow/stream.py
+
+cts-lane_b: $(LANE)/cts/6_cts.odb
+route-lane_b: $(LANE)/route/8_route.odb
+gds-lane_b: $(LANE)/final/rmx_lane_b.gds
+routed-views-lane_b: $(LANE_ROUTED_VIEWS)
+
+LANE_CORNERS := CORNER="SS FF" VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_FF=
+
+$(LANE)/cts.stamp: $(LANE)/place/placed.def FORCE
+	$(call stamp,$(LANE)/place/5_placed.odb $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/cts.tcl,$(VTS))
+
+$(LANE)/cts/6_cts.odb: $(LANE)/cts.stamp
+	@mkdir -p $(@D)
+	LEVEL=rmx_lane_b OUT=$(@D) PLACED_DB=$(LANE)/place/5_placed.odb SDC=constraints/rmx_lane_b_func.sdc $(LANE_CORNERS) \
+	  $(call layout,$(@D)/run.json,flow/cts.tcl) > $(@D)/log.txt 2>&1
+
+$(LANE)/route.stamp: $(LANE)/cts/6_cts.odb FORCE
+	$(call stamp,$(LANE)/cts/6_cts.odb $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/route.tcl,$(VTS))
+
+$(LANE)/route/8_route.odb: $(LANE)/route.stamp
+	@mkdir -p $(@D)
+	LEVEL=rmx_lane_b OUT=$(@D) CTS_DB=$(LANE)/cts/6_cts.odb SDC=constraints/rmx_lane_b_func.sdc $(LANE_CORNERS) \
+	  $(call layout,$(@D)/run.json,flow/route.tcl) > $(@D)/log.txt 2>&1
+
+$(LANE)/final.stamp: $(LANE)/route/8_route.odb FORCE
+	$(call stamp,$(LANE)/route/8_route.odb $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/finish.tcl,$(VTS))
+
+$(LANE)/final/final.def: $(LANE)/final.stamp
+	@mkdir -p $(@D)
+	LEVEL=rmx_lane_b OUT=$(@D) ROUTED_DB=$(LANE)/route/8_route.odb SDC=constraints/rmx_lane_b_func.sdc $(LANE_CORNERS) \
+	  $(call layout,$(@D)/run.json,flow/finish.tcl) > $(@D)/log.txt 2>&1
+
+$(LANE)/gds.stamp: $(LANE)/final/final.def FORCE
+	$(call stamp,$(LANE)/final/final.def flow/stream.py,$(VTS))
+
+$(LANE)/final/rmx_lane_b.gds: $(LANE)/gds.stamp
+	$(call stream,$(LANE)/final/final.def,$@,rmx_lane_b,,) > $(LANE)/final/stream.log 2>&1
+
+# the partition as the top sees it once routed: its tree's latency, extracted
+# wires, one session a corner
+$(LANE)/routed_views.stamp: $(LANE)/final/final.def FORCE
+	$(call stamp,$(LANE)/final/final.def $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/views.tcl,$(VTS))
+
+$(LANE_ROUTED_VIEWS) &: $(LANE)/routed_views.stamp
+	@mkdir -p $(LANE)/final/views
+	for corner in SS TT FF; do \
+	  OUT=$(LANE)/final/views PLACED_DB=$(LANE)/final/final.odb SPEF=$(LANE)/final/final.spef SDC=constraints/rmx_lane_b_func.sdc \
+	    CORNER=$$corner VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS= \
+	    $(call layout,$(LANE)/final/views/run_$$corner.json,flow/views.tcl) > $(LANE)/final/views/log_$$corner.txt 2>&1 || exit 1; \
+	done
+
+# oeta_rmx from its clock tree on, with the routed partition's views
+TOP_CORNERS := CORNER="SS FF" VTS="$(VTS)" BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef \
+  BLOCK_LIBS_SS=$(LANE)/final/views/rmx_lane_b_slow.lib BLOCK_LIBS_FF=$(LANE)/final/views/rmx_lane_b_fast.lib
+
+cts-top: $(TOP)/cts/6_cts.odb
+route-top: $(TOP)/route/8_route.odb
+gds-top: $(TOP)/final/oeta_rmx.gds
+
+# the top starts from the placed def, so that the partition takes the routed
+# abstract, whose obstructions cover every layer that its routing uses
+$(TOP)/cts.stamp: $(TOP)/place/placed.def $(LANE_ROUTED_VIEWS) FORCE
+	$(call stamp,$(TOP)/place/placed.def $(LANE_ROUTED_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/cts.tcl flow/oeta_rmx_supplies.tcl,$(VTS))
+
+$(TOP)/cts/6_cts.odb: $(TOP)/cts.stamp
+	@mkdir -p $(@D)
+	LEVEL=oeta_rmx OUT=$(@D) PLACED_DEF=$(TOP)/place/placed.def SDC=constraints/oeta_rmx_func.sdc $(TOP_CORNERS) \
+	  $(call layout,$(@D)/run.json,flow/cts.tcl) > $(@D)/log.txt 2>&1
+
+$(TOP)/route.stamp: $(TOP)/cts/6_cts.odb FORCE
+	$(call stamp,$(TOP)/cts/6_cts.odb $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/route.tcl,$(VTS))
+
+$(TOP)/route/8_route.odb: $(TOP)/route.stamp
+	@mkdir -p $(@D)
+	LEVEL=oeta_rmx OUT=$(@D) CTS_DB=$(TOP)/cts/6_cts.odb SDC=constraints/oeta_rmx_func.sdc $(TOP_CORNERS) \
+	  $(call layout,$(@D)/run.json,flow/route.tcl) > $(@D)/log.txt 2>&1
+
+$(TOP)/final.stamp: $(TOP)/route/8_route.odb FORCE
+	$(call stamp,$(TOP)/route/8_route.odb $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/finish.tcl,$(VTS))
+
+$(TOP)/final/final.def: $(TOP)/final.stamp
+	@mkdir -p $(@D)
+	LEVEL=oeta_rmx OUT=$(@D) ROUTED_DB=$(TOP)/route/8_route.odb SDC=constraints/oeta_rmx_func.sdc $(TOP_CORNERS) \
+	  $(call layout,$(@D)/run.json,flow/finish.tcl) > $(@D)/log.txt 2>&1
+
+$(TOP)/gds.stamp: $(TOP)/final/final.def $(LANE)/final/rmx_lane_b.gds FORCE
+	$(call stamp,$(TOP)/final/final.def $(LANE)/final/rmx_lane_b.gds $(LANE)/final/views/rmx_lane_b.lef flow/stream.py,$(VTS))
+
+$(TOP)/final/oeta_rmx.gds: $(TOP)/gds.stamp
+	$(call stream,$(TOP)/final/final.def,$@,oeta_rmx,$(LANE)/final/views/rmx_lane_b.lef,$(abspath $(LANE)/final/rmx_lane_b.gds)) > $(TOP)/final/stream.log 2>&1
+
+# pictures of the routed levels
+.PHONY: pictures-final
+pictures-final: $(LANE)/final/final.def $(TOP)/final/final.def
+	DEF=$(LANE)/final/final.def IMAGE=$(LANE)/final/final.png BLOCK_LEFS= \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LANE)/final/picture.log 2>&1
+	DEF=$(TOP)/final/final.def IMAGE=$(TOP)/final/final.png BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(TOP)/final/picture.log 2>&1

@@ -1,9 +1,7 @@
 # supplies
 # everything but the partition runs on the always-on VDD; the partition's
 # VDD_B pins meet the switched rail of the bumps over the north
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD_B -inst_pattern {^u_lane_b$} -pin_pattern {^VDD_B$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+source $flow/oeta_rmx_supplies.tcl
 global_connect
 # VDD_B is a secondary supply, so the always-on straps name their nets
 set_voltage_domain -power VDD -ground VSS -secondary_power VDD_B

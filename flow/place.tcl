@@ -2,6 +2,7 @@ set flow [file dirname [info script]]
 set level $::env(LEVEL)
 set out $::env(OUT)
 source $flow/kit.tcl
+source $flow/query.tcl
 set_thread_count 8
 
 read_db $::env(FLOORPLAN_DB)
@@ -35,7 +36,19 @@ global_placement -timing_driven -density $density
 write_db $out/4_global.odb
 write_def $out/4_global.def
 
+# scan chains
+# eight clk chains in each domain and the top's one pclk chain, stitched by
+# location; the partition's chains leave the top through scan_in and scan_out
+# 9 to 16
+set scan_chains [dict get {
+  rmx_lane_b {clk {0 1 2 3 4 5 6 7}}
+  oeta_rmx {clk {0 1 2 3 4 5 6 7} pclk 8}
+} $level]
+set chain_file $out/scan_chains.txt
+source $flow/scan_stitch.tcl
+
 # repair and legalize
+puts "partition outputs held to their clamps: [hold_partition_outputs]"
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -62,4 +75,4 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -
 
 # the run ends in failure on an unclocked or untimed end, a constraint that
 # matched nothing, an illegal cell or macro, or a supply pin off the grid
-check_run -last {placement power_grid clocked timed}
+stage_checks {placement power_grid clocked timed}

@@ -80,3 +80,25 @@ proc tap_bare_rows {master_name} {
   }
   puts "taps added in bare rows: $added"
 }
+
+# every net that leaves a hardened partition reaches its clamp with no cell
+# between, and the clamps keep their cells, so that repair puts no buffer on
+# the switched side of a clamp; returns the number of nets held
+proc hold_partition_outputs {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      set_dont_touch [get_nets [$net getName]]
+      incr held
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_clamp_*} [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  return $held
+}

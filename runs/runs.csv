@@ -8,3 +8,11 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 004,oeta_rmx,global placement,-27.5,-468,-5.6,0,,28373,"core sized with scan flops, 292.7 x 146.3 um"
 005,rmx_lane_b,global placement,+0.4,0,-5.9,,,10695,"24 programs a link; 22,230 cells at synthesis"
 005,oeta_rmx,global placement,-31.9,-1322,-5.6,,,27824,"24 programs a link; 57.0% utilization flat"
+006,rmx_lane_b,global placement,-4093.4,-64551,-5.9,,,,"chains stitched; 5 ns scan budgets in functional timing"
+006,rmx_lane_b,global placement,-13.0,-23.9,-5.9,,,,"false path from scan_in; refused at 8 unconstrained SI endpoints"
+006,rmx_lane_b,global placement,+2.6,0,+2.1,0,,10706,"five-cycle scan port paths, new synthesis"
+006,oeta_rmx,global placement,-51.1,-7369,-5.6,0,,27837,"chains stitched; early sign-off passes but for the pending row"
+007,rmx_lane_b,detailed route,+48.0,0,+13.4,0,0,10915,"first routed run; sign-off failed port buffers and TT clock slew"
+007,rmx_lane_b,detailed route,+46.3,0,+14.5,0,0,10913,"SRAM clock buffers and port buffers; sign-off +52.4 ps setup, +14.4 ps hold"
+008,oeta_rmx,detailed route,+63.0,0,+13.8,0,0,28152,"first routed run; finish failed the grid check (fillers on no supply)"
+008,oeta_rmx,detailed route,+46.3,0,+11.3,0,0,28152,"supplies after the placed DEF, port and SRAM clock buffers; sign-off +50.0 ps setup, +12.1 ps hold"

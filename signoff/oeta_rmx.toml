@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/oeta_rmx/synth/synth.v"
-def = "build/flow/oeta_rmx/place/placed.def"
+def = "build/flow/oeta_rmx/final/final.def"
+gds = "build/flow/oeta_rmx/final/oeta_rmx.gds"
 
 [[mode]]
 name = "func"
@@ -35,8 +36,9 @@ model = ["sim/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rmx_lane_b"
-lef = "build/flow/rmx_lane_b/views/rmx_lane_b.lef"
-lib = { slow = "build/flow/rmx_lane_b/views/rmx_lane_b_slow.lib", typical = "build/flow/rmx_lane_b/views/rmx_lane_b_typical.lib", fast = "build/flow/rmx_lane_b/views/rmx_lane_b_fast.lib" }
+lef = "build/flow/rmx_lane_b/final/views/rmx_lane_b.lef"
+lib = { slow = "build/flow/rmx_lane_b/final/views/rmx_lane_b_slow.lib", typical = "build/flow/rmx_lane_b/final/views/rmx_lane_b_typical.lib", fast = "build/flow/rmx_lane_b/final/views/rmx_lane_b_fast.lib" }
+gds = "build/flow/rmx_lane_b/final/rmx_lane_b.gds"
 
 [[timing.port]]
 name = ["*"]

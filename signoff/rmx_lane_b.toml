@@ -3,7 +3,8 @@ design = "designs/rmx_lane_b.json"
 
 [files]
 synth = "build/flow/rmx_lane_b/synth/synth.v"
-def = "build/flow/rmx_lane_b/place/placed.def"
+def = "build/flow/rmx_lane_b/final/final.def"
+gds = "build/flow/rmx_lane_b/final/rmx_lane_b.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,40 @@
+set flow [file dirname [info script]]
+set out $::env(OUT)
+source $flow/kit.tcl
+source $flow/query.tcl
+set_thread_count 8
+
+read_db $::env(CTS_DB)
+puts "partition outputs held to their clamps: [hold_partition_outputs]"
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# global route and repair on its wires
+global_route -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -congestion_report_file $out/congestion.rpt -verbose
+write_db $out/7_groute.odb
+
+set reports $out/reports
+file mkdir $reports
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/groute_summary.txt
+report_tns -digits 1 >> $reports/groute_summary.txt
+report_worst_slack -min -digits 1 >> $reports/groute_summary.txt
+report_design_area >> $reports/groute_summary.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/groute_setup.txt
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+write_db $out/8_route.odb
+
+stage_checks {placement power_grid routed route_violations}

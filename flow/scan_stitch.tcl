@@ -1,0 +1,145 @@
+# words: the level's chains as {clock {chain ..} ..} in scan_chains, and
+# chain_file for the list of chains
+
+# clock source of a net, traced back through buffers, inverters and clock gates
+proc clock_source {net} {
+  global clock_of_net
+  if {[info exists clock_of_net($net)]} { return $clock_of_net($net) }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set source [$bterm getName] }
+  }
+  if {$source eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : ""}]
+      foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        if {$input eq "" || [[$pin getMTerm] getName] eq $input} {
+          set source [clock_source [$pin getNet]]
+          break
+        }
+      }
+    }
+  }
+  set clock_of_net($net) $source
+  return $source
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block ${name}_net]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# a buffer between a chain end and its port, at the given location
+proc chain_buffer {block name input output x y} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  # repairs would otherwise turn a port's buffer into inverters
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
+set block [ord::get_db_block]
+
+# scan flops by clock
+# the first stage of each two-flop synchronizer is kept just ahead of its
+# second stage, so that no chain ends on it
+set units {}
+set flops_by_name {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { dict set flops_by_name [$inst getName] $inst }
+}
+set paired {}
+dict for {name inst} $flops_by_name {
+  set second [regsub {\.stage(\$[^.]*)?$} $name {.data_out\1}]
+  if {$second ne $name && [dict exists $flops_by_name $second]} {
+    dict set paired $name $second
+    dict set paired $second $name
+  }
+}
+dict for {name inst} $flops_by_name {
+  if {[dict exists $paired $name] && ![regexp {\.stage(\$.*)?$} $name]} continue
+  set members [list $inst]
+  if {[dict exists $paired $name]} { lappend members [dict get $flops_by_name [dict get $paired $name]] }
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  dict lappend units $clock [list $x $y $members]
+}
+
+# chains by location
+# each clock's flops are cut into upright strips of equal count, one a chain,
+# and each chain climbs the west half of its strip and comes down the east
+# half, so that it starts and ends near the south edge, where its ports are
+set chain_list [open $chain_file w]
+foreach {clock chains} $scan_chains {
+  if {![dict exists $units $clock]} { error "no scan flops on $clock" }
+  set members [lsort -integer -index 0 [dict get $units $clock]]
+  set count [llength $members]
+  set chain_count [llength $chains]
+  set start 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set end [expr {($index + 1) * $count / $chain_count}]
+    set strip [lrange $members $start [expr {$end - 1}]]
+    set start $end
+    set half [expr {[llength $strip] / 2}]
+    set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set order {}
+    foreach unit [concat $west $east] {
+      lappend order {*}[lindex $unit 2]
+    }
+
+    set chain [lindex $chains $index]
+    set scan_in [port_net $block "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$out_port getNet]
+    if {$tie_net ne "NULL"} {
+      $out_port disconnect
+      foreach iterm [$tie_net getITerms] {
+        set driver [$iterm getInst]
+        if {![string match TIELO* [[$driver getMaster] getName]]} { error "scan_out\[$chain\] is driven by [$driver getName]" }
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $tie_net
+    }
+    set scan_out [odb::dbNet_create $block "scan_out_$chain"]
+    $out_port connect $scan_out
+
+    # the first flop loads its port through a buffer, each later one the
+    # inverted output of the one before, and the last drives its port through
+    # a buffer; QN inverts at every flop
+    set first [lindex $order 0]
+    lassign [$first getLocation] x y
+    set head [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    chain_buffer $block "scan_in_${chain}_buffer" $scan_in $head $x $y
+    set previous $head
+    foreach flop $order {
+      set pin [$flop findITerm SI]
+      $pin disconnect
+      $pin connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    lassign [[lindex $order end] getLocation] x y
+    chain_buffer $block "scan_out_${chain}_buffer" $previous $scan_out $x $y
+
+    set length [llength $order]
+    puts "scan chain $chain on $clock: $length flops, [expr {$length % 2 ? "inverting" : "not inverting"}]"
+    puts $chain_list "chain $chain clock $clock length $length inverting [expr {$length % 2}]"
+    foreach flop $order {
+      puts $chain_list "  [$flop getName]"
+    }
+  }
+}
+close $chain_list
+global_connect
