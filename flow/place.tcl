@@ -32,6 +32,8 @@ foreach inst [$block getInsts] {
 }
 set density [format %.2f [expr {min(0.95, max(0.60, $cell_area / $row_area + 0.10))}]]
 puts "rows hold cells at [format %.1f [expr {100 * $cell_area / $row_area}]]%, target density $density"
+# timing-driven placement buffers nets too, so the clamps' nets are held first
+puts "partition outputs held to their clamps: [hold_partition_outputs]"
 global_placement -timing_driven -density $density
 write_db $out/4_global.odb
 write_def $out/4_global.def
@@ -48,7 +50,6 @@ set chain_file $out/scan_chains.txt
 source $flow/scan_stitch.tcl
 
 # repair and legalize
-puts "partition outputs held to their clamps: [hold_partition_outputs]"
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -87,10 +87,12 @@ proc tap_bare_rows {master_name} {
 proc hold_partition_outputs {} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
     foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      if {$net eq "NULL"} continue
       set_dont_touch [get_nets [$net getName]]
       incr held
     }
