@@ -17,3 +17,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 008,oeta_rmx,detailed route,+63.0,0,+13.8,0,0,28152,"first routed run; finish failed the grid check (fillers on no supply)"
 008,oeta_rmx,detailed route,+46.3,0,+11.3,0,0,28152,"supplies after the placed DEF, port and SRAM clock buffers; sign-off +50.0 ps setup, +12.1 ps hold"
 009,rmx_lane_b,sign-off,+50.8,0,+6.5,0,0,4108,"whole sign-off (area: cells alone): fails ir 1.50%, mutants 83.3%, unread inputs, record; 35.9 mW"
+010,oeta_rmx,sign-off,+51.8,0,+12.7,0,0,6275,"whole sign-off (area: top cells alone): fails grid and ir (no bumps), levels, record; structure and crossings then listed; 39.7 mW"

@@ -91,3 +91,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["time_count[31]", "time_count[32]", "time_count[33]", "time_count[34]", "time_count[35]", "time_count[36]", "time_count[37]", "time_count[38]", "time_count[39]", "time_count[40]", "time_count[41]"]
+reason = "the slice works in 27 MHz ticks modulo 2^24, base times 300 plus extension, to which only the base's low 22 bits contribute"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge", "u_apb.request"]
+reason = "the APB bridge's four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_reset_sync_core_seen.reset", "u_apb.u_reset_sync_core_seen.stage", "u_reset_sync.reset", "u_reset_sync.stage"]
+reason = "an outside reset, asserted at once and released through a reset synchronizer in clk, and through one in pclk so that the APB side sees the core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_reset_sync_apb.reset", "u_apb.u_reset_sync_apb.stage", "u_apb.u_reset_sync_apb_seen.reset", "u_apb.u_reset_sync_apb_seen.stage"]
+reason = "an outside reset, asserted at once and released through a reset synchronizer in pclk, and through one in clk so that the core side sees the APB reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_wdata"]
+to = ["u_apb.command_write", "u_apb.command_address", "u_apb.command_wdata"]
+reason = "held by the APB side from before the request rises until the acknowledge is seen; the core side takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.acknowledge_rdata", "u_apb.acknowledge_error"]
+to = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "held by the core side from before the acknowledge rises until the request falls; the APB side takes them only on the synchronized acknowledge"
