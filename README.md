@@ -10,40 +10,53 @@ cycle. Link B's half of the slice (the partition `rmx_lane_b`) sits on a rail
 that the line card can switch off. The block is built in ASAP7 for 850 MHz at
 SS, 0.63 V, 100 C, with 14 SRAMs, in two levels: `oeta_rmx` and `rmx_lane_b`.
 
-![oeta_rmx after global placement: the partition rmx_lane_b in the north-west, link A's buffers in the east column](doc/pictures/oeta_rmx_placed.png)
+![oeta_rmx routed: the partition rmx_lane_b in the north-west, link A's lane in the south strip and its buffers in the east column](doc/pictures/oeta_rmx_routed.png)
 
-The picture is written by `flow/picture.tcl` from the placed DEF of run 005.
+The pictures in `doc/pictures/` are written by `flow/picture.tcl` from the
+routed DEFs of commit d3a5864's flow.
 
 ## Status
 
-The RTL of both levels, its reference model and testbench, the constraints of
-every mode, and the flow through global placement of both levels are in.
-Nothing is signed off. The figures below come from commit `HEAD` unless a row
-says otherwise, and from the runs named in `runs/runs.csv`.
+Both levels are routed and streamed to GDS, and each has had one whole run of
+the sign-off command. **Nothing is signed off.** The figures come from the
+sign-off runs 009 (`rmx_lane_b`, commit 848aefe's layout) and 010
+(`oeta_rmx`, commit 9e441e9's layout) and from the project's own checks on
+the same layouts; `runs/runs.csv` lists every run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.176 ns | placed WNS +0.4 ps (`rmx_lane_b`), -31.9 ps (`oeta_rmx`), ideal clocks, estimate | 005 |
-| throughput | 106 Gb/s, 12 cycles a packet | pending the bench | |
-| decision to first beat | fixed, at most 9 cycles | 8 by design | |
-| cells | about 52,000, about 20,000 in domain B | 51,635 at synthesis; 22,230 in `rmx_lane_b` | 005 |
-| utilization | 54% | 57.0% at placement, flat | 005 |
-| outline | about twice as wide as tall | core 286.7 x 143.4 um | 005 |
-| SLVT share | at most 32% of cells | 8.0% in `rmx_lane_b` at synthesis | 001 |
-| static IR drop | 0.4% partition, 2.0% top | not yet run | |
-| unclamped nets out of domain B | 0 | not yet counted | |
+| core clock, setup at SS | 1.176 ns, all modes | +51.8 ps top, +50.8 ps partition | 010, 009 |
+| hold at FF | met, all modes | +12.7 ps top, +6.5 ps partition | 010, 009 |
+| throughput | 106 Gb/s, 12 cycles a packet | 106.6 Gb/s, 12.000 cycles a packet | 010 |
+| decision to first beat | fixed, at most 9 cycles | 8 for every one of 3,102 packets, on the RTL (`make check-latency`) | |
+| cells | about 52,000, about 20,000 in domain B | 51,641 at synthesis: 29,430 in the top, 22,211 in the partition | 010, 009 |
+| utilization | 54% | 58.1% flat (cells and SRAMs of both levels over the core) | 010 |
+| outline | about twice as wide as tall | core 286.7 x 143.4 um | 010 |
+| SLVT share | at most 32% of cells | 5.3% over both levels (`make check-vt`) | 010 |
+| unclamped nets out of domain B | 0 | 0 of 229 on the routed top (`make check-unclamped`) | 010 |
+| power-cycle simulation | link A bit for bit, no always-on flop unknown | passes on the RTL and the synthesized netlists (`make check-acceptance`) | |
+| static IR drop | 0.4% partition, 2.0% top | 1.50% partition; top not measured (no bump sources yet) | 009 |
+| power, peak workload | | 39.7 mW top, 35.9 mW partition, SRAMs as stated in the limits | 010, 009 |
 
-Open items are listed in `signoff/pending` and below.
+Open items, each also in `signoff/pending` where sign-off judges it:
 
-* The flow stops at global placement: no scan stitching, clock tree,
-  routing or GDS yet, so no sign-off check beyond the early one has run on a
-  layout.
-* The top's early sign-off has one open item: the partition's scan outputs
-  have no timing arcs until its chains are stitched.
-* Utilization at placement is 57.0%, three points over the target, and the
-  outline is fixed only at RTL freeze.
-* The power grid departs from the plan at the seam: the always-on M9 mesh
-  runs over the partition, and the bump map and IR drop are not done.
+* The power grid is laid for connectivity, not for drop: the partition's
+  drop is 1.50% against 0.4%, and the top has no bump map or
+  `power.sources` yet, so its grid and drop checks cannot run. The plan's
+  bump rules (no VDD bump over the northern part) are not yet built.
+* The partition's own mutant draw catches 25 of 30 (83.3% against 85%);
+  the top's draw passes with four survivors. Survivors are listed in runs
+  009 and 010 and need better bench runs.
+* The top's `levels` check waits for a passing whole run of the partition,
+  and neither level has a recorded run in `runs/signoff.csv`.
+* The scan ports' five-cycle paths in the functional modes are proved by the
+  partition's equivalence job; the top's equivalence job ends with no answer,
+  so at the top they rest on their written reason alone.
+* Utilization is four points over the target; the outline is fixed at RTL
+  freeze, which has not been declared.
+* The scan shift simulation through every chain, flat timing across both
+  levels and the power-cycle simulation on the routed netlists have not been
+  run.
 
 ## Use
 
@@ -51,28 +64,32 @@ The test command, which `.ci/run` runs on every landing, is
 
     make ci
 
-It runs sign-off's lock, design and bench checks at both levels, the
-partition's flow through global placement with its equivalence proof and
-floorplan check, and the early sign-off of both levels. `make` builds both
-levels through placement and their pictures; `make signoff` runs every check
-of both levels. The flow's stages are in `flow/flow.mk`, and redo a stage only
-when the content of its inputs changes.
+It runs sign-off's lock, design, bench and mutant checks at the top and the
+lock, design and bench checks of the partition, the partition's flow
+through global placement with its equivalence proof and floorplan check, and
+the early sign-off of both levels. `make` builds both levels to GDS, and
+`make signoff` runs every check of both levels; `make checks` runs the
+project's own checks (`checks/checks.mk`). The flow's stages are in
+`flow/flow.mk`, and each redoes its work only when the content of its inputs
+changes.
 
-Sign-off is the installed `signoff` command, configured in `signoff/`. The
-synthesis, layout, simulation and equivalence tools, their versions and the
-step that each runs are listed in `tools/README.rst`.
+Sign-off is the installed `signoff` command, configured in `signoff/`; only
+its SIGNOFF PASS signs the block off. The synthesis, layout, simulation and
+equivalence tools, their versions and the step that each runs are listed in
+`tools/README.rst`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface, the design review |
+| `doc/` | the specification (`plan.rst`), the interface, the design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/models/` | simulation models of the SRAM macros |
 | `tb/` | the reference model and the self-checking testbench |
+| `tests/` | benches of the project's own checks; `tests/cases/` holds their bad inputs |
 | `constraints/` | SDC by level, mode, clock and interface |
-| `flow/` | floorplan, grid, scan, placement and picture stages |
-| `tools/` | the tools' command lines and the synthesis script |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing and GDS stages |
+| `tools/` | the tools' command lines, hooks and the synthesis script |
 | `checks/` | the project's own checks |
 | `upf/` | power intent |
 | `signoff/` | sign-off configurations, locked limits and open items |
