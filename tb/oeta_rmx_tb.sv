@@ -522,6 +522,10 @@ module oeta_rmx_tb;
   longint apb_last_first;
   longint apb_last_last;
 
+  // requester outputs change after the pclk edge, as a register's would, so the
+  // pin registers still see a finished access in the cycle after pready
+  realtime drive_delay = 1.0;
+
   // one requester process serves every access, so the protocol code exists once
   bit request_write;
   bit request_raw;
@@ -555,12 +559,14 @@ module oeta_rmx_tb;
       if (!presetn) begin
         apb_last_aborted = 1'b1;
       end else begin
+        #(drive_delay);
         psel <= 1'b1;
         penable <= 1'b0;
         pwrite <= request_write;
         paddr <= request_address;
         pwdata <= request_write ? request_data : 32'($urandom);
         @(posedge pclk);
+        #(drive_delay);
         penable <= 1'b1;
         waits = 0;
       end
@@ -578,13 +584,14 @@ module oeta_rmx_tb;
           break;
         end
       end
-      psel <= 1'b0;
-      penable <= 1'b0;
       response_data = apb_last_aborted ? 32'h0 : prdata;
       response_error = apb_last_aborted ? 1'b1 : pslverr;
       apb_last_error = response_error;
       apb_last_first = first;
       apb_last_last = cycle;
+      #(drive_delay);
+      psel <= 1'b0;
+      penable <= 1'b0;
       if (model.verbose > 0)
         $display("bench: apb %s %04h %08h error %0b aborted %0b cycles %0d to %0d", request_write ? "write" : "read",
                  request_address, request_write ? request_data : response_data, response_error, apb_last_aborted, first, cycle);
@@ -781,6 +788,24 @@ module oeta_rmx_tb;
     end_of_run();
   endtask
 
+  // reads of every result entry, and writes to entries without a valid key
+  bit poking;
+  bit poke_busy;
+  int poke_lane;
+
+  task automatic cam_result_accesses();
+    poke_busy = 1'b1;
+    while (poking) begin
+      int entry;
+      entry = $urandom_range(0, 63);
+      if (entry >= 40 && $urandom_range(0, 1) == 0)
+        apb_write(lane_base(poke_lane) + 16'h100 + 16'(4 * entry), $urandom);
+      else
+        apb_check(lane_base(poke_lane) + 16'h100 + 16'(4 * entry));
+    end
+    poke_busy = 1'b0;
+  endtask
+
   // several pids of one program with their own output pids
   task automatic test_remap();
     bit [12:0] in_a [6] = '{13'h0100, 13'h0101, 13'h1FFE, 13'h0000, 13'h0ABC, 13'h0100};
@@ -824,6 +849,28 @@ module oeta_rmx_tb;
     stim.stream_gap[1] = 0;
     stim.flow_random[0] = 1'b0;
     stim.flow_random[1] = 1'b0;
+
+    // cam lookups at every slot phase meet register accesses, one link at a
+    // time so that no packet is lost to a full buffer
+    for (int link = 0; link < 2; link++) begin
+      poke_lane = link;
+      poking = 1'b1;
+      fork
+        cam_result_accesses();
+      join_none
+      for (int phase = 0; phase < 12; phase++) begin
+        longint first = slot_cycle(next_slot(cycle) + 2, phase);
+        for (int i = 0; i < 40; i++) begin
+          int f;
+          f = link == 0 ? $urandom_range(0, 5) : $urandom_range(0, 4);
+          stim.build_packet(link == 0 ? in_a[f] : in_b[f], 4'(i));
+          stim.push_built(link, link == 0 ? tid_a[f] : 4'h5, first + 12 * i);
+        end
+        wait_sources();
+      end
+      poking = 1'b0;
+      wait (!poke_busy);
+    end
     free_slot_check();
     end_of_run();
   endtask
@@ -902,12 +949,16 @@ module oeta_rmx_tb;
       end
     wait_sources();
     free_slot_check();
+
+    // every drop counter holds events when it is cleared
+    check_counters();
+    clear_counters();
     end_of_run();
   endtask
 
   // late drops under overload, deadlines passing the slot sample on every tick phase
   task automatic test_overload();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     stim.ticks = (longint'(1) << 24) * 300 - 250 + $urandom_range(0, 20);
     power_up();
     for (int lane = 0; lane < 2; lane++) begin
@@ -936,8 +987,51 @@ module oeta_rmx_tb;
       bench_fail($sformatf("overload gave only %0d equal keys between the lanes", model.ties));
     if (model.edge_offers < 20 || model.edge_lates < 20)
       bench_fail($sformatf("overload judged only %0d heads at key 0 and %0d at key -1", model.edge_offers, model.edge_lates));
+    high_programs_late();
     free_slot_check();
+    check_counters();
+    clear_counters();
     end_of_run();
+  endtask
+
+  // late heads in programs 8 and up while the other lane takes every slot, so
+  // heads eight programs lower wait behind them
+  task automatic high_programs_late();
+    for (int lane = 0; lane < 2; lane++)
+      for (int p = 12; p < PROGRAMS_PER_LINK; p++) begin
+        write_result(lane, p, 1'b1, 1'b0, p, stim.lane_out_pid(lane, p, 0));
+        write_key(lane, p, 1'b1, 4'(p), stim.lane_pid(lane, p, 0));
+      end
+    for (int round = 0; round < 4; round++) begin
+      int victim;
+      victim = round % 2;
+      wait_quiet();
+      for (int lane = 0; lane < 2; lane++)
+        for (int p = 0; p < PROGRAMS_PER_LINK; p++)
+          write_program(lane, p, 1'b1, lane != victim ? 4 - round : (p < 8 ? 400000 : (round < 2 ? p % 3 : 10 + p % 5)));
+      for (int link = 0; link < 2; link++) begin
+        stim.clear_flows(link);
+        for (int p = link == victim ? 0 : 8; p < PROGRAMS_PER_LINK; p++)
+          stim.add_flow(link, 4'(p), stim.lane_pid(link, p, 0), 0, 0);
+        stim.flow_random[link] = 1'b1;
+        stim.start_stream(link, 150);
+      end
+
+      // steps of the time count make several queued heads late at once
+      while (!stim.idle()) begin
+        wait_cycles(120);
+        if (round >= 2)
+          stim.time_jump = $urandom_range(8, 20);
+      end
+      wait_cycles(4);
+    end
+    stim.flow_random[0] = 1'b0;
+    stim.flow_random[1] = 1'b0;
+    if (model.shadowed_drops[0] < 20 || model.shadowed_drops[1] < 20)
+      bench_fail($sformatf("only %0d and %0d late drops above a waiting head eight programs lower", model.shadowed_drops[0],
+                           model.shadowed_drops[1]));
+    if (model.crowded_drops[0] < 30 || model.crowded_drops[1] < 30)
+      bench_fail($sformatf("only %0d and %0d late drops among several late heads", model.crowded_drops[0], model.crowded_drops[1]));
   endtask
 
   // one-packet queue granted or dropped in the slot in which its next packet joins
@@ -1042,7 +1136,7 @@ module oeta_rmx_tb;
   endtask
 
   task automatic test_pcr();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     stim.ticks = 64'd300 * ((64'd1 << 33) - 64'd40) - 64'd100;
     power_up();
     for (int lane = 0; lane < 2; lane++) begin
@@ -1158,8 +1252,69 @@ module oeta_rmx_tb;
     read_clock(1, 0);
     if (model.drifted_restamps < 4)
       bench_fail($sformatf("only %0d restamps used a drift", model.drifted_restamps));
+    every_clock();
     free_slot_check();
     end_of_run();
+  endtask
+
+  // Bursts start a multiple of 850 cycles apart, in which the time count steps
+  // exactly 27 times, so each pcr step sets its error exactly. An error of -1
+  // gives a drift of -1 (all ones), a power of two from 2^10 up is out of range.
+  localparam longint TIME_JUMP = 9000000;
+
+  task automatic every_clock();
+    longint start;
+    longint pcr [2][PROGRAMS_PER_LINK];
+    longint arrival_step;
+    wait_quiet();
+    for (int lane = 0; lane < 2; lane++)
+      for (int p = 0; p < PROGRAMS_PER_LINK; p++) begin
+        write_program(lane, p, 1'b1, 4000000);
+        write_result(lane, 30 + p, 1'b1, 1'b1, p, stim.lane_out_pid(lane, p, 2));
+        write_key(lane, 30 + p, 1'b1, 4'(p), stim.lane_pid(lane, p, 2));
+        pcr[lane][p] = pcr_value[lane] + 1000003 * p;
+      end
+    for (int lane = 0; lane < 2; lane++)
+      for (int p = 0; p < PROGRAMS_PER_LINK; p++)
+        read_clock(lane, p);
+
+    start = slot_cycle(next_slot(cycle) + 4, 0);
+    arrival_step = 0;
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int link = 0; link < 2; link++)
+        for (int i = 0; i < PROGRAMS_PER_LINK; i++) begin
+          int p;
+          longint error;
+          p = (5 * i) % PROGRAMS_PER_LINK;
+          error = 0;
+          if (burst > 0 && (p % 2 == burst % 2))
+            error = -1;
+          else if (burst > 0)
+            error = (longint'(1) << (10 + (p / 2 + burst) % 13)) * (p % 4 < 2 ? 1 : -1);
+          pcr[link][p] += arrival_step + error;
+          stim.build_packet(stim.lane_pid(link, p, 2), 4'(i));
+          stim.add_pcr(pcr[link][p], 1'b0);
+          stim.push_built(link, 4'(p), start + 12 * i);
+        end
+      wait_quiet();
+      for (int lane = 0; lane < 2; lane++)
+        for (int p = 0; p < PROGRAMS_PER_LINK; p++) begin
+          if (burst > 0 && !(p % 2 == burst % 2 ? model.clock_count[lane][p] == 2 && model.clock_drift[lane][p] == -1
+                                                 : model.clock_count[lane][p] == 1 && model.clock_drift[lane][p] == 0))
+            bench_fail($sformatf("burst %0d left lane %0d program %0d at count %0d drift %0d", burst, lane, p,
+                                 model.clock_count[lane][p], model.clock_drift[lane][p]));
+          read_clock(lane, p);
+        end
+
+      stim.time_jump = TIME_JUMP;
+      while (stim.time_jump != 0)
+        @(negedge clk);
+      arrival_step = TIME_JUMP;
+      while (start < cycle + 100) begin
+        start += 850;
+        arrival_step += 27;
+      end
+    end
   endtask
 
   // core reset in mid-traffic, during an apb write and with the handshake idle
@@ -1468,7 +1623,7 @@ module oeta_rmx_tb;
     bit [15:0] unmapped [18] = '{16'h002C, 16'h004C, 16'h0054, 16'h0100, 16'h0FFC, 16'h1280, 16'h12FC, 16'h1380,
                                  16'h13FC, 16'h1400, 16'h1FFC, 16'h2280, 16'h2380, 16'h2400, 16'h3000, 16'h8000,
                                  16'hFFFC, 16'h23FC};
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     power_up();
     apb_check(16'h0000);
     apb_check(16'h0004);
@@ -1532,6 +1687,16 @@ module oeta_rmx_tb;
     stim.start_stream(0, 10);
     wait_quiet();
     check_counters();
+
+    // a key written last before isolation is cleared with the rest of link b
+    for (int entry = 0; entry < CAM_ENTRIES; entry++) begin
+      write_key(1, entry, 1'b1, 4'(entry), 13'h1A00 + 13'(entry));
+      isolate_request = 1'b1;
+      wait_cycles(34);
+      isolate_request = 1'b0;
+      wait_cycles(20);
+      apb_check(16'h2000 + 16'(4 * entry));
+    end
 
     // status with link b isolated
     isolate_request = 1'b1;

@@ -282,6 +282,8 @@ package rmx_model_pkg;
 
     // statistics
     int late_drops [LINKS];
+    int shadowed_drops [LINKS];
+    int crowded_drops [LINKS];
     int restamps;
     int drifted_restamps;
     int zeroed_beats;
@@ -644,6 +646,7 @@ package rmx_model_pkg;
       rmx_packet packet;
       bit [23:0] key;
       int index;
+      int late_count = 0;
       offer_program[lane] = -1;
       offer_key[lane] = '0;
       offer_drift[lane] = 0;
@@ -659,6 +662,7 @@ package rmx_model_pkg;
           if (key == 24'hFFFFFF)
             edge_lates++;
           if (key[23]) begin
+            late_count++;
             if (late_program[lane] < 0)
               late_program[lane] = p;
           end else if (offer_program[lane] < 0 || key < offer_key[lane]) begin
@@ -690,6 +694,10 @@ package rmx_model_pkg;
         free_at[lane].push(s + 6);
         lane_count(lane, COUNT_LATE, s + 4);
         late_drops[lane]++;
+        if (late_count > 1)
+          crowded_drops[lane]++;
+        if (late_program[lane][3] && queue[lane * PROGRAMS_PER_LINK + late_program[lane] - 8].size() > 0)
+          shadowed_drops[lane]++;
       end
     endfunction
 
@@ -1232,6 +1240,8 @@ package rmx_model_pkg;
                name, slots_done, packets_sent, nulls_sent, late_drops[0], late_drops[1], restamps, drifted_restamps, ties, zeroed_beats);
       $display("%s: heads with key 0 %0d, with key -1 %0d, link b heads lost to isolation before a decision %0d", name, edge_offers, edge_lates,
                isolated_offers);
+      $display("%s: late drops among several late heads %0d %0d, above a waiting head eight programs lower %0d %0d", name,
+               crowded_drops[0], crowded_drops[1], shadowed_drops[0], shadowed_drops[1]);
     endfunction
 
   endclass
