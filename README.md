@@ -44,9 +44,11 @@ Open items, each also in `signoff/pending` where sign-off judges it:
   drop is 1.50% against 0.4%, and the top has no bump map or
   `power.sources` yet, so its grid and drop checks cannot run. The plan's
   bump rules (no VDD bump over the northern part) are not yet built.
-* The partition's own mutant draw catches 25 of 30 (83.3% against 85%);
-  the top's draw passes with four survivors. Survivors are listed in runs
-  009 and 010 and need better bench runs.
+* The partition's own mutant draw caught 25 of 30 in run 009 (83.3%
+  against 85%). The top's draw, after the bench's later runs, catches 29 of
+  30 and 18 of 20; its three survivors (a clamp on lane B's read data and two
+  register-window controls) change nothing that the ports show, which only
+  the power-cycle netlist simulation can probe.
 * The top's `levels` check waits for a passing whole run of the partition,
   and neither level has a recorded run in `runs/signoff.csv`.
 * The scan ports' five-cycle paths in the functional modes are proved by the
