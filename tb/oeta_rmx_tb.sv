@@ -875,9 +875,55 @@ module oeta_rmx_tb;
     end_of_run();
   endtask
 
+  // each cam entry of both lanes hit once, then missed once its key is disabled
+  function automatic bit [12:0] entry_pid(int entry);
+    return 13'(13'h0800 + 13'h0011 * entry);
+  endfunction
+
+  task automatic send_entries(bit other_stream);
+    for (int entry = 0; entry < CAM_ENTRIES; entry++)
+      for (int link = 0; link < 2; link++) begin
+        stim.build_packet(entry_pid(entry), 4'(entry));
+        stim.push_built(link, 4'(entry), 0);
+        if (other_stream) begin
+          stim.build_packet(entry_pid(entry), 4'(entry));
+          stim.push_built(link, 4'(entry + 5), 0);
+        end
+      end
+    wait_quiet();
+  endtask
+
+  task automatic every_entry();
+    longint unknown_a;
+    longint unknown_b;
+    wait_quiet();
+    for (int lane = 0; lane < 2; lane++)
+      for (int entry = 0; entry < CAM_ENTRIES; entry++) begin
+        write_result(lane, entry, 1'b1, 1'b0, entry % 4, 13'(13'h1400 + 13'h0400 * lane + 13'(3 * entry)));
+        write_key(lane, entry, 1'b1, 4'(entry), entry_pid(entry));
+      end
+    unknown_a = model.counter_total(COUNT_UNKNOWN);
+    unknown_b = model.counter_total(7 + COUNT_UNKNOWN);
+    send_entries(1'b1);
+    if (model.counter_total(COUNT_UNKNOWN) != unknown_a + CAM_ENTRIES ||
+        model.counter_total(7 + COUNT_UNKNOWN) != unknown_b + CAM_ENTRIES)
+      bench_fail("every-entry pass with valid keys did not drop exactly the packets of other streams");
+
+    // a key written valid and then rewritten invalid matches nothing
+    for (int lane = 0; lane < 2; lane++)
+      for (int entry = 0; entry < CAM_ENTRIES; entry++)
+        write_key(lane, entry, 1'b0, 4'(entry), entry_pid(entry));
+    unknown_a = model.counter_total(COUNT_UNKNOWN);
+    unknown_b = model.counter_total(7 + COUNT_UNKNOWN);
+    send_entries(1'b0);
+    if (model.counter_total(COUNT_UNKNOWN) != unknown_a + CAM_ENTRIES ||
+        model.counter_total(7 + COUNT_UNKNOWN) != unknown_b + CAM_ENTRIES)
+      bench_fail("every-entry pass with disabled keys did not drop every packet as unknown pid");
+  endtask
+
   // framing errors, cam misses, disabled entries and unconfigured programs
   task automatic test_framing();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 90000;
     power_up();
     for (int lane = 0; lane < 2; lane++) begin
       configure_lane(lane, 4, 1, 2000, 100);
@@ -949,6 +995,7 @@ module oeta_rmx_tb;
       end
     wait_sources();
     free_slot_check();
+    every_entry();
 
     // every drop counter holds events when it is cleared
     check_counters();
