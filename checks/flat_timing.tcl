@@ -1,0 +1,198 @@
+set checks [file dirname [info script]]
+set started [clock milliseconds]
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+file mkdir $out
+set figures [dict create wns - tns - whs - ths - unconstrained -]
+
+# one line for the summary, one for the log, and the exit status
+proc finish {ok message} {
+  global mode corner out started figures
+  # the layout tool's run record ends by the checks named here; left to
+  # itself it also counts the unread inputs as untimed and ends unchecked
+  if {$ok} {
+    stage_checks {setup hold}
+  }
+  set seconds [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]]
+  set verdict [expr {$ok ? "PASS" : "FAIL"}]
+  set result [open $out/result.txt w]
+  puts $result [join [list $mode $corner $verdict {*}[dict values $figures] $seconds] "\t"]
+  close $result
+  puts "$verdict  flat timing $mode $corner: $message ($seconds s)"
+  exit [expr {!$ok}]
+}
+
+proc worst_paths {delay count} {
+  set rows {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    lappend rows [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]]]
+  }
+  return [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
+}
+
+proc worst_slack_of {delay args} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
+  set slacks [lmap end $ends { get_property $end slack }]
+  if {[llength $slacks] == 0} { return "none" }
+  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
+}
+
+# inputs
+if {[llength $corner] != 1} {
+  finish 0 "one corner a session, got '$corner'"
+}
+foreach name {TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    finish 0 "$name: no file [expr {[info exists ::env($name)] ? $::env($name) : {}}]"
+  }
+}
+
+if {[catch {
+  source $checks/../flow/kit.tcl
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+  set_thread_count $threads
+
+  # both levels, the partition by its routed netlist
+  read_verilog $::env(LANE_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design -hier oeta_rmx
+} message]} {
+  finish 0 "link failed: $message"
+}
+set partition [get_cells -quiet u_lane_b]
+if {[llength $partition] != 1 || ![get_property $partition is_hierarchical]
+    || [get_property $partition ref_name] ne "rmx_lane_b"} {
+  finish 0 "u_lane_b is not bound to the netlist of rmx_lane_b"
+}
+set boxes {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq "NULL"} {
+    lappend boxes "[get_full_name $cell] ([get_property $cell ref_name])"
+  }
+}
+if {[llength $boxes] > 0} {
+  finish 0 "[llength $boxes] instances have no timing view: [lrange $boxes 0 4]"
+}
+set lane_count [llength [get_cells u_lane_b/*]]
+if {$lane_count == 0} {
+  finish 0 "u_lane_b is bound to an empty module"
+}
+puts "linked: $lane_count instances in u_lane_b"
+
+# parasitics, constraints, parasitics again
+# the constraints choose each port's reference register from extracted clock
+# arrivals, so the wires come first; once an arrival has been asked for, a
+# later set_load reaches the timer only through a fresh read of the wires
+proc read_wires {} {
+  read_spef $::env(TOP_SPEF)
+  read_spef -path u_lane_b $::env(LANE_SPEF)
+}
+if {[catch {
+  read_wires
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_operating_conditions -analysis_type on_chip_variation
+  read_wires
+} message]} {
+  finish 0 "parasitics or constraints could not be read: $message"
+}
+if {[llength [all_clocks]] == 0} {
+  finish 0 "the constraints define no clock"
+}
+
+if {[catch {
+  # annotation
+  # drivers whose output is left open, such as unused carry outputs, have no
+  # wires and count as unannotated, so only drivers with loads fail
+  report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+  set report [open $out/annotation.rpt]
+  set text [read $report]
+  close $report
+  if {![regexp {Found (\d+) unannotated drivers?} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers?} $text -> partial]} {
+    error "unparsed annotation report $out/annotation.rpt"
+  }
+  set loaded {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
+      lappend loaded $name
+    }
+  }
+  puts "parasitics: $unannotated drivers without wires and $partial in part, [llength $loaded] of these with loads"
+  if {[llength $loaded] > 0 || $partial > 0} {
+    finish 0 "$unannotated drivers without wires and $partial in part, [llength $loaded] of these with loads, so a parasitics file does not match its netlist: [lrange $loaded 0 4]"
+  }
+
+  # slack
+  dict set figures wns [format %.1f [worst_slack -max]]
+  dict set figures tns [format %.1f [total_negative_slack -max]]
+  dict set figures whs [format %.1f [worst_slack -min]]
+  dict set figures ths [format %.1f [total_negative_slack -min]]
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 > $out/setup.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 > $out/hold.rpt
+  set paths [open $out/paths.txt w]
+  foreach {delay check} {max setup min hold} {
+    puts "worst $check paths (slack ps, start, end)"
+    foreach row [worst_paths $delay 5] {
+      puts [format "  %8.1f  %s  ->  %s" {*}$row]
+      puts $paths [join [list $mode $corner $check {*}$row] "\t"]
+    }
+  }
+  close $paths
+
+  # slack by side of the partition edge
+  set lane_cells [get_cells u_lane_b/*]
+  set lane_inputs [get_pins u_lane_b/* -filter "direction == input"]
+  set lane_outputs [get_pins u_lane_b/* -filter "direction == output"]
+  foreach {delay check} {max setup min hold} {
+    puts [format "%-5s slack inside u_lane_b %s, into it %s, out of it %s" $check \
+      [worst_slack_of $delay -from $lane_cells -to $lane_cells] \
+      [worst_slack_of $delay -through $lane_inputs -to $lane_cells] \
+      [worst_slack_of $delay -from $lane_cells -through $lane_outputs]]
+  }
+
+  # unconstrained endpoints
+  check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
+  set report [open $out/unconstrained.rpt]
+  set text [string trim [read $report]]
+  close $report
+  set names [lmap line [lrange [split $text "\n"] 1 end] { string trim $line }]
+  if {$text eq ""} {
+    set unconstrained 0
+  } elseif {![regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.} $text -> unconstrained]
+      || $unconstrained != [llength $names]} {
+    error "unparsed report $out/unconstrained.rpt"
+  }
+  dict set figures unconstrained $unconstrained
+  puts "unconstrained endpoints: $unconstrained [lrange $names 0 19]"
+
+  # an input that drives nothing has no path to time; any other untimed end
+  # is a gap in the constraints
+  set untimed {}
+  foreach name $names {
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} continue
+    lappend untimed $name
+  }
+  if {[llength $untimed] > 0} {
+    finish 0 "[llength $untimed] unconstrained endpoints other than unread inputs: [lrange $untimed 0 9]"
+  }
+} message]} {
+  finish 0 "timing failed: $message"
+}
+
+# verdict
+set wns [dict get $figures wns]
+set whs [dict get $figures whs]
+set line "setup WNS $wns ps, TNS [dict get $figures tns] ps, hold WHS $whs ps, THS [dict get $figures ths] ps, $unconstrained unconstrained endpoints"
+if {![string is double -strict $wns] || ![string is double -strict $whs] || abs($wns) > 1e6 || abs($whs) > 1e6} {
+  finish 0 "no path was timed: $line"
+}
+finish [expr {$wns >= 0 && $whs >= 0}] $line

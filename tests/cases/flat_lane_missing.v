@@ -1,0 +1,3 @@
+module rmx_lane_a_only (clk);
+  input clk;
+endmodule
