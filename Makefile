@@ -1,6 +1,8 @@
 # the layout stages and the tools' command lines
 include flow/flow.mk
 include checks/checks.mk
+include checks/flat.mk
+include checks/scan.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 
@@ -17,8 +19,11 @@ ci-function:
 	signoff run signoff/oeta_rmx.toml --only lock,design,bench,mutants -j 6 --out $(CI)/oeta_rmx
 	signoff run signoff/rmx_lane_b.toml --only lock,design,bench --out $(CI)/rmx_lane_b
 
-ci-flow: place-lane_b equiv-lane_b
+ci-flow: place-lane_b equiv-lane_b place-top
 	python3 checks/floorplan_check.py --level rmx_lane_b --def $(LANE)/place/placed.def
+	python3 checks/floorplan_check.py --level oeta_rmx --def $(TOP)/place/placed.def \
+	  --lef $(LANE)/views/rmx_lane_b.lef --partition-def $(LANE)/place/placed.def
+	$(MAKE) --no-print-directory check-bumps
 
 ci-early: place-lane_b synth-top
 	signoff run signoff/rmx_lane_b.toml --early $(LANE)/place/placed.def --out $(CI)/rmx_lane_b.early
