@@ -55,7 +55,10 @@ block's northern part belongs to VDD_B, so no VDD bump may be placed there:
 the always-on north-east corner takes VDD from the southern bumps through the
 M8 and M9 mesh. Bumps are on a 40 um grid, supply and ground alternating, and
 the grid's offset keeps every seam between VDD and VDD_B midway between bump
-rows or columns.
+rows or columns. The map, with each bump's position and net, is the comment
+block of ``signoff/oeta_rmx_bumps.toml``; the three supply bumps over the
+north-east corner must be left unconnected to VDD. The top's M9 straps are
+1.8 um wide, so a pad of 16 um covers two straps of its own net.
 
 Views
 -----

@@ -337,8 +337,12 @@ between it and the west edge holds link B's pin registers and the
 in a south strip under the partition; link A's buffers stand in an east
 column against the south edge in two facing pairs; the scheduler, clamps and
 output stage fill the north-east corner. Buffer macros keep their pin edge
-vertical and face the output stage. The sizes follow from the first
-synthesis and are derived in the floorplan scripts.
+vertical and face the output stage.
+
+The outline was fixed at RTL freeze: a core of 297.54 x 148.77 um (551 rows of
+5,510 sites) inside a margin of two rows, for a die of 298.62 x 149.85 um. The
+routed cells and SRAMs of both levels, 23,900 um2 in the sign-off runs 009
+and 010, fill 54% of it. The partition's outline stays 160.0 x 94.2 um.
 
 Clocking
 --------
@@ -353,15 +357,73 @@ Power
 -----
 
 VDD is always on, VDD_B is switched, VSS is shared and joined in metal across
-the seam. Each domain has M1 rails and straps up to M7; M8 and M9 form the
-mesh under the bumps, which are on a 40 um grid, supply and ground alternating.
-The package gives every supply bump over the block's northern part to VDD_B,
-so no such bump connects to VDD: the always-on north-east corner is fed from
-the southern VDD bumps through M8 and M9, and sign-off feeds VDD at those bumps
-alone. The bump grid's offset puts every seam between VDD and VDD_B midway
-between bump rows or columns. The static drop limit is 0.4% in the partition and 2.0% at the top, 2.4% in
-all, which is the requirement's 3% at 1.25 times the peak workload because
-static drop scales with current.
+the seam. Each domain has M1 and M2 rails and straps up to M7; M8 and M9 form
+the mesh under the bumps. The static drop limit is 0.4% in the partition and
+2.0% at the top, 2.4% in all, which is the requirement's 3% at 1.25 times the
+peak workload because static drop scales with current.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - layer
+     - straps (width, pitch of a supply and ground pair)
+     - where
+   * - M1, M2
+     - rails on every row
+     - both levels
+   * - M5
+     - 0.12 um, 1.8 um
+     - both levels; over SRAMs 1.08 um, over the CAM's result SRAM 0.54 um
+   * - M6
+     - 0.288 um, 5.4 um
+     - both levels; over SRAMs 2.7 um, over the CAM's result SRAM 0.9 um
+   * - M7
+     - 0.544 um, 10.8 um
+     - both levels; the partition's pins; over link A's CAM result SRAM
+       2.7 um
+   * - M8, M9
+     - 1.8 um, 5.714 um (seven pairs a bump pitch)
+     - top; VDD_B and VSS over the partition, VDD and VSS elsewhere
+
+Most of a row's drop lies in the via stacks from the rails to M5 and in the
+few straps over each SRAM, whose current enters through its M4 pin bars, so
+those are the dense layers. The CAM's result SRAM is 5.5 um wide, narrower
+than the M7 pitch.
+
+Bumps stand on a 40 um grid, supply and ground alternating like a
+checkerboard. Bump columns stand 20 um inside the partition's west and east
+edges (it is exactly four pitches wide) and rows 20 um above and below its
+south edge, so every seam between VDD and VDD_B lies midway between two
+columns or rows. The package gives every supply bump over the block's
+northern part, above the seam, to VDD_B, so no such bump connects to VDD. The
+always-on north-east corner is fed from the southern VDD bumps through M8 and
+M9, and the three supply bumps above it connect to no metal of this block.
+Under each bump column and row the supply strap of the mesh lies a quarter
+pair west or south of its centre and the ground strap a quarter pair east or
+north, so every bump sits on straps of its own net. Sign-off feeds each
+supply at its bumps alone, at the points where the M9 straps of the bump's
+net lie wholly under the pad, which is taken as 16 um across;
+``flow/bumps.py`` writes the map and these points from the layout into
+``signoff/oeta_rmx_bumps.toml``, and CI compares that file with the placed
+layout.
+
+.. list-table:: Bump map of the fixed outline
+   :header-rows: 1
+
+   * - net
+     - bumps
+   * - VDD
+     - 4, on the southern row
+   * - VDD_B
+     - 4, over the partition
+   * - VSS
+     - 10
+   * - none
+     - 3 supply bumps of the switched rail over the north-east corner
+
+The two meshes' VSS straps lie on the same tracks and stop at the
+partition's halo; the grid script redraws each pair that meets across a seam
+as one strap, while the VDD and VDD_B straps stay at least 2 um apart.
 
 Test
 ----

@@ -120,6 +120,18 @@ $(TOP)/equiv/pass: $(TOP)/place/placed.def
 	$(call equivalence_scan,oeta_rmx,$(TOP)/synth,$(TOP)/place/placed.v,$(TOP)/equiv,$(LANE)/views/rmx_lane_b_slow.lib) > $(TOP)/equiv.log 2>&1
 	touch $@
 
+# the bump map and the supply feed points that sign-off takes from it; the
+# mesh under the bumps is drawn with the floorplan, so the placed layout serves
+BUMPS := signoff/oeta_rmx_bumps.toml
+.PHONY: bumps check-bumps
+bumps: $(TOP)/place/placed.def $(LANE_VIEWS)
+	python3 flow/bumps.py $(TOP)/place/placed.def --partition-lef $(LANE)/views/rmx_lane_b.lef --out $(BUMPS)
+
+# the committed map must be the one that the layout gives
+check-bumps: $(TOP)/place/placed.def $(LANE_VIEWS)
+	python3 flow/bumps.py $(TOP)/place/placed.def --partition-lef $(LANE)/views/rmx_lane_b.lef --out $(TOP)/place/bumps.toml
+	cmp $(TOP)/place/bumps.toml $(BUMPS)
+
 # pictures of the placed levels
 pictures: $(LANE)/place/placed.def $(TOP)/place/placed.def
 	DEF=$(LANE)/place/placed.def IMAGE=$(LANE)/place/placed.png BLOCK_LEFS= \

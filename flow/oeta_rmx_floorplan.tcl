@@ -6,12 +6,13 @@ lassign [master_size rmx_lane_b] partition_width partition_height
 set halo 2.0
 
 # outline
-# the core holds all cells and srams of both domains at 54%, twice as wide as
-# tall; a margin of two rows keeps the rails inside the die
-set core_area [expr {($cell_area + $macro_area) / 0.54}]
-set rows [expr {int(ceil(sqrt($core_area / 2) / $row_height))}]
+# fixed at RTL freeze: 2:1, and the routed cells and srams of both levels,
+# 23,900 um2 in runs 009 and 010, fill 54% of it; the synthesized cells grow
+# about 20% through scan, the trees and repair, so the core is no longer
+# sized from them; a margin of two rows keeps the rails inside the die
+set rows 551
+set sites 5510
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil(2 * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set margin [expr {2 * $row_height}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin

@@ -1,4 +1,4 @@
-include = "signoff/oeta_rmx.limits.toml"
+include = ["signoff/oeta_rmx.limits.toml", "signoff/oeta_rmx_bumps.toml"]
 design = "design.json"
 
 [files]
