@@ -11,7 +11,7 @@ comma := ,
 
 .PHONY: checks check-unclamped check-vt check-utilization check-latency check-throughput \
   check-four-state check-four-state-rtl check-four-state-gates \
-  check-acceptance check-acceptance-rtl check-acceptance-gates check-skew-lane_b check-skew-top check-cases
+  check-acceptance check-acceptance-rtl check-acceptance-gates check-acceptance-routed check-skew-lane_b check-skew-top check-cases
 
 checks: check-unclamped check-vt check-utilization check-latency check-throughput check-four-state check-acceptance
 
@@ -94,7 +94,7 @@ ACCEPTANCE_RESULTS := cycles,power cycles,power off reaches the clamps,power seq
 ACCEPTANCE_ISOLATE := +test=isolate
 ACCEPTANCE_WORKLOAD := +test=workload +power_after=300 +power_cycles=900
 
-check-acceptance: check-acceptance-rtl check-acceptance-gates
+check-acceptance: check-acceptance-rtl check-acceptance-gates check-acceptance-routed
 
 check-acceptance-rtl:
 	python3 checks/power_hooks.py --partition rtl/rmx_lane_b.sv --flops $(TOP)/synth/synth.v --rtl \
@@ -106,6 +106,11 @@ check-acceptance-gates: $(GATE_MODELS)
 	python3 checks/power_hooks.py --partition $(GATE_LANE) --flops $(GATE_TOP) --out $(CHECKS)/acceptance_gates/rmx_power_hooks.svh
 	$(call check_simulation,$(CHECKS)/acceptance_gates/isolate,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate_gates)
 	$(call check_simulation,$(CHECKS)/acceptance_gates/workload,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_RESULTS),simulate_gates)
+
+# the same on the routed netlists of both levels
+check-acceptance-routed:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-gates CHECKS=$(CHECKS)/routed \
+	  GATE_TOP=$(TOP)/final/final.v GATE_LANE=$(LANE)/final/final.v
 
 # skew and insertion delay after the clock tree, both corners in one session
 check-skew-lane_b:
