@@ -1,0 +1,17 @@
+name,figure,value
+rmx_lane_b,bench_cycles_per_packet,12
+rmx_lane_b,bench_window_end_ns,34970.7
+rmx_lane_b,bench_window_start_ns,26502.3
+rmx_lane_b,cell_area_um2,4071.22
+rmx_lane_b,core_area_um2,14803.6
+rmx_lane_b,die_area_um2,15077
+rmx_lane_b,excepted_endpoints,32
+rmx_lane_b,exceptions,8
+rmx_lane_b,hold_slack_ns,0.011709
+rmx_lane_b,multicycles,9
+rmx_lane_b,period_ns,1.176
+rmx_lane_b,power_mw,35.8985
+rmx_lane_b,setup_slack_ns,0.036516
+rmx_lane_b,synth_cells,22211
+rmx_lane_b,timed_endpoints,22494
+rmx_lane_b,wire_length_um,225467
