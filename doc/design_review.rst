@@ -95,14 +95,17 @@ or run that covers it. Bench runs are named by their plusargs.
        thin M8 and M9 mesh at the top too little.
      - minor
      - 0.4% in the partition and 2.0% at the top.
-     - sign-off ir at both levels, fed at the bumps (not yet run)
+     - sign-off ir at both levels, the top fed at the bumps: 0.30% in the
+       partition, 1.43%, 0.93% and 1.21% on VDD, VDD_B and VSS at the top
+       (runs 011 and 012)
    * - 10
      - Bump columns at x = 20 + 40 *k* put a bump on the seam, touching VDD
        and VDD_B straps.
      - minor
      - The bump grid's offset puts every seam midway between bump rows or
        columns.
-     - bump source list; routing and LVS shorts at the top (not yet run)
+     - the bump map of ``flow/bumps.py``, held against the placed layout in
+       CI; routing and LVS shorts at the top
    * - 11
      - Link A's buffers at R0 or MY put their read pins 88 um from the output
        stage; the default 10 um halo did not fit 84 um macros in the
@@ -132,7 +135,8 @@ or run that covers it. Bench runs are named by their plusargs.
      - No supply bump over the northern part carries VDD. The always-on
        north-east corner is fed from the southern VDD bumps through M8 and
        M9, and static drop is checked with those sources alone.
-     - sign-off ir at the top with the package's bump map (not yet run)
+     - sign-off ir at the top with the package's bump map: VDD 1.43%, worst
+       in the north-east corner (run 012)
    * - R2
      - A packet that joined while its program's only packet was dropped as
        late was written into the dropped packet's link word and lost, with
