@@ -19,7 +19,7 @@ ci-function:
 	signoff run signoff/oeta_rmx.toml --only lock,design,bench,mutants -j 6 --out $(CI)/oeta_rmx
 	signoff run signoff/rmx_lane_b.toml --only lock,design,bench --out $(CI)/rmx_lane_b
 
-ci-flow: place-lane_b equiv-lane_b place-top
+ci-flow: place-lane_b equiv-lane_b place-top equiv-top
 	python3 checks/floorplan_check.py --level rmx_lane_b --def $(LANE)/place/placed.def
 	python3 checks/floorplan_check.py --level oeta_rmx --def $(TOP)/place/placed.def \
 	  --lef $(LANE)/views/rmx_lane_b.lef --partition-def $(LANE)/place/placed.def

@@ -84,7 +84,7 @@ $(LANE_VIEWS) &: $(LANE)/views.stamp
 	done
 
 $(LANE)/equiv/pass: $(LANE)/place/placed.def
-	$(call equivalence_scan,rmx_lane_b,$(LANE)/synth,$(LANE)/place/placed.v,$(LANE)/equiv) > $(LANE)/equiv.log 2>&1
+	$(call equivalence_scan,rmx_lane_b,$(LANE)/synth,$(LANE)/place/placed.v,$(LANE)/equiv,,clk) > $(LANE)/equiv.log 2>&1
 	touch $@
 
 # oeta_rmx, with the partition as a macro
@@ -117,8 +117,22 @@ $(TOP)/place/placed.def: $(TOP)/place.stamp
 	  $(call layout_strict,$(@D)/run.json,flow/place.tcl,STA-9716) > $(@D)/log.txt 2>&1
 
 $(TOP)/equiv/pass: $(TOP)/place/placed.def
-	$(call equivalence_scan,oeta_rmx,$(TOP)/synth,$(TOP)/place/placed.v,$(TOP)/equiv,$(LANE)/views/rmx_lane_b_slow.lib) > $(TOP)/equiv.log 2>&1
+	$(call equivalence_scan,oeta_rmx,$(TOP)/synth,$(TOP)/place/placed.v,$(TOP)/equiv,$(LANE)/views/rmx_lane_b_slow.lib,clk pclk) > $(TOP)/equiv.log 2>&1
 	touch $@
+
+# the same job must catch each fault that a case plants in the placed netlist:
+# a clamp gate changed, and a clock gate rebuilt from a logic gate
+FAULTS := $(TOP)/equiv_faults
+
+.PHONY: equiv-top-faults
+equiv-top-faults: $(TOP)/place/placed.def tests/cases/equiv_clamp_or.sed tests/cases/equiv_clock_gate_oa21.pl
+	@mkdir -p $(FAULTS)
+	sed -f tests/cases/equiv_clamp_or.sed $(TOP)/place/placed.v > $(FAULTS)/clamp_or.v
+	test "$$(diff $(TOP)/place/placed.v $(FAULTS)/clamp_or.v | grep -c '^>')" -eq 1
+	$(call equivalence_scan_differs,oeta_rmx,$(TOP)/synth,$(FAULTS)/clamp_or.v,$(FAULTS)/clamp_or,$(LANE)/views/rmx_lane_b_slow.lib,clk pclk) > $(FAULTS)/clamp_or.log 2>&1
+	perl -0p tests/cases/equiv_clock_gate_oa21.pl $(TOP)/place/placed.v > $(FAULTS)/clock_gate_oa21.v
+	test "$$(diff $(TOP)/place/placed.v $(FAULTS)/clock_gate_oa21.v | grep -c '^>')" -eq 4
+	$(call equivalence_scan_not_plain,oeta_rmx,$(TOP)/synth,$(FAULTS)/clock_gate_oa21.v,$(FAULTS)/clock_gate_oa21,$(LANE)/views/rmx_lane_b_slow.lib,clk pclk) > $(FAULTS)/clock_gate_oa21.log 2>&1
 
 # the bump map and the supply feed points that sign-off takes from it; the
 # mesh under the bumps is drawn with the floorplan, so the placed layout serves
