@@ -20,4 +20,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 010,oeta_rmx,sign-off,+51.8,0,+12.7,0,0,6275,"whole sign-off (area: top cells alone): fails grid and ir (no bumps), levels, record; structure and crossings then listed; 39.7 mW"
 011,rmx_lane_b,detailed route,+32.7,0,+12.5,0,0,4071,"grid sized for drop (M5 at 1.8 um, straps over each SRAM); sign-off ir 0.30% VDD_B, 0.24% VSS"
 012,oeta_rmx,detailed route,+44.3,0,+5.5,0,0,6276,"fixed outline 297.5 x 148.8 um, 54.3% flat; mesh under the bumps; sign-off ir VDD 1.43%, VDD_B 0.93%, VSS 1.21%"
-013,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"whole sign-off (area: cells alone): 27 passed; record failed on its now obsolete pending row; 35.9 mW; mutants 90%"
+013,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"whole sign-off with --record (area: cells alone): 27 passed; record failed on its now obsolete pending row; 35.9 mW; mutants 90%"
+014,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"whole sign-off (area: cells alone): SIGNOFF PASS, 28 passed; mutants 90%, ir 0.30%, coverage 99.8% / 99.7%"
