@@ -112,7 +112,9 @@ check-acceptance-routed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-gates CHECKS=$(CHECKS)/routed \
 	  GATE_TOP=$(TOP)/final/final.v GATE_LANE=$(LANE)/final/final.v
 
-# skew and insertion delay after the clock tree, both corners in one session
+# skew and insertion delay after the clock tree, both corners in one session;
+# the top's tree was built against the routed partition's views, so those
+# stand in for the partition here too
 check-skew-lane_b:
 	@mkdir -p $(CHECKS)/skew_lane_b
 	DB=$(SKEW_LANE_DB) SDC=constraints/rmx_lane_b_func.sdc CORNER="SS FF" VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_FF= \
@@ -121,8 +123,8 @@ check-skew-lane_b:
 
 check-skew-top:
 	@mkdir -p $(CHECKS)/skew_top
-	DB=$(SKEW_TOP_DB) SDC=constraints/oeta_rmx_func.sdc CORNER="SS FF" VTS="$(VTS)" BLOCK_LEFS=$(LANE)/views/rmx_lane_b.lef \
-	  BLOCK_LIBS_SS=$(LANE)/views/rmx_lane_b_slow.lib BLOCK_LIBS_FF=$(LANE)/views/rmx_lane_b_fast.lib \
+	DB=$(SKEW_TOP_DB) SDC=constraints/oeta_rmx_func.sdc CORNER="SS FF" VTS="$(VTS)" BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef \
+	  BLOCK_LIBS_SS=$(LANE)/final/views/rmx_lane_b_slow.lib BLOCK_LIBS_FF=$(LANE)/final/views/rmx_lane_b_fast.lib \
 	  $(call layout,$(CHECKS)/skew_top/run.json,checks/skew.tcl) > $(CHECKS)/skew_top/log.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) |passed, ' $(CHECKS)/skew_top/log.txt; exit $$status
 
