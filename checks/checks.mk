@@ -15,10 +15,10 @@ comma := ,
 
 checks: check-unclamped check-vt check-utilization check-latency check-throughput check-four-state check-acceptance
 
-# netlists and layouts under check; set these to the routed views once they exist
-UNCLAMPED_NETLIST ?= $(TOP)/place/placed.v
-UNCLAMPED_DEF ?= $(TOP)/place/placed.def
-VT_VIEWS ?= $(TOP)/place/placed.def $(LANE)/place/placed.def
+# netlists and layouts under check: the routed ones
+UNCLAMPED_NETLIST ?= $(TOP)/final/final.v
+UNCLAMPED_DEF ?= $(TOP)/final/final.def
+VT_VIEWS ?= $(TOP)/final/final.def $(LANE)/final/final.def
 GATE_TOP ?= $(TOP)/synth/synth.v
 GATE_LANE ?= $(LANE)/synth/synth.v
 SKEW_LANE_DB ?= $(LANE)/cts/6_cts.odb
@@ -56,17 +56,18 @@ endef
 
 # unclamped nets leaving domain b
 check-unclamped:
-	python3 checks/unclamped_nets.py $(UNCLAMPED_NETLIST) --partition-lef $(LANE)/views/rmx_lane_b.lef \
+	python3 checks/unclamped_nets.py $(UNCLAMPED_NETLIST) --partition-lef $(LANE)/final/views/rmx_lane_b.lef \
 	  $(if $(UNCLAMPED_DEF),--def $(UNCLAMPED_DEF))
 
 # vt mix of both levels
 check-vt:
 	python3 checks/vt_mix.py $(VT_VIEWS)
 
-# utilization of the flat block, with the other floorplan targets of the top
+# utilization of the flat routed block, fill left out, with the other
+# floorplan targets of the top
 check-utilization:
-	python3 checks/floorplan_check.py --level oeta_rmx --def $(TOP)/place/placed.def \
-	  --lef $(LANE)/views/rmx_lane_b.lef --partition-def $(LANE)/place/placed.def
+	python3 checks/floorplan_check.py --level oeta_rmx --def $(TOP)/final/final.def \
+	  --lef $(LANE)/final/views/rmx_lane_b.lef --partition-def $(LANE)/final/final.def
 
 # decision to first beat, under the testbench's workload
 check-latency:

@@ -35,7 +35,7 @@ def read_lef_sizes(paths):
         text = open(path).read()
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+(\w+)", body)
+            kind = re.search(r"CLASS\s+(\w+(?:\s+\w+)?)\s*;", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
                 classes[name] = kind.group(1) if kind else "CORE"
@@ -134,8 +134,9 @@ def main():
     def record(name, passed, figure):
         results.append((name, passed, figure))
 
+    # fill cells are no content, so a routed layout counts as its cells
     def content(component_list):
-        return sum(sizes[c[1]][0] * sizes[c[1]][1] for c in component_list)
+        return sum(sizes[c[1]][0] * sizes[c[1]][1] for c in component_list if classes[c[1]] != "CORE SPACER")
 
     # utilization and outline
     width, height = core[2] - core[0], core[3] - core[1]
