@@ -22,3 +22,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 012,oeta_rmx,detailed route,+44.3,0,+5.5,0,0,6276,"fixed outline 297.5 x 148.8 um, 54.3% flat; mesh under the bumps; sign-off ir VDD 1.43%, VDD_B 0.93%, VSS 1.21%"
 013,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"whole sign-off with --record (area: cells alone): 27 passed; record failed on its now obsolete pending row; 35.9 mW; mutants 90%"
 014,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"whole sign-off (area: cells alone): SIGNOFF PASS, 28 passed; mutants 90%, ir 0.30%, coverage 99.8% / 99.7%"
+015,oeta_rmx,sign-off,+50.1,0,+7.7,0,0,6276,"whole sign-off with --record (area: top cells alone): SIGNOFF PASS, 29 passed; 75.6 mW with the partition; ir VDD 1.43%; mutants 96.7%"
