@@ -129,8 +129,16 @@ check-skew-top:
 	  $(call layout,$(CHECKS)/skew_top/run.json,checks/skew.tcl) > $(CHECKS)/skew_top/log.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) |passed, ' $(CHECKS)/skew_top/log.txt; exit $$status
 
-# each check fails on its bad input in tests/cases
+# each check fails on its bad input in tests/cases or on a layout of the
+# wrong kind: a mesh off the bumps, the top counted as its own partition,
+# and a database from before the clock tree
 check-cases:
+	! python3 flow/bumps.py tests/cases/bumps_misaligned.def --partition-lef tests/cases/lane_b_abstract.lef \
+	  --out $(CHECKS)/cases/bumps.toml
+	! python3 checks/floorplan_check.py --level oeta_rmx --def $(TOP)/place/placed.def \
+	  --lef $(LANE)/views/rmx_lane_b.lef --partition-def $(TOP)/place/placed.def
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-skew-lane_b CHECKS=$(CHECKS)/cases \
+	  SKEW_LANE_DB=$(LANE)/place/5_placed.odb
 	! python3 checks/unclamped_nets.py tests/cases/unclamped_top.v --partition-lef tests/cases/lane_b_abstract.lef
 	! python3 checks/vt_mix.py tests/cases/vt_mix_slvt.v
 	! python3 checks/throughput.py tests/cases/workload_slow.log
