@@ -50,7 +50,9 @@ or run that covers it. Bench runs are named by their plusargs.
      - Clocks, ``scan_en``, ``test_mode``, the scan ports and the clamps'
        ``b_isolate`` are never registered; shift mode holds ``b_isolate`` at
        0.
-     - scan shift simulation through every chain (not yet run)
+     - scan shift simulation through every chain on the routed netlists
+       (``make check-scan-shift``): all 17 chains shift at every cycle, the
+       partition's through their clamps
    * - 5
      - The first PCR after reset read unwritten clock state and wrote an
        unknown drift, which reached the always-on restamp register.
