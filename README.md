@@ -23,7 +23,10 @@ Both levels are signed off: the sign-off command ends **SIGNOFF PASS** for
 `rmx_lane_b` in run 014 (the layout of commit 23f441c) and for `oeta_rmx` in
 run 015 (the layout of commit cb026b6, with that partition inside). Their
 figures are recorded in `runs/signoff.csv`, and `signoff/pending` is empty.
-The project's own checks below ran on the same two layouts.
+The project's own checks below ran on the same two layouts. `make` builds
+every hand-off view that the integration notes list, for both levels: GDS,
+routed database and DEF, final netlist and SPEF, and the partition's
+abstract and Liberty views at the slow, typical and fast corners.
 
 **RTL freeze** is declared on the RTL of commit b669ece, which every layout
 and sign-off run above used. From here on an RTL change needs a reason from a
