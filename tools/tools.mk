@@ -1,3 +1,6 @@
+# the tools' own commands, which CI requires to be installed
+tool_commands := gatesyn laypnr eqcheck poppy
+
 # synthesis: level, out folder, sdc, thresholds, black boxes, their libraries, rtl files
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)
 
