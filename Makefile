@@ -8,6 +8,11 @@ include checks/scan.mk
 
 all: gds-top routed-views-lane_b pictures-final
 
+# every command that the build and its checks call
+.PHONY: commands
+commands:
+	@echo make python3 sha256sum perl signoff openroad verilator klayout convert $(tool_commands)
+
 # the checks that every landing runs, each sign-off run in a folder of its own
 CI := build/ci
 
