@@ -45,7 +45,7 @@ from the routed layouts:
 | hold | met, all modes and corners | +7.7 ps top, +11.7 ps partition, both at FF | 015, 014 |
 | flat timing across both levels | met | +32.8 ps setup at SS, +5.9 ps hold at FF, every mode (`make check-flat-timing`) | layouts of 015 |
 | throughput | 106 Gb/s, 12 cycles a packet | 106.6 Gb/s, 12.000 cycles a packet | 015 |
-| decision to first beat | fixed, at most 9 cycles | 8 for every one of 3,102 packets, on the RTL (`make check-latency`) | |
+| decision to first beat | fixed, at most 9 cycles | 8 for every one of 3,102 packets, on the RTL (`make check-latency`) | RTL of b669ece |
 | cells | about 52,000, about 20,000 in domain B | 51,900 at synthesis: 29,709 in the top, 22,211 in the partition | 015, 014 |
 | utilization | 54% | 54.3% flat, routed cells and SRAMs of both levels over the core (`make check-utilization`) | layouts of 015 |
 | outline | about twice as wide as tall | core 297.5 x 148.8 um, fixed at RTL freeze | 015 |
