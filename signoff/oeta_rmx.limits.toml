@@ -63,3 +63,8 @@ max = 12.0
 figure = "throughput_gbps"
 value = "1504.0 / (bench_cycles_per_packet * period_clk_ns)"
 min = 106.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 44000.0
+max = 45000.0
