@@ -3,6 +3,7 @@ include flow/flow.mk
 include checks/checks.mk
 include checks/flat.mk
 include checks/scan.mk
+include checks/mbist.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 
