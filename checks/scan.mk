@@ -8,7 +8,7 @@ SCAN_TOP ?= $(TOP)/final/final.v
 SCAN_LANE ?= $(LANE)/final/final.v
 SCAN_TOP_CHAINS ?= $(TOP)/place/scan_chains.txt
 SCAN_LANE_CHAINS ?= $(LANE)/place/scan_chains.txt
-SCAN_RESULTS := chain 0,chain 1,chain 2,chain 3,chain 4,chain 5,chain 6,chain 7,chain 8,chain 9,chain 10,chain 11,chain 12,chain 13,chain 14,chain 15,chain 16
+SCAN_RESULTS := windows,chain 0,chain 1,chain 2,chain 3,chain 4,chain 5,chain 6,chain 7,chain 8,chain 9,chain 10,chain 11,chain 12,chain 13,chain 14,chain 15,chain 16
 
 .PHONY: check-scan-shift check-scan-cases
 

@@ -22,6 +22,9 @@ def parse_faults(path):
             faults.append((words[0], "short", words[2], int(words[3]), None))
         elif len(words) == 5 and words[1] == "swap" and words[2] in LEVELS and words[3].isdigit() and words[4].isdigit():
             faults.append((words[0], "swap", words[2], int(words[3]), int(words[4])))
+        elif (len(words) == 6 and words[1] == "exchange" and words[2] in LEVELS
+              and all(word.isdigit() for word in words[3:])):
+            faults.append((words[0], "exchange", words[2], int(words[3]), (int(words[4]), int(words[5]))))
         else:
             raise ValueError(f"{path}:{number}: unparsed line '{line}'")
     if not faults:
@@ -51,23 +54,44 @@ def escaped(name):
     return re.escape(name if re.match(r"^[A-Za-z_][\w$]*$", name) else "\\" + name + " ")
 
 
+def scan_input(text, source, flop):
+    match = re.search(rf"^\s*SDFH\w+\s+{escaped(flop)}\s*\((.*?)\);", text, re.M | re.S)
+    if not match:
+        raise ValueError(f"{source}: no scan flop {flop}")
+    pin = re.search(r"\.SI\(([^)]*)\)", match.group(1))
+    if not pin:
+        raise ValueError(f"{source}: {flop} has no SI connection")
+    return (match.start(1) + pin.start(1), match.start(1) + pin.end(1), pin.group(1))
+
+
+def reconnect(text, spans, nets):
+    for (start, end, _), net in sorted(zip(spans, nets), reverse=True):
+        text = text[:start] + net + text[end:]
+    return text
+
+
 def swap_links(source, flops, out):
     text = open(source).read()
-    spans = []
-    for flop in flops:
-        match = re.search(rf"^\s*SDFH\w+\s+{escaped(flop)}\s*\((.*?)\);", text, re.M | re.S)
-        if not match:
-            raise ValueError(f"{source}: no scan flop {flop}")
-        pin = re.search(r"\.SI\(([^)]*)\)", match.group(1))
-        if not pin:
-            raise ValueError(f"{source}: {flop} has no SI connection")
-        spans.append((match.start(1) + pin.start(1), match.start(1) + pin.end(1), pin.group(1)))
-    (first, second) = spans
-    if first[0] > second[0]:
-        (first, second) = (second, first)
-    text = text[:first[0]] + second[2] + text[first[1]:second[0]] + first[2] + text[second[1]:]
+    spans = [scan_input(text, source, flop) for flop in flops]
     with open(out, "w") as file:
-        file.write(text)
+        file.write(reconnect(text, spans, [spans[1][2], spans[0][2]]))
+
+
+# the flops at two positions trade places and the chain keeps its length: each
+# moved flop and each flop after one takes the scan input net that its new
+# predecessor drives
+def exchange_flops(source, flops, positions, out):
+    text = open(source).read()
+    order = list(flops)
+    (first, second) = (positions[0] - 1, positions[1] - 1)
+    order[first], order[second] = order[second], order[first]
+    changed = sorted({first, first + 1, second, second + 1})
+    spans = [scan_input(text, source, order[index]) for index in changed]
+    successor = {None: flops[0]}
+    successor.update(zip(flops, flops[1:]))
+    nets = [scan_input(text, source, successor[order[index - 1] if index else None])[2] for index in changed]
+    with open(out, "w") as file:
+        file.write(reconnect(text, spans, nets))
 
 
 def main():
@@ -101,6 +125,13 @@ def main():
                 copy = os.path.join(folder, os.path.basename(chain_lists[level]))
                 short_chain(chain_lists[level], chain, copy)
                 print(f"{name} {port} {variables[level][0]}={copy}")
+            elif kind == "exchange":
+                flops = lists[level].chains[chain]["flops"]
+                if not 1 <= position[0] < position[1] < len(flops):
+                    raise ValueError(f"{args.faults}: {name}: positions {position} are not two of chain {chain} before its last")
+                copy = os.path.join(folder, os.path.basename(netlists[level]))
+                exchange_flops(netlists[level], flops, position, copy)
+                print(f"{name} {port} {variables[level][1]}={copy}")
             else:
                 flops = lists[level].chains[chain]["flops"]
                 if position < 1 or position + 2 > len(flops):

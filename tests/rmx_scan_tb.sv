@@ -1,14 +1,21 @@
 `timescale 1ns/1ps
 
-// every chain of both levels shifts an alternating run, a walking one and a
-// pseudo-random run through its scan port; the chain table comes from the
-// chain lists of the layout
+// every chain of both levels shifts its own stretch of one maximal-length
+// sequence through its scan port; the chain table comes from the chain lists
+// of the layout
 module rmx_scan_tb;
 
   // pclk shifts at another rate, so that a chain on the wrong clock fails
   localparam real CLK_PERIOD = 10.0;
   localparam real PCLK_PERIOD = 12.5;
-  localparam int SNAPSHOTS = 8;
+  // each flop is compared in every one of the last WINDOW shifts; a window
+  // longer than the sequence's degree is unique to its position, also against
+  // the inverted window of a position of the other parity
+  localparam int DEGREE = 16;
+  localparam int PERIOD = 2 ** DEGREE - 1;
+  // x^16 + x^14 + x^13 + x^11 + 1
+  localparam bit [DEGREE-1:0] TAPS = 16'hB400;
+  localparam int WINDOW = 32;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -74,30 +81,63 @@ module rmx_scan_tb;
     end
   endfunction
 
-  // streams: alternating, then a walking one at a place of its own for each
-  // chain, then a 32-bit lfsr
+  // each chain starts the sequence at an offset of its own, so that no two
+  // positions of any chains of a clock see the same bits
   task automatic make_streams();
     int longest [2];
+    int spacing;
     for (int chain = 0; chain < CHAINS; chain++)
       if (LENGTH[chain] > longest[ON_PCLK[chain]])
         longest[ON_PCLK[chain]] = LENGTH[chain];
-    for (int clock = 0; clock < 2; clock++)
-      shifts[clock] = 3 * longest[clock] + SNAPSHOTS * 8 + 64;
+    for (int clock = 0; clock < 2; clock++) begin
+      shifts[clock] = 2 * longest[clock] + WINDOW;
+      if (shifts[clock] > spacing)
+        spacing = shifts[clock];
+    end
+    if (CHAINS * spacing > PERIOD)
+      $fatal(1, "%0d chains of %0d shifts do not fit one period of %0d", CHAINS, spacing, PERIOD);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int longest_here = longest[ON_PCLK[chain]];
-      bit [31:0] lfsr = 32'hACE1_0000 + chain;
+      bit [DEGREE-1:0] lfsr = 1;
+      for (int step = 0; step < chain * spacing; step++)
+        lfsr = {lfsr[DEGREE-2:0], ^(lfsr & TAPS)};
       stream[chain] = new[shifts[ON_PCLK[chain]]];
       for (int shift = 0; shift < stream[chain].size(); shift++) begin
-        if (shift < longest_here) begin
-          stream[chain][shift] = shift[0];
-        end else if (shift < 2 * longest_here) begin
-          stream[chain][shift] = shift == longest_here + 1 + 3 * chain;
-        end else begin
-          lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-          stream[chain][shift] = lfsr[0];
+        lfsr = {lfsr[DEGREE-2:0], ^(lfsr & TAPS)};
+        stream[chain][shift] = lfsr[0];
+      end
+    end
+  endtask
+
+  // the states that each flop must show over the window, held against those
+  // of every other position of its clock's chains
+  task automatic check_windows();
+    int positions [2];
+    int repeated [2];
+    string first_repeat [2];
+    for (int clock = 0; clock < 2; clock++) begin
+      string owner [bit [WINDOW-1:0]];
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (ON_PCLK[chain] != clock)
+          continue;
+        for (int position = 1; position <= LENGTH[chain]; position++) begin
+          bit [WINDOW-1:0] window;
+          string here = $sformatf("chain %0d flop %0d", chain, position);
+          for (int offset = 0; offset < WINDOW; offset++)
+            window[offset] = stream[chain][shifts[clock] - WINDOW + 1 + offset - position] ^ position[0];
+          positions[clock]++;
+          if (owner.exists(window)) begin
+            repeated[clock]++;
+            if (repeated[clock] == 1)
+              first_repeat[clock] = $sformatf(", first: %s as %s", here, owner[window]);
+          end else begin
+            owner[window] = here;
+          end
         end
       end
     end
+    $display("%s  windows: %0d flop positions on clk and %0d on pclk, each compared over %0d shifts, %0d windows repeated%s%s",
+             repeated[0] + repeated[1] == 0 ? "PASS" : "FAIL", positions[0], positions[1], WINDOW,
+             repeated[0] + repeated[1], first_repeat[0], first_repeat[1]);
   endtask
 
   // one clock's chains: compare each scan output in the low phase, then
@@ -120,7 +160,7 @@ module rmx_scan_tb;
               first_mismatch[chain] = shift;
           end
         end
-        if (shift > shifts[clock] - SNAPSHOTS * 8 && (shifts[clock] - shift) % 8 == 0)
+        if (shift > shifts[clock] - WINDOW)
           check_flops(chain, shift);
         if (shift < shifts[clock])
           scan_in[chain] = stream[chain][shift];
@@ -130,6 +170,7 @@ module rmx_scan_tb;
 
   initial begin
     make_streams();
+    check_windows();
     fork
       shift_chains(0);
       shift_chains(1);
@@ -138,7 +179,7 @@ module rmx_scan_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int expected_compares = shifts[ON_PCLK[chain]] - LENGTH[chain] + 1;
       automatic bit pass = mismatches[chain] == 0 && flop_mismatches[chain] == 0 && compared[chain] == expected_compares
-                              && flops_checked[chain] == SNAPSHOTS * LENGTH[chain];
+                              && flops_checked[chain] == WINDOW * LENGTH[chain];
       automatic string level = LANE_CHAIN[chain] < 0 ? "top" : $sformatf("partition chain %0d", LANE_CHAIN[chain]);
       $display("%s  chain %0d: %s, %0d flops on %s, %sinverting, %0d of %0d shifts compared, %0d mismatches, %0d of %0d flop states wrong%s%s",
                pass ? "PASS" : "FAIL", chain, level, LENGTH[chain], ON_PCLK[chain] ? "pclk" : "clk",
