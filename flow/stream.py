@@ -31,4 +31,8 @@ print("cells without layout: " + (" ".join(empty) if empty else "none"))
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         cell.prune_cell()
-layout.write(out)
+
+# no dates in the records, so that a rebuild gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
