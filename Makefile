@@ -1,5 +1,6 @@
 # the layout stages and the tools' command lines
 include flow/flow.mk
+include flow/extract.mk
 include flow/scan.mk
 include checks/checks.mk
 include checks/flat.mk

@@ -32,6 +32,28 @@ proc worst_paths {delay count} {
   return [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
 }
 
+# paths that start in one level and end in the other, each endpoint once;
+# a path that leaves the partition and comes back into it does not count
+proc in_partition {name} {
+  string match u_lane_b/* $name
+}
+proc boundary_paths {delay count} {
+  set rows {}
+  set lane_cells [get_cells u_lane_b/*]
+  foreach selection [list \
+      [list -from $lane_cells -through [get_pins u_lane_b/* -filter "direction == output"]] \
+      [list -through [get_pins u_lane_b/* -filter "direction == input"] -to $lane_cells]] {
+    foreach end [find_timing_paths -path_delay $delay {*}$selection -group_path_count [expr {4 * $count}] \
+        -endpoint_path_count 1 -sort_by_slack] {
+      set start [get_full_name [get_property $end startpoint]]
+      set finish [get_full_name [get_property $end endpoint]]
+      if {[in_partition $start] == [in_partition $finish]} continue
+      lappend rows [list [get_property $end slack] [expr {[in_partition $start] ? "out" : "in"}] $start $finish]
+    }
+  }
+  return [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
+}
+
 proc worst_slack_of {delay args} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
   set slacks [lmap end $ends { get_property $end slack }]
@@ -81,6 +103,45 @@ if {$lane_count == 0} {
 }
 puts "linked: $lane_count instances in u_lane_b"
 
+# port registers
+# the top's sign-off sees the partition as one macro, so its port budgets
+# count from the clock arrival at the top's own registers. once the
+# constraints have sourced the budget helper, its at_mean_arrival is replaced
+# by one over the top's registers alone: the register of the clock whose
+# arrival lies nearest the mean of them all, at this session's corner
+set port_references {}
+proc top_mean_arrival {clock} {
+  # the constraints ask before the session propagates the clocks
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_lane_b/* $name]} continue
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    lappend arrivals [list $name $arrival]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap row $arrivals { lindex $row 1 }]] / [llength $arrivals]}]
+  set reference [lindex [lsort -real -index 1 [lmap row $arrivals {
+    list [lindex $row 0] [expr {abs([lindex $row 1] - $mean)}]
+  }]] 0 0]
+  lappend ::port_references $clock $reference [format %.1f $mean] [llength $arrivals]
+  return [list -clock $clock -reference_pin [get_pins $reference]]
+}
+proc replace_port_helper {command code result op} {
+  if {$code != 0 || [file tail [lindex $command end]] ne "sdc.tcl"} return
+  if {[info commands ::at_mean_arrival] eq ""} {
+    error "the constraints sourced [lindex $command end], which defines no at_mean_arrival"
+  }
+  rename ::at_mean_arrival {}
+  interp alias {} ::at_mean_arrival {} ::top_mean_arrival
+}
+trace add execution source leave replace_port_helper
+
 # parasitics, constraints, parasitics again
 # the constraints choose each port's reference register from extracted clock
 # arrivals, so the wires come first; once an arrival has been asked for, a
@@ -98,6 +159,13 @@ if {[catch {
   read_wires
 } message]} {
   finish 0 "parasitics or constraints could not be read: $message"
+}
+trace remove execution source leave replace_port_helper
+if {[llength $port_references] == 0} {
+  finish 0 "the constraints took no port budget from the mean clock arrival"
+}
+foreach {clock reference mean count} $port_references {
+  puts "port budgets of $clock count from $reference, nearest the mean arrival $mean ps of $count registers of the top"
 }
 if {[llength [all_clocks]] == 0} {
   finish 0 "the constraints define no clock"
@@ -156,6 +224,20 @@ if {[catch {
       [worst_slack_of $delay -through $lane_inputs -to $lane_cells] \
       [worst_slack_of $delay -from $lane_cells -through $lane_outputs]]
   }
+
+  set boundary [open $out/boundary.txt w]
+  foreach {delay check} {max setup min hold} {
+    set rows [boundary_paths $delay 10]
+    if {[llength $rows] == 0} {
+      error "no $check path crosses the partition edge"
+    }
+    puts "worst $check paths across the partition edge (slack ps, direction, start, end)"
+    foreach row $rows {
+      puts [format "  %8.1f  %-3s  %s  ->  %s" {*}$row]
+      puts $boundary [join [list $mode $corner $check {*}$row] "\t"]
+    }
+  }
+  close $boundary
 
   # unconstrained endpoints
   check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
