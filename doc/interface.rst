@@ -107,7 +107,11 @@ registers, as maximum over minimum. Every data input is driven by a
      - in
      - south
      - static
-     - 1 in scan test; opens every clock gate
+     - 1 in scan test; opens every clock gate. Each ``clk`` cycle with
+       ``test_mode`` at 1 loads every CAM key of a lane that is out of
+       reset with the write data of the last APB access to that lane's
+       window, reads included, so software writes the keys again after
+       scan test
    * - ``scan_en``
      - in
      - south

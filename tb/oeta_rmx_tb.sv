@@ -1666,6 +1666,25 @@ module oeta_rmx_tb;
     apb_check(lane_base(1) + 16'h0200);
   endtask
 
+  // cycles in test mode load every cam key of a lane with the write data of the
+  // last access to that lane's window
+  task automatic test_mode_keys();
+    bit [31:0] window_data [2] = '{32'h5A5B_4F0E, 32'h2A4D_2E71};
+    for (int lane = 0; lane < 2; lane++)
+      apb_write_until_okay(lane_base(lane) + 16'(4 * (CAM_ENTRIES - 1)), window_data[lane]);
+    wait_cycles(20);
+    test_mode = 1'b1;
+    wait_cycles(6);
+    test_mode = 1'b0;
+    for (int lane = 0; lane < 2; lane++)
+      for (int entry = 0; entry < CAM_ENTRIES; entry++)
+        model.lane_write(lane, entry, window_data[lane]);
+    wait_cycles(4);
+    for (int lane = 0; lane < 2; lane++)
+      for (int entry = 0; entry < CAM_ENTRIES; entry++)
+        apb_check(lane_base(lane) + 16'(4 * entry));
+  endtask
+
   task automatic test_registers();
     bit [15:0] unmapped [18] = '{16'h002C, 16'h004C, 16'h0054, 16'h0100, 16'h0FFC, 16'h1280, 16'h12FC, 16'h1380,
                                  16'h13FC, 16'h1400, 16'h1FFC, 16'h2280, 16'h2380, 16'h2400, 16'h3000, 16'h8000,
@@ -1756,6 +1775,7 @@ module oeta_rmx_tb;
     wait_cycles(40);
     apb_check(16'h000C);
     apb_check(16'h2000);
+    test_mode_keys();
 
     // memory test: lane a, lane b, then both
     memory_test(1);
