@@ -56,7 +56,10 @@ write_db $out/6_tree.odb
 # srams onto register branches
 # each gets a buffer of its own beside its clock pin, driven from the net
 # above the leaf nearest that pin under its old clock net, so that it is
-# clocked with the registers of that leaf without slowing their edges
+# clocked with the registers of that leaf without slowing their edges. in the
+# top the net one level higher still drives it: lane a's read paths are the
+# top's longest, and its write data then needs fewer hold buffers
+set sram_clock_levels [dict get {rmx_lane_b 1 oeta_rmx 2} $level]
 proc leaf_nets {net} {
   set leaves {}
   set has_registers 0
@@ -103,6 +106,11 @@ dict for {sram net} $sram_clocks {
     continue
   }
   set parent [[$best findITerm A] getNet]
+  for {set up 1} {$up < $sram_clock_levels} {incr up} {
+    set upper [net_driver $parent]
+    if {$upper eq "" || ![string match BUFx* [[$upper getMaster] getName]]} break
+    set parent [[$upper findITerm A] getNet]
+  }
   set branch [odb::dbNet_create $block clknet_sram_$count]
   $branch setSigType CLOCK
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
