@@ -1,6 +1,7 @@
 # the layout stages and the tools' command lines
 include flow/flow.mk
 include flow/extract.mk
+include flow/handoff.mk
 include flow/scan.mk
 include checks/checks.mk
 include checks/flat.mk
@@ -9,7 +10,7 @@ include checks/mbist.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 
-all: gds-top routed-views-lane_b pictures-final
+all: gds-top routed-views-lane_b handoff scan-description pictures-final
 
 # every command that the build and its checks call
 .PHONY: commands

@@ -1,0 +1,135 @@
+# hand-off views of oeta_rmx for chip integration, from the routed layouts of
+# both levels; flow/flow.mk gives LANE, TOP and the partition's routed views
+HANDOFF := $(TOP)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func func_b_off shift
+corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/oeta_rmx_$(call corner_name,$(corner)).lib)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/oeta_rmx_$(mode)_$(corner).sdc))
+HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/compare/compare_$(call corner_name,$(corner)).txt)
+HANDOFF_VIEWS := $(HANDOFF)/oeta_rmx.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/pin_order.txt
+EXTRACTED_SPEFS := $(foreach level,oeta_rmx rmx_lane_b,$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/final/spef/$(corner).spef))
+
+# a corner's view name, and the extraction stage's parasitics of the corner
+handoff_corner = case $(1) in SS) name=slow;; TT) name=typical;; *) name=fast;; esac; \
+  spef=$(TOP)/final/spef/$(1).spef
+TOP_SESSION = VTS="$(VTS)" BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef \
+  BLOCK_LIBS=$(LANE)/final/views/rmx_lane_b_$$name.lib ROUTED_DB=$(TOP)/final/final.odb
+
+.PHONY: handoff handoff-views handoff-compare handoff-cases
+
+handoff: extract-top extract-lane_b $(TOP)/final/oeta_rmx.gds $(LANE)/final/rmx_lane_b.gds \
+  $(TOP)/final/final.def $(LANE)/final/final.def $(LANE_ROUTED_VIEWS) \
+  $(HANDOFF_VIEWS) $(HANDOFF_COMPARE) $(HANDOFF)/views.txt
+
+handoff-views: $(HANDOFF_VIEWS)
+
+handoff-compare: $(HANDOFF_COMPARE)
+
+HANDOFF_INPUTS := $(TOP)/final/final.def $(TOP_SPEFS) $(LANE_ROUTED_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS)
+
+# timing models and the raw abstract, one session a corner
+$(HANDOFF_LIBS) $(HANDOFF)/oeta_rmx.abstract.lef &: $(HANDOFF_INPUTS) flow/top_views.tcl
+	@mkdir -p $(HANDOFF)/logs
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_corner,$$corner); \
+	  OUT=$(HANDOFF) SPEF=$$spef SDC=constraints/oeta_rmx_func.sdc CORNER=$$corner $(TOP_SESSION) \
+	    $(call layout,$(HANDOFF)/logs/views_$$corner.json,flow/top_views.tcl) > $(HANDOFF)/logs/views_$$corner.txt 2>&1 || exit 1; \
+	done
+
+# supply pins at the bumps, then the abstract read back against the def
+$(HANDOFF)/oeta_rmx.lef: $(HANDOFF)/oeta_rmx.abstract.lef $(TOP)/final/final.def $(BUMPS) flow/abstract_supplies.py flow/bumps.py flow/check_abstract.tcl
+	python3 flow/abstract_supplies.py $< --def $(TOP)/final/final.def --bumps $(BUMPS) --out $@.new
+	LEF=$@.new DEF=$(TOP)/final/final.def \
+	  $(call layout,$(HANDOFF)/logs/check_abstract.json,flow/check_abstract.tcl) > $(HANDOFF)/logs/check_abstract.txt 2>&1 \
+	  || { grep FAIL $(HANDOFF)/logs/check_abstract.txt; exit 1; }
+	grep PASS $(HANDOFF)/logs/check_abstract.txt
+	mv $@.new $@
+
+$(HANDOFF)/pin_order.txt: $(TOP)/final/final.def flow/pin_order.py
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py $< --out $@
+
+# constraints as chip integration reads them, one file a mode and corner,
+# each slow one read back and held to the committed file's worst slacks
+$(HANDOFF_SDCS) &: $(HANDOFF_INPUTS) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_corner,$$corner); \
+	  OUT=$(HANDOFF)/sdc/oeta_rmx_$${mode}_$$corner.sdc SPEF=$$spef SDC=constraints/oeta_rmx_$$mode.sdc MODE=$$mode \
+	    CORNER=$$corner $(TOP_SESSION) \
+	    $(call layout,$(HANDOFF)/logs/sdc_$${mode}_$$corner.json,flow/handoff_sdc.tcl) > $(HANDOFF)/logs/sdc_$${mode}_$$corner.txt 2>&1 || exit 1; \
+	done; done
+	for mode in $(HANDOFF_MODES); do \
+	  corner=SS; $(call handoff_corner,SS); log=$(HANDOFF)/logs/sdc_check_$$mode.txt; \
+	  CHECK=1 OUT=$(HANDOFF)/sdc/oeta_rmx_$${mode}_SS.sdc SPEF=$$spef CORNER=SS $(TOP_SESSION) \
+	    $(call layout_strict,$(HANDOFF)/logs/sdc_check_$$mode.json,flow/handoff_sdc.tcl) > $$log 2>&1; status=$$?; \
+	  grep 'handoff sdc' $$log; \
+	  if grep -q WARNING $$log || [ $$status -ne 0 ]; then grep WARNING $$log; exit 1; fi; \
+	done
+
+# the model against the routed top, port by port
+$(HANDOFF_COMPARE) &: $(HANDOFF_LIBS) $(HANDOFF)/oeta_rmx.lef flow/port_timing.tcl
+	@mkdir -p $(HANDOFF)/compare
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_corner,$$corner); \
+	  OUT=$(HANDOFF)/compare SPEF=$$spef CORNER=$$corner $(TOP_SESSION) \
+	    $(call layout,$(HANDOFF)/logs/ports_top_$$corner.json,flow/port_timing.tcl) > $(HANDOFF)/logs/ports_top_$$corner.txt 2>&1 || exit 1; \
+	  OUT=$(HANDOFF)/compare CORNER=$$corner VTS="$(VTS)" BLOCK_LEFS=$(HANDOFF)/oeta_rmx.lef BLOCK_LIBS= \
+	    MODEL=$(HANDOFF)/oeta_rmx_$$name.lib NETLIST=$(TOP)/final/final.v TOP_TIMING=$(HANDOFF)/compare/ports_top_$$name.tsv \
+	    $(call layout,$(HANDOFF)/logs/ports_model_$$corner.json,flow/port_timing.tcl) > $(HANDOFF)/logs/ports_model_$$corner.txt 2>&1 || exit 1; \
+	done
+
+# the listing of every view, each of which must exist
+HANDOFF_LISTING := \
+  "gds|$(TOP)/final/oeta_rmx.gds|gds-top" \
+  "routed database|$(TOP)/final/final.odb|gds-top" \
+  "routed def|$(TOP)/final/final.def|gds-top" \
+  "netlist|$(TOP)/final/final.v|gds-top" \
+  "abstract lef|$(HANDOFF)/oeta_rmx.lef|handoff-views" \
+  $(foreach lib,$(HANDOFF_LIBS),"liberty|$(lib)|handoff-views") \
+  $(foreach sdc,$(HANDOFF_SDCS),"sdc|$(sdc)|handoff-views") \
+  "pin order|$(HANDOFF)/pin_order.txt|handoff-views" \
+  "upf|upf/oeta_rmx.upf|" \
+  $(foreach spef,$(filter $(BUILD)/oeta_rmx/%,$(EXTRACTED_SPEFS)),"spef|$(spef)|extract-top") \
+  "partition gds|$(LANE)/final/rmx_lane_b.gds|gds-lane_b" \
+  "partition routed database|$(LANE)/final/final.odb|gds-lane_b" \
+  "partition routed def|$(LANE)/final/final.def|gds-lane_b" \
+  "partition netlist|$(LANE)/final/final.v|gds-lane_b" \
+  $(foreach view,$(LANE_ROUTED_VIEWS),"partition view|$(view)|routed-views-lane_b") \
+  $(foreach spef,$(filter $(BUILD)/rmx_lane_b/%,$(EXTRACTED_SPEFS)),"partition spef|$(spef)|extract-lane_b") \
+  "model against layout|$(HANDOFF)/compare|handoff-compare"
+
+$(HANDOFF)/views.txt: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE) FORCE
+	@mkdir -p $(@D)
+	@{ echo "# generated by flow/handoff.mk: the hand-off views of oeta_rmx, with the make target of each"; \
+	  for entry in $(HANDOFF_LISTING); do \
+	    kind=$${entry%%|*}; target=$${entry##*|}; path=$${entry#*|}; path=$${path%|*}; \
+	    test -e $$path || { echo "missing $$kind: $$path" >&2; exit 1; }; \
+	    printf '%-26s %-58s %s\n' "$$kind" "$$path" "$$target"; \
+	  done; } > $@.new
+	@mv $@.new $@
+	@cat $@
+
+# each check of the hand-off seen failing on a bad input
+HANDOFF_CASES = $(or $(CHECKS),build/checks)/handoff_cases
+
+check-cases: handoff-cases
+
+handoff-cases: $(HANDOFF)/oeta_rmx.lef $(HANDOFF)/oeta_rmx.abstract.lef $(HANDOFF_SDCS)
+	@mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/handoff_abstract_faults.sed $(HANDOFF)/oeta_rmx.lef > $(HANDOFF_CASES)/abstract_faults.lef
+	! LEF=$(HANDOFF_CASES)/abstract_faults.lef DEF=$(TOP)/final/final.def \
+	  $(call layout,$(HANDOFF_CASES)/check_abstract.json,flow/check_abstract.tcl) > $(HANDOFF_CASES)/check_abstract.txt 2>&1
+	grep -q 'FAIL abstract: no pin time_count\[0\]' $(HANDOFF_CASES)/check_abstract.txt
+	grep -q 'FAIL abstract: VDD_B has a shape on M8' $(HANDOFF_CASES)/check_abstract.txt
+	! python3 flow/abstract_supplies.py $(HANDOFF)/oeta_rmx.abstract.lef --def tests/cases/bumps_misaligned.def \
+	  --bumps $(BUMPS) --out $(HANDOFF_CASES)/misaligned.lef
+	! python3 flow/pin_order.py tests/cases/handoff_pin_inside.def --out $(HANDOFF_CASES)/pin_order.txt
+	sed -f tests/cases/handoff_sdc_budget.sed $(HANDOFF)/sdc/oeta_rmx_func_SS.sdc > $(HANDOFF_CASES)/oeta_rmx_func_SS.sdc
+	cp $(HANDOFF)/sdc/oeta_rmx_func_SS.sdc.slacks $(HANDOFF_CASES)/oeta_rmx_func_SS.sdc.slacks
+	corner=SS; $(call handoff_corner,SS); \
+	! CHECK=1 OUT=$(HANDOFF_CASES)/oeta_rmx_func_SS.sdc SPEF=$$spef CORNER=SS $(TOP_SESSION) \
+	  $(call layout,$(HANDOFF_CASES)/sdc_check.json,flow/handoff_sdc.tcl) > $(HANDOFF_CASES)/sdc_check.txt 2>&1
+	grep 'FAIL handoff sdc' $(HANDOFF_CASES)/sdc_check.txt
