@@ -89,11 +89,13 @@ check-four-state-gates: $(GATE_MODELS)
 
 # domain b off and on in mid-traffic, on the rtl and on netlists: 26 times
 # in the testbench's isolation test, and once in its workload with every
-# program of both links active; the rtl runs walk the registers that the top's
-# synthesized flops are named after
-ACCEPTANCE_RESULTS := cycles,power cycles,power off reaches the clamps,power sequence,reference model,outputs known,always-on flops settle,always-on flops known
+# program of both links active, two of link a's programs restamped with a
+# drift of each sign and link b configured again after power returns; the rtl
+# runs walk the registers that the top's synthesized flops are named after
+ACCEPTANCE_RESULTS := cycles,power cycles,power off reaches the clamps,power sequence,reference model,outputs known,always-on flops settle,always-on flops known,link b after power returns
+ACCEPTANCE_DRIFT := positive drift restamps,negative drift restamps
 ACCEPTANCE_ISOLATE := +test=isolate
-ACCEPTANCE_WORKLOAD := +test=workload +power_after=300 +power_cycles=900
+ACCEPTANCE_WORKLOAD := +test=workload +power_after=100 +power_cycles=900 +drift +configure_b
 
 check-acceptance: check-acceptance-rtl check-acceptance-gates check-acceptance-routed
 
@@ -101,12 +103,12 @@ check-acceptance-rtl:
 	python3 checks/power_hooks.py --partition rtl/rmx_lane_b.sv --flops $(TOP)/synth/synth.v --rtl \
 	  --out $(CHECKS)/acceptance_rtl/rmx_power_hooks.svh
 	$(call check_simulation,$(CHECKS)/acceptance_rtl/isolate,$(CHECK_RTL) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate)
-	$(call check_simulation,$(CHECKS)/acceptance_rtl/workload,$(CHECK_RTL) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_RESULTS),simulate)
+	$(call check_simulation,$(CHECKS)/acceptance_rtl/workload,$(CHECK_RTL) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_RESULTS)$(comma)$(ACCEPTANCE_DRIFT),simulate)
 
 check-acceptance-gates: $(GATE_MODELS)
 	python3 checks/power_hooks.py --partition $(GATE_LANE) --flops $(GATE_TOP) --out $(CHECKS)/acceptance_gates/rmx_power_hooks.svh
 	$(call check_simulation,$(CHECKS)/acceptance_gates/isolate,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate_gates)
-	$(call check_simulation,$(CHECKS)/acceptance_gates/workload,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_RESULTS),simulate_gates)
+	$(call check_simulation,$(CHECKS)/acceptance_gates/workload,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_RESULTS)$(comma)$(ACCEPTANCE_DRIFT),simulate_gates)
 
 # the same on the routed netlists of both levels
 check-acceptance-routed:
@@ -131,7 +133,8 @@ check-skew-top:
 
 # each check fails on its bad input in tests/cases or on a layout of the
 # wrong kind: a mesh off the bumps, the top counted as its own partition,
-# and a database from before the clock tree
+# and a database from before the clock tree; the restamp with the drift
+# correction's sign turned must fail the power-cycle run on its drift lines
 check-cases:
 	! python3 flow/bumps.py tests/cases/bumps_misaligned.def --partition-lef tests/cases/lane_b_abstract.lef \
 	  --out $(CHECKS)/cases/bumps.toml
@@ -147,5 +150,9 @@ check-cases:
 	  CHECK_RTL="$(filter-out rtl/rmx_reset_sync.sv,$(CHECK_RTL)) tests/cases/rmx_reset_sync_stuck.sv"
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-rtl CHECKS=$(CHECKS)/cases \
 	  CHECK_RTL="$(filter-out rtl/rmx_clamp.sv,$(CHECK_RTL)) tests/cases/rmx_clamp_open.sv"
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-rtl CHECKS=$(CHECKS)/cases/drift_sign \
+	  CHECK_RTL="$(filter-out rtl/rmx_lane_select.sv,$(CHECK_RTL)) tests/cases/rmx_lane_select_drift_sign.sv"
+	grep -q '^FAIL  positive drift restamps' $(CHECKS)/cases/drift_sign/acceptance_rtl/workload/sim.log
+	grep -q '^FAIL  negative drift restamps' $(CHECKS)/cases/drift_sign/acceptance_rtl/workload/sim.log
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-latency CHECKS=$(CHECKS)/cases \
 	  BENCH_FILES="$(BENCH_FILES) tests/cases/latency_late_beat.sv" LATENCY_TOP=latency_late_beat
