@@ -45,10 +45,19 @@ early-lane_b: place-lane_b
 early-top: synth-top
 	signoff run signoff/oeta_rmx.toml --early $(TOP)/synth/synth.v
 
-# every check of every level; the partition first, since the top reads its run
-signoff: gds-top routed-views-lane_b
-	signoff run signoff/rmx_lane_b.toml
-	signoff run signoff/oeta_rmx.toml
+# every check of every level, the partition first, since the top reads its
+# run, then the project's own checks on the same layouts; each runs whatever
+# the one before it gave, and the target fails if any of them failed.
+# SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 10
+
+signoff: gds-top routed-views-lane_b extract handoff scan-description
+	status=0; \
+	signoff run signoff/rmx_lane_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/oeta_rmx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/ci build/signoff

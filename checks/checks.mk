@@ -13,7 +13,8 @@ comma := ,
   check-four-state check-four-state-rtl check-four-state-gates \
   check-acceptance check-acceptance-rtl check-acceptance-gates check-acceptance-routed check-skew-lane_b check-skew-top check-cases
 
-checks: check-unclamped check-vt check-utilization check-latency check-throughput check-four-state check-acceptance
+checks: check-unclamped check-vt check-utilization check-latency check-throughput check-four-state check-acceptance \
+  check-skew-lane_b check-skew-top
 
 # netlists and layouts under check: the routed ones
 UNCLAMPED_NETLIST ?= $(TOP)/final/final.v
