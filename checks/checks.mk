@@ -157,3 +157,23 @@ check-cases:
 	grep -q '^FAIL  negative drift restamps' $(CHECKS)/cases/drift_sign/acceptance_rtl/workload/sim.log
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-latency CHECKS=$(CHECKS)/cases \
 	  BENCH_FILES="$(BENCH_FILES) tests/cases/latency_late_beat.sv" LATENCY_TOP=latency_late_beat
+
+# the twenty worst setup paths at SS and hold paths at FF of each level, read
+# with the parasitics of the last sign-off run, in the functional mode
+WORST := $(CHECKS)/worst_paths
+WORST_COUNT ?= 20
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST)/rmx_lane_b $(WORST)/oeta_rmx
+	for corner in SS FF; do \
+	  OUT=$(WORST)/rmx_lane_b COUNT=$(WORST_COUNT) DB=$(LANE)/final/final.odb SDC=constraints/rmx_lane_b_func.sdc \
+	    SPEF=build/signoff/rmx_lane_b/parasitics/$$corner.spef CORNER=$$corner VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS= \
+	    $(call layout,$(WORST)/rmx_lane_b/run_$$corner.json,checks/worst_paths.tcl) > $(WORST)/rmx_lane_b/log_$$corner.txt 2>&1 || exit 1; \
+	  name=$$(case $$corner in SS) echo slow;; *) echo fast;; esac); \
+	  OUT=$(WORST)/oeta_rmx COUNT=$(WORST_COUNT) DB=$(TOP)/final/final.odb SDC=constraints/oeta_rmx_func.sdc \
+	    SPEF=build/signoff/oeta_rmx/parasitics/$$corner.spef CORNER=$$corner VTS="$(VTS)" \
+	    BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef BLOCK_LIBS=$(LANE)/final/views/rmx_lane_b_$$name.lib \
+	    $(call layout,$(WORST)/oeta_rmx/run_$$corner.json,checks/worst_paths.tcl) > $(WORST)/oeta_rmx/log_$$corner.txt 2>&1 || exit 1; \
+	done
+	@grep -h '^PASS\|^FAIL' $(WORST)/*/log_*.txt
