@@ -2,21 +2,21 @@ name,figure,value
 oeta_rmx,bench_cycles_per_packet,12
 oeta_rmx,bench_window_end_ns,34970.7
 oeta_rmx,bench_window_start_ns,26502.3
-oeta_rmx,cell_area_um2,6276.3
+oeta_rmx,cell_area_um2,6257.74
 oeta_rmx,core_area_um2,44265
 oeta_rmx,die_area_um2,44748.2
 oeta_rmx,excepted_endpoints,658
 oeta_rmx,exceptions,20
-oeta_rmx,hold_slack_ns,0.007651
+oeta_rmx,hold_slack_ns,0.013219
 oeta_rmx,max_delays_ns,1.176
 oeta_rmx,multicycles,9
 oeta_rmx,period_ns,1.176
-oeta_rmx,power_mw,75.629
-oeta_rmx,setup_slack_ns,0.050133
+oeta_rmx,power_mw,75.6559
+oeta_rmx,setup_slack_ns,0.057487
 oeta_rmx,synth_cells,29709
 oeta_rmx,throughput_gbps,106.576
 oeta_rmx,timed_endpoints,46409
-oeta_rmx,wire_length_um,328041
+oeta_rmx,wire_length_um,333881
 rmx_lane_b,bench_cycles_per_packet,12
 rmx_lane_b,bench_window_end_ns,34970.7
 rmx_lane_b,bench_window_start_ns,26502.3
