@@ -267,8 +267,9 @@ pictures-final: $(LANE)/final/final.def $(TOP)/final/final.def
 	DEF=$(TOP)/final/final.def IMAGE=$(TOP)/final/final.png BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(TOP)/final/picture.log 2>&1
 
-# the committed pictures of the README, reduced from the routed ones
+# the committed pictures of the README and the plan, reduced from the routed
+# ones to a few hundred pixels and a palette, so that each stays small
 .PHONY: doc-pictures
 doc-pictures: pictures-final
-	convert $(TOP)/final/final.png -resize 1000x doc/pictures/oeta_rmx_routed.png
-	convert $(LANE)/final/final.png -resize 760x doc/pictures/rmx_lane_b_routed.png
+	convert $(TOP)/final/final.png -resize 600x -colors 128 -strip doc/pictures/oeta_rmx_routed.png
+	convert $(LANE)/final/final.png -resize 600x -colors 128 -strip doc/pictures/rmx_lane_b_routed.png
