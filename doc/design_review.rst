@@ -52,7 +52,8 @@ or run that covers it. Bench runs are named by their plusargs.
        0.
      - scan shift simulation through every chain on the routed netlists
        (``make check-scan-shift``): all 17 chains shift at every cycle, the
-       partition's through their clamps
+       partition's through their clamps, and every flop of each chain is
+       told apart by its own 32-shift window
    * - 5
      - The first PCR after reset read unwritten clock state and wrote an
        unknown drift, which reached the always-on restamp register.
@@ -62,7 +63,8 @@ or run that covers it. Bench runs are named by their plusargs.
        guarded by a reset-cleared flop.
      - bench run ``test=pcr``; four-state check after reset and the
        power-cycle simulation (``make check-four-state check-acceptance``),
-       on the RTL and the synthesized netlists
+       on the RTL, the synthesized and the routed netlists, with restamps at
+       a drift of each sign across the power cycle
    * - 6
      - A lane-B read that met isolation lost its completion strobe, so
        ``pready`` never rose, or returned 0 with OKAY; a write just after

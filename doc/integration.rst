@@ -63,19 +63,123 @@ north-east corner must be left unconnected to VDD. The top's M9 straps are
 Views
 -----
 
-``make`` writes the hand-off views under ``build/``: the GDS, the routed
-database and DEF, the abstract LEF, Liberty at the slow, typical and fast
-corners, the final netlist, SPEF and the SDC of each mode. The UPF is
-``upf/oeta_rmx.upf``. The SRAM timing views are typical only, so every
-figure that rests on them is an estimate with a 10% derate. Which of these
-views exist at a given commit is stated in the README.
+Every view is built by ``make`` from a clean checkout, and none is committed.
+``make handoff`` builds the set below and lists it, with each path and make
+target, in ``build/flow/oeta_rmx/handoff/views.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - view
+     - path under ``build/flow/``
+     - make target
+   * - GDS, the partition and every SRAM merged
+     - ``oeta_rmx/final/oeta_rmx.gds``
+     - ``gds-top``
+   * - routed database, DEF, netlist
+     - ``oeta_rmx/final/final.odb``, ``final.def``, ``final.v``
+     - ``gds-top``
+   * - SPEF at SS, TT and FF
+     - ``oeta_rmx/final/spef/SS.spef`` (and ``TT``, ``FF``)
+     - ``extract-top``
+   * - abstract LEF
+     - ``oeta_rmx/handoff/oeta_rmx.lef``
+     - ``handoff-views``
+   * - timing model at SS, TT and FF
+     - ``oeta_rmx/handoff/oeta_rmx_slow.lib`` (and ``typical``, ``fast``)
+     - ``handoff-views``
+   * - SDC of each mode and corner
+     - ``oeta_rmx/handoff/sdc/oeta_rmx_func_SS.sdc`` and the others
+     - ``handoff-views``
+   * - pin order
+     - ``oeta_rmx/handoff/pin_order.txt``
+     - ``handoff-views``
+   * - scan description
+     - ``oeta_rmx/final/views/oeta_rmx_scan.txt``
+     - ``scan-description``
+   * - partition's GDS, database, DEF, netlist
+     - ``rmx_lane_b/final/``
+     - ``gds-lane_b``
+   * - partition's abstract and timing views
+     - ``rmx_lane_b/final/views/``
+     - ``routed-views-lane_b``
+   * - partition's SPEF at SS, TT and FF
+     - ``rmx_lane_b/final/spef/``
+     - ``extract-lane_b``
+
+The UPF is ``upf/oeta_rmx.upf``.
+
+The abstract blocks every routing layer over the whole die, M9 aside. Its
+supply pins are the M9 straps under the package's bumps: 8 shapes of VDD, 8
+of VDD_B and 20 of VSS, each 1.8 um wide and up to 16 um long. The three
+switched-rail bumps over the north-east corner have no pin.
+
+Each timing model is written in a session with its own corner alone, from
+the functional constraints without a driving cell on the clock port, with the
+partition's routed model and the extracted parasitics of that corner. The
+models carry the 5% derate in their setup and hold checks but not in their
+clock-to-output arcs or the clock latency, so the chip must time them with
+its own 5% cell derate. The model leaves out the false path to ``scan_out``,
+so it is tighter there than the block. Timed with that derate, each model
+matched the routed top port by port within 0.8 ps (run 018).
+
+The SDC files are the committed constraints with the port budgets resolved:
+each input and output delay counts from the clock port, with the mean
+register latency of that corner added, and every exception keeps its reason
+as a comment. They need no script of this project. Each slow file, read back
+on the routed top, gives the worst slacks of the committed constraints.
+
+The pin order lists each pin's edge, its order along the edge, its position
+in um from the south-west corner, and its layer, generated from the routed
+DEF.
+
+The SRAM timing views are typical only, so every figure that rests on them
+is an estimate with a 10% derate.
 
 Test
 ----
 
 The block has 17 scan chains: 0 to 7 on ``clk`` in the always-on domain, 8 on
 ``pclk`` and 9 to 16 in domain B. Shift at 100 MHz with ``test_mode`` and
-``scan_en`` at 1 and ``b_isolate`` at 0. The scan flop of the kit has only an
-inverted output, so each chain inverts at every flop; the chain order and its
-inversion are written by the placement stage. Memory test of each lane is
-started and read through APB (CTRL and STATUS).
+``scan_en`` at 1 and ``b_isolate`` at 0. The kit's scan flop has only an
+inverted output, so each chain inverts at every flop.
+
+The scan description is traced from the routed databases. For each chain it
+gives the scan-in and scan-out ports, the shift clock, the domain, the length
+and the inversion of scan-out against scan-in, then each flop from scan-in to
+scan-out with its inversion against scan-in:
+
+::
+
+   chain N scan_in PORT scan_out PORT clock PORT domain always_on|lane_b length L inversion I
+     POSITION INVERSION INSTANCE
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - domain
+     - flops
+   * - 0 to 7
+     - ``clk``
+     - always-on
+     - 880 or 881 each, 7,044 in all
+   * - 8
+     - ``pclk``
+     - always-on
+     - 136
+   * - 9 to 16
+     - ``clk``
+     - domain B
+     - 642 or 643 each, 5,138 in all
+
+Cycles with ``test_mode`` at 1 overwrite the CAM keys (the interface
+document gives the value), so software writes them again after scan test.
+
+Each lane has a March C- memory test over its seven SRAMs. Writing 1 to bit 0
+of CTRL starts link A's, bit 1 link B's. STATUS shows each test's busy, done
+and failed bits (4 to 6 for link A, 8 to 10 for link B); the failed bit names
+the lane, not the SRAM. A test takes 2,563 cycles, during which the lane's
+``rx*_tready`` is low.

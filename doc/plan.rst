@@ -341,8 +341,85 @@ vertical and face the output stage.
 
 The outline was fixed at RTL freeze: a core of 297.54 x 148.77 um (551 rows of
 5,510 sites) inside a margin of two rows, for a die of 298.62 x 149.85 um. The
-routed cells and SRAMs of both levels, 23,900 um2 in the sign-off runs 009
-and 010, fill 54% of it. The partition's outline stays 160.0 x 94.2 um.
+routed cells, taps and SRAMs of both levels, 24,014 um2 in run 017 (10,329
+of cells, 199 of taps and 13,486 of SRAMs), fill 54.3% of the core's
+44,265 um2. The die's 44,748 um2 lie within the 44,000 to 45,000 um2 that
+the specification's limits give. The partition's outline stays 160.0 x
+94.2 um.
+
+Macro and pin placement
+-----------------------
+
+Every SRAM keeps its pins on a vertical edge, and the four buffer banks of
+each lane stand in two pairs whose pin edges face each other across a 13 um
+channel, so that each pair's 128-bit read data and write data share one
+channel toward the output stage. The clock model's and the descriptor SRAMs
+stand between the banks and the CAM's result SRAM, which is nearest the
+ingest. Positions are the lower-left corners in the routed layouts.
+
+.. figure:: pictures/rmx_lane_b_routed.png
+
+   ``rmx_lane_b`` routed (run 017): the buffer banks in two facing pairs
+   against the south edge, the clock model's and descriptor SRAMs west of
+   them, the CAM's result SRAM in the north-west.
+
+.. list-table:: SRAMs and the partition
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - top (um)
+     - partition (um)
+   * - ``u_cam.u_result``
+     - fakeram7_64x21, 5.5 x 11.2 um
+     - 74.9, 2.5
+     - 19.9, 80.5
+   * - ``u_clock_model.u_state``
+     - fakeram7_128x64, 16.7 x 21.6 um
+     - 154.8, 2.5
+     - 39.9, 24.1
+   * - ``u_queue.u_descriptor``
+     - fakeram_256x64, 16.7 x 42.0 um
+     - 178.5, 2.5
+     - 39.9, 49.7
+   * - ``u_queue.g_bank[0]`` to ``[3]``
+     - fakeram_256x128, 16.7 x 84.0 um
+     - 199.2, 228.9, 249.6 and 279.4; all at 2.6
+     - 60.6, 90.3, 111.0 and 140.7; all at 5.2
+   * - ``u_lane_b``
+     - ``rmx_lane_b``, 160.0 x 94.2 um
+     - 12.6, 55.1
+     -
+
+In the top the SRAMs are link A's and stand against the south edge, and the
+partition's top edge is flush with the core's. The pins follow the data flow:
+link A's inputs on the south half of the west edge, the time count between
+the links, link B's inputs above it and in front of the partition, the output
+link on the east edge beside link A's buffers, and the APB, clocks, resets,
+isolation and scan on the south edge. Signal pins are on M4 on the west and
+east edges and on M5 on the south edge; the north edge has none.
+
+.. list-table:: Pins of the top (positions in um from the south-west corner)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - groups
+   * - west
+     - 344
+     - M4
+     - ``rxa_*`` 2.0 to 47.1, ``time_count`` 47.1 to 63.0, ``rxb_*`` 63.1
+       to 108.1
+   * - east
+     - 147
+     - M4
+     - ``tx_*`` 53.3 to 107.3
+   * - south
+     - 126
+     - M5
+     - APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``b_isolate``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
 Clocking
 --------
@@ -352,6 +429,45 @@ generated or divided clocks. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``rmx_icg``, with the test enable tied to ``test_mode``. The modes are
 ``func``, ``func_b_off`` (``b_isolate`` held at 1) and ``shift`` (scan shift,
 every clock 10 ns, ``test_mode`` and ``scan_en`` at 1, ``b_isolate`` at 0).
+
+Each level's tree is built after placement from BUFx12f and BUFx16f under a
+BUFx24 root (LVT), on M4 to M7, with a skew bound of 25 ps and a slew bound
+of 55 ps. The tree builder is given the resistance of M5 for clock wires (19
+ohm/um against the platform's 51), since the tree's long wires run there.
+SRAM clock pins are left out of the build, because the builder would give
+them a macro tree of their own, clocked well ahead of the registers that load
+them. Each SRAM then gets a BUFx4f beside its clock pin, driven from the net
+above its nearest register leaf, so that it is clocked with those registers;
+in the top it is driven from one level higher still, about one buffer ahead,
+which gives lane A's reads that time and its write data hold. The partition's
+timing view carries the latency of its own tree, and the top's tree is built
+against it.
+
+.. list-table:: Clock trees of ``clk`` in run 017, at SS
+   :header-rows: 1
+
+   * - level
+     - tree buffers
+     - latency
+     - skew
+     - port skew
+     - slew (TT)
+   * - ``rmx_lane_b``
+     - 150
+     - 178.1 ps
+     - 16.0 ps
+     - 7.5 ps
+     - 39.6 ps
+   * - ``oeta_rmx``
+     - 262
+     - 261.8 ps
+     - 18.9 ps
+     - 10.6 ps
+     - 36.4 ps
+
+The port skew is the spread of the port registers' arrival against their
+mean, which the port budgets count from; 5% of the period, 58.8 ps, is
+allowed.
 
 Power
 -----
@@ -432,4 +548,6 @@ Full scan with chains kept within each domain and each clock: eight ``clk``
 chains in the always-on domain, one ``pclk`` chain and eight chains in domain
 B, which leave through clamps. No chain ends on a synchronizer's first stage.
 Flops are swapped for scan flops after the floorplan and stitched by location
-after global placement.
+after global placement. The ``clk`` chains of the always-on domain hold 880
+or 881 flops each, the ``pclk`` chain 136, and domain B's chains 642 or 643
+each.
