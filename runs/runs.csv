@@ -28,3 +28,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 016,oeta_rmx,detailed route,+47.7,0,+11.3,39,0,6258,"SRAMs one tree level earlier in the top alone: 43,660 cells, 1,149 hold buffers (63 at SRAM inputs); kept"
 017,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"make signoff on a clean checkout of af50b92 with --record: SIGNOFF PASS, 26 passed (lock not applicable outside the working folder); layout equal to run 014; mutants 93.3%"
 017,oeta_rmx,sign-off,+57.5,0,+13.2,39,0,6258,"the same run: SIGNOFF PASS, 28 passed, levels and goals included; 75.66 mW; ir VDD 1.42%; flat +30.9/+11.6; every project check passed"
+019,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"release 1.0: make signoff --release on a clean checkout of 1565f4a: SIGNOFF PASS, 28 passed, lock and record included; layout equal to run 017"
+019,oeta_rmx,sign-off,+57.5,0,+13.2,39,0,6258,"the same run: SIGNOFF PASS, 30 passed, lock, record, levels and goals included; every project check passed"

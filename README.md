@@ -33,6 +33,12 @@ SS, 0.63 V, 100 C, with 14 SRAMs, in two levels: `oeta_rmx` and `rmx_lane_b`.
 
 ## Status
 
+**Release 1.0 is commit 1565f4a.** `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of it ended **SIGNOFF PASS** under the release bars for
+`rmx_lane_b` (28 checks passed) and for `oeta_rmx` (30 passed, the lock,
+record, levels and goals included), and every project check passed (run
+019). Its layouts and views are byte for byte those of run 017.
+
 Both levels are signed off from one commit. `make signoff` on a clean
 checkout of commit af50b92, with an empty build folder, rebuilt both levels
 and every view and ended **SIGNOFF PASS** for `rmx_lane_b` and for
