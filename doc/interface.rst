@@ -291,6 +291,11 @@ Register map
      - RO
      - [17:16] clock state count, [10:0] drift estimate (two's complement,
        2\ :sup:`-24` a unit)
+   * - 0x13FC
+     - A MEMORY FAILS
+     - RO
+     - [6:0] one bit for each SRAM of link A's lane that failed its memory
+       test, as in Memory test results; reset 0
    * - 0x2000 to 0x23FC
      - link B's lane
      - as A
@@ -300,6 +305,43 @@ Counters are 32 bits, wrap, and are cleared by any write. A packet dropped by
 ingest counts once, under the first reason that applies in the order framing
 error, buffer full, unknown PID, unconfigured program. "Accepted" counts
 packets that join a queue; "sent" counts granted packets.
+
+Memory test results
+-------------------
+
+MEMORY FAILS (0x13FC for link A, 0x23FC for link B, from release 1.1) has one
+bit for each SRAM of the lane. A bit is set in the cycle after the test reads
+a word of that SRAM that differs from the value written, which is the cycle
+in which STATUS's failed bit is set, and it stays set after the test ends.
+Every bit is cleared when the lane's test starts (the CTRL write) and when the
+lane is reset. STATUS's failed bit is always the OR of the seven bits. Bits
+[31:7] read 0, and a write is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - bit
+     - SRAM
+     - instance in the lane
+   * - 0
+     - CAM results, 64 x 21
+     - ``u_cam.u_result.u_macro``
+   * - 1
+     - clock model state, 128 x 64
+     - ``u_clock_model.u_state.u_macro``
+   * - 2
+     - descriptors, 256 x 64
+     - ``u_queue.u_descriptor.u_macro``
+   * - 3 to 6
+     - buffer banks 0 to 3, 256 x 128
+     - ``u_queue.g_bank[0].u_buffer.u_macro`` to ``g_bank[3]``
+
+The register obeys the rules of APB. A read while the lane's test runs ends
+with PSLVERR and returns 0, so the register is read once STATUS shows the
+test done. For link B a read ends with PSLVERR while the registered isolation
+is 1 or was 1 in the 16 cycles before the read. Power returning to domain B
+resets link B's lane, so its register reads 0 until its next test.
 
 Requests that meet
 ------------------
