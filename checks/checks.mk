@@ -116,25 +116,48 @@ check-acceptance-routed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-gates CHECKS=$(CHECKS)/routed \
 	  GATE_TOP=$(TOP)/final/final.v GATE_LANE=$(LANE)/final/final.v
 
-# skew and insertion delay after the clock tree, both corners in one session;
-# the top's tree was built against the routed partition's views, so those
-# stand in for the partition here too
+# skew and insertion delay after the clock tree, one session a corner. the
+# top's tree was built against the routed partition's views, so those stand
+# in for the partition at the top. the top's session writes its arrivals, and
+# a session on the partition's own database adds each register's latency
+# inside to the top's arrival at the partition's clock pin
+SKEW_LANE_VIEWS ?= $(LANE)/final/views
+SKEW_LINES := grep -E '^(PASS|FAIL|FIGURE) |passed, '
+
 check-skew-lane_b:
 	@mkdir -p $(CHECKS)/skew_lane_b
-	DB=$(SKEW_LANE_DB) SDC=constraints/rmx_lane_b_func.sdc CORNER="SS FF" VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_FF= \
-	  $(call layout,$(CHECKS)/skew_lane_b/run.json,checks/skew.tcl) > $(CHECKS)/skew_lane_b/log.txt 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL) |passed, ' $(CHECKS)/skew_lane_b/log.txt; exit $$status
+	@status=0; for corner in SS FF; do \
+	  log=$(CHECKS)/skew_lane_b/log_$$corner.txt; \
+	  echo "DB=$(SKEW_LANE_DB) CORNER=$$corner checks/skew.tcl > $$log"; \
+	  DB=$(SKEW_LANE_DB) SDC=constraints/rmx_lane_b_func.sdc CORNER=$$corner VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS= \
+	    $(call layout,$(CHECKS)/skew_lane_b/run_$$corner.json,checks/skew.tcl) > $$log 2>&1 || status=1; \
+	  $(SKEW_LINES) $$log || tail -5 $$log; \
+	done; exit $$status
 
 check-skew-top:
 	@mkdir -p $(CHECKS)/skew_top
-	DB=$(SKEW_TOP_DB) SDC=constraints/oeta_rmx_func.sdc CORNER="SS FF" VTS="$(VTS)" BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef \
-	  BLOCK_LIBS_SS=$(LANE)/final/views/rmx_lane_b_slow.lib BLOCK_LIBS_FF=$(LANE)/final/views/rmx_lane_b_fast.lib \
-	  $(call layout,$(CHECKS)/skew_top/run.json,checks/skew.tcl) > $(CHECKS)/skew_top/log.txt 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL) |passed, ' $(CHECKS)/skew_top/log.txt; exit $$status
+	@status=0; for corner in SS FF; do \
+	  view=$$(case $$corner in SS) echo slow;; *) echo fast;; esac); \
+	  arrivals=$(CHECKS)/skew_top/arrivals_$$corner.txt; \
+	  log=$(CHECKS)/skew_top/log_top_$$corner.txt; \
+	  rm -f $$arrivals; \
+	  echo "DB=$(SKEW_TOP_DB) CORNER=$$corner ARRIVALS=$$arrivals checks/skew.tcl > $$log"; \
+	  DB=$(SKEW_TOP_DB) SDC=constraints/oeta_rmx_func.sdc CORNER=$$corner VTS="$(VTS)" ARRIVALS=$$arrivals \
+	    BLOCK_LEFS=$(SKEW_LANE_VIEWS)/rmx_lane_b.lef BLOCK_LIBS=$(SKEW_LANE_VIEWS)/rmx_lane_b_$$view.lib \
+	    $(call layout,$(CHECKS)/skew_top/run_top_$$corner.json,checks/skew.tcl) > $$log 2>&1 || status=1; \
+	  $(SKEW_LINES) $$log || tail -5 $$log; \
+	  log=$(CHECKS)/skew_top/log_lane_b_$$corner.txt; \
+	  echo "DB=$(SKEW_LANE_DB) CORNER=$$corner TOP_ARRIVALS=$$arrivals checks/skew.tcl > $$log"; \
+	  DB=$(SKEW_LANE_DB) SDC=constraints/rmx_lane_b_func.sdc CORNER=$$corner VTS="$(VTS)" TOP_ARRIVALS=$$arrivals \
+	    BLOCK_LEFS= BLOCK_LIBS= \
+	    $(call layout,$(CHECKS)/skew_top/run_lane_b_$$corner.json,checks/skew.tcl) > $$log 2>&1 || status=1; \
+	  $(SKEW_LINES) $$log || tail -5 $$log; \
+	done; exit $$status
 
 # each check fails on its bad input in tests/cases or on a layout of the
 # wrong kind: a mesh off the bumps, the top counted as its own partition,
-# and a database from before the clock tree; the restamp with the drift
+# a database from before the clock tree, and the top over a partition from
+# before its tree or without its database; the restamp with the drift
 # correction's sign turned must fail the power-cycle run on its drift lines
 check-cases:
 	! python3 flow/bumps.py tests/cases/bumps_misaligned.def --partition-lef tests/cases/lane_b_abstract.lef \
@@ -143,6 +166,12 @@ check-cases:
 	  --lef $(LANE)/views/rmx_lane_b.lef --partition-def $(TOP)/place/placed.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-skew-lane_b CHECKS=$(CHECKS)/cases \
 	  SKEW_LANE_DB=$(LANE)/place/5_placed.odb
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-skew-top CHECKS=$(CHECKS)/cases/skew_placed_lane \
+	  SKEW_LANE_DB=$(LANE)/place/5_placed.odb
+	grep -q '^FAIL  partition u_lane_b' $(CHECKS)/cases/skew_placed_lane/skew_top/log_lane_b_SS.txt
+	! grep -q '^FIGURE clk SS registers both levels' $(CHECKS)/cases/skew_placed_lane/skew_top/log_lane_b_SS.txt
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-skew-top CHECKS=$(CHECKS)/cases/skew_no_lane \
+	  SKEW_LANE_DB=$(CHECKS)/cases/skew_no_lane/absent.odb
 	! python3 checks/unclamped_nets.py tests/cases/unclamped_top.v --partition-lef tests/cases/lane_b_abstract.lef
 	! python3 checks/vt_mix.py tests/cases/vt_mix_slvt.v
 	! python3 checks/throughput.py tests/cases/workload_slow.log
