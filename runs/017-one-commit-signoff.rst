@@ -112,16 +112,17 @@ repeats at its pinned thread count.
    * - clock latency, skew at SS (ps)
      - 261.6, 15.2
      - 261.8, 18.9
-   * - global route overflow after repair
+   * - global route overflow after the first extra rip-up round, none at the end (run 020)
      - 2 tracks
      - 39 tracks
    * - DRC violations, routing shorts and opens
      - 0
      - 0
 
-The global route left 39 tracks of overflow on 39 edges, against 2 before;
-detailed routing cleared them with no violation, and sign-off's routing check
-found no short or open.
+The second global route counted 39 tracks of overflow on 39 edges after its
+first extra rip-up round, against 2 before, and ended with none, as run 020
+found later. Detailed routing ended with no violation, and sign-off's
+routing check found no short or open.
 
 Project checks
 --------------

@@ -25,8 +25,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 015,oeta_rmx,sign-off,+50.1,0,+7.7,0,0,6276,"whole sign-off with --record (area: top cells alone): SIGNOFF PASS, 29 passed; 75.6 mW with the partition; ir VDD 1.43%; mutants 96.7%"
 016,oeta_rmx,detailed route,+39.0,0,+12.4,2,0,6180,"placement kept none of its timing buffers (both levels rebuilt): 42,585 cells, the partition +34.2/+10.1; not kept"
 016,oeta_rmx,detailed route,+81.6,0,+9.3,,0,,"SRAMs one tree level earlier at both levels: the partition fell to +27.3; not kept"
-016,oeta_rmx,detailed route,+47.7,0,+11.3,39,0,6258,"SRAMs one tree level earlier in the top alone: 43,660 cells, 1,149 hold buffers (63 at SRAM inputs); kept"
+016,oeta_rmx,detailed route,+47.7,0,+11.3,0,0,6258,"SRAMs one tree level earlier in the top alone: 43,660 cells, 1,149 hold buffers (63 at SRAM inputs); kept"
 017,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"make signoff on a clean checkout of af50b92 with --record: SIGNOFF PASS, 26 passed (lock not applicable outside the working folder); layout equal to run 014; mutants 93.3%"
-017,oeta_rmx,sign-off,+57.5,0,+13.2,39,0,6258,"the same run: SIGNOFF PASS, 28 passed, levels and goals included; 75.66 mW; ir VDD 1.42%; flat +30.9/+11.6; every project check passed"
+017,oeta_rmx,sign-off,+57.5,0,+13.2,0,0,6258,"the same run: SIGNOFF PASS, 28 passed, levels and goals included; 75.66 mW; ir VDD 1.42%; flat +30.9/+11.6; every project check passed"
 019,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"release 1.0: make signoff --release on a clean checkout of 1565f4a: SIGNOFF PASS, 28 passed, lock and record included; layout equal to run 017"
-019,oeta_rmx,sign-off,+57.5,0,+13.2,39,0,6258,"the same run: SIGNOFF PASS, 30 passed, lock, record, levels and goals included; every project check passed"
+019,oeta_rmx,sign-off,+57.5,0,+13.2,0,0,6258,"the same run: SIGNOFF PASS, 30 passed, lock, record, levels and goals included; every project check passed"
