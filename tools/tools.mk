@@ -12,6 +12,9 @@ layout = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr --run-record $(1) -exit $(2)
 # message codes that may pass
 layout_strict = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr --run-record $(1) --no-guess $(if $(3),--allow $(3)) -exit $(2)
 
+# a timing check that must time as sign-off does, with the hooks of the checks
+timing_check = LAYOUT_HOOKS=tools/layout_hooks.tcl CHECK_HOOKS=tools/check_hooks.tcl laypnr --run-record $(1) -exit $(2)
+
 # equivalence of a placed netlist with the rtl: level, synthesis folder, netlist,
 # folder, timing views of hardened partitions, clocks
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
