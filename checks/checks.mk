@@ -187,22 +187,33 @@ check-cases:
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-latency CHECKS=$(CHECKS)/cases \
 	  BENCH_FILES="$(BENCH_FILES) tests/cases/latency_late_beat.sv" LATENCY_TOP=latency_late_beat
 
-# the twenty worst setup paths at SS and hold paths at FF of each level, read
-# with the parasitics of the last sign-off run, in the functional mode
+# the twenty worst setup paths at SS and hold paths at FF of each level in
+# the functional mode, timed as sign-off times them: on the routed DEF, with
+# the parasitics of the sign-off run in WORST_SIGNOFF, which must have signed
+# off that same DEF, and with the delay model that sign-off's timer uses
 WORST := $(CHECKS)/worst_paths
 WORST_COUNT ?= 20
+WORST_THREADS ?= 4
+WORST_SIGNOFF ?= build/signoff
+
+# one level at one corner: level, layout folder, corner, partition views
+worst_session = log=$(WORST)/$(1)/log_$(3).txt; \
+  OUT=$(WORST)/$(1) COUNT=$(WORST_COUNT) THREADS=$(WORST_THREADS) DEF=$(2)/final/final.def \
+    SDC=constraints/$(1)_func.sdc SPEF=$(WORST_SIGNOFF)/$(1)/parasitics/$(3).spef CORNER=$(3) VTS="$(VTS)" \
+    BLOCK_LEFS="$(4)" BLOCK_LIBS="$(5)" \
+    $(call timing_check,$(WORST)/$(1)/run_$(3).json,checks/worst_paths.tcl) > $$log 2>&1 && \
+    grep -q '^PASS ' $$log || { tail -5 $$log; echo "FAIL  worst paths: $(1) at $(3), see $$log"; exit 1; }
 
 .PHONY: worst-paths
 worst-paths:
 	@mkdir -p $(WORST)/rmx_lane_b $(WORST)/oeta_rmx
-	for corner in SS FF; do \
-	  OUT=$(WORST)/rmx_lane_b COUNT=$(WORST_COUNT) DB=$(LANE)/final/final.odb SDC=constraints/rmx_lane_b_func.sdc \
-	    SPEF=build/signoff/rmx_lane_b/parasitics/$$corner.spef CORNER=$$corner VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS= \
-	    $(call layout,$(WORST)/rmx_lane_b/run_$$corner.json,checks/worst_paths.tcl) > $(WORST)/rmx_lane_b/log_$$corner.txt 2>&1 || exit 1; \
-	  name=$$(case $$corner in SS) echo slow;; *) echo fast;; esac); \
-	  OUT=$(WORST)/oeta_rmx COUNT=$(WORST_COUNT) DB=$(TOP)/final/final.odb SDC=constraints/oeta_rmx_func.sdc \
-	    SPEF=build/signoff/oeta_rmx/parasitics/$$corner.spef CORNER=$$corner VTS="$(VTS)" \
-	    BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef BLOCK_LIBS=$(LANE)/final/views/rmx_lane_b_$$name.lib \
-	    $(call layout,$(WORST)/oeta_rmx/run_$$corner.json,checks/worst_paths.tcl) > $(WORST)/oeta_rmx/log_$$corner.txt 2>&1 || exit 1; \
+	@for level in rmx_lane_b:$(LANE) oeta_rmx:$(TOP); do \
+	  cmp -s $${level#*:}/final/final.def $(WORST_SIGNOFF)/$${level%%:*}/layout/final.def || \
+	    { echo "FAIL  worst paths: $(WORST_SIGNOFF)/$${level%%:*} is no sign-off run of $${level#*:}/final/final.def"; exit 1; }; \
 	done
-	@grep -h '^PASS\|^FAIL' $(WORST)/*/log_*.txt
+	@for corner in SS FF; do \
+	  view=$$(case $$corner in SS) echo slow;; *) echo fast;; esac); \
+	  $(call worst_session,rmx_lane_b,$(LANE),$$corner,,); \
+	  $(call worst_session,oeta_rmx,$(TOP),$$corner,$(LANE)/final/views/rmx_lane_b.lef,$(LANE)/final/views/rmx_lane_b_$$view.lib); \
+	done
+	@grep -H '^worst\|^PASS\|^FAIL' $(WORST)/*/log_*.txt
