@@ -127,8 +127,12 @@ matched the routed top port by port within 0.8 ps (run 018).
 The SDC files are the committed constraints with the port budgets resolved:
 each input and output delay counts from the clock port, with the mean
 register latency of that corner added, and every exception keeps its reason
-as a comment. They need no script of this project. Each slow file, read back
-on the routed top, gives the worst slacks of the committed constraints.
+as a comment. They need no script of this project. Each file, read back on
+the routed top with its corner's parasitics, gives every end the slack of the
+committed constraints within 0.1 ps when clock pessimism removal is off on
+both sides (``make handoff-sdc-readback``). With it on, the files are up to
+22.3 ps tighter at port ends, because their port delays count from the clock
+port and so take no credit for a shared clock path.
 
 The pin order lists each pin's edge, its order along the edge, its position
 in um from the south-west corner, and its layer, generated from the routed
@@ -180,6 +184,17 @@ document gives the value), so software writes them again after scan test.
 
 Each lane has a March C- memory test over its seven SRAMs. Writing 1 to bit 0
 of CTRL starts link A's, bit 1 link B's. STATUS shows each test's busy, done
-and failed bits (4 to 6 for link A, 8 to 10 for link B); the failed bit names
-the lane, not the SRAM. A test takes 2,563 cycles, during which the lane's
-``rx*_tready`` is low.
+and failed bits (4 to 6 for link A, 8 to 10 for link B). From release 1.1
+each lane's MEMORY FAILS register (0x13FC for link A, 0x23FC for link B) has
+one bit for each of its SRAMs, so a failure is logged by instance. A test
+takes 2,563 cycles, during which the lane's ``rx*_tready`` is low.
+
+The tester reads the results in this order:
+
+#. Write CTRL with both bits set, or bit 0 alone when domain B is off.
+#. Read STATUS until the done bit of each lane under test is 1. An access to
+   a lane's window while its test runs ends with PSLVERR.
+#. Read STATUS once more and, for each lane whose failed bit is 1, read that
+   lane's MEMORY FAILS. Each bit set names one SRAM, as the interface
+   document's table of memory test results gives.
+#. Configure both lanes again, because the test overwrites every memory.

@@ -9,7 +9,6 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/oeta_rmx_$(call c
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/oeta_rmx_$(mode)_$(corner).sdc))
 HANDOFF_COMPARE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/compare/compare_$(call corner_name,$(corner)).txt)
 HANDOFF_VIEWS := $(HANDOFF)/oeta_rmx.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/pin_order.txt
-EXTRACTED_SPEFS := $(foreach level,oeta_rmx rmx_lane_b,$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/final/spef/$(corner).spef))
 
 # a corner's view name, and the extraction stage's parasitics of the corner
 handoff_corner = case $(1) in SS) name=slow;; TT) name=typical;; *) name=fast;; esac; \
@@ -52,7 +51,7 @@ $(HANDOFF)/pin_order.txt: $(TOP)/final/final.def flow/pin_order.py
 	python3 flow/pin_order.py $< --out $@
 
 # constraints as chip integration reads them, one file a mode and corner,
-# each slow one read back and held to the committed file's worst slacks
+# each read back as soon as it is written
 $(HANDOFF_SDCS) &: $(HANDOFF_INPUTS) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
@@ -61,13 +60,41 @@ $(HANDOFF_SDCS) &: $(HANDOFF_INPUTS) flow/handoff_sdc.tcl
 	    CORNER=$$corner $(TOP_SESSION) \
 	    $(call layout,$(HANDOFF)/logs/sdc_$${mode}_$$corner.json,flow/handoff_sdc.tcl) > $(HANDOFF)/logs/sdc_$${mode}_$$corner.txt 2>&1 || exit 1; \
 	done; done
-	for mode in $(HANDOFF_MODES); do \
-	  corner=SS; $(call handoff_corner,SS); log=$(HANDOFF)/logs/sdc_check_$$mode.txt; \
-	  CHECK=1 OUT=$(HANDOFF)/sdc/oeta_rmx_$${mode}_SS.sdc SPEF=$$spef CORNER=SS $(TOP_SESSION) \
-	    $(call layout_strict,$(HANDOFF)/logs/sdc_check_$$mode.json,flow/handoff_sdc.tcl) > $$log 2>&1; status=$$?; \
-	  grep 'handoff sdc' $$log; \
-	  if grep -q WARNING $$log || [ $$status -ne 0 ]; then grep WARNING $$log; exit 1; fi; \
-	done
+	$(MAKE) --no-print-directory handoff-sdc-readback
+
+# every hand-off SDC read back on the routed top with its corner's
+# parasitics, against the committed constraints of its mode at that corner:
+# the worst setup and hold slack, and then each end's slack without the
+# credit for shared clock paths, which the file cannot carry at its ports.
+# the file writes port delays to 0.1 ps, and a path between two ports can take
+# that rounding twice. a difference above the tolerance, an end that only one
+# side times, or anything dropped, defaulted or guessed while reading the file
+# fails. it reads the files that are there and builds none
+HANDOFF_READBACK ?= $(HANDOFF)/readback
+HANDOFF_SDC_DIR ?= $(HANDOFF)/sdc
+HANDOFF_READBACK_RUNS ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
+HANDOFF_TOLERANCE := 0.1
+HANDOFF_THREADS ?= 4
+
+.PHONY: handoff-sdc-readback
+
+handoff-sdc-readback:
+	@mkdir -p $(HANDOFF_READBACK)
+	@status=0; for run in $(HANDOFF_READBACK_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; $(call handoff_corner,$$corner); \
+	  file=$(HANDOFF_SDC_DIR)/oeta_rmx_$${mode}_$$corner.sdc; stem=$(HANDOFF_READBACK)/$${mode}_$$corner; \
+	  SDC=constraints/oeta_rmx_$$mode.sdc OUT=$$stem.committed.tsv SPEF=$$spef CORNER=$$corner THREADS=$(HANDOFF_THREADS) \
+	    $(TOP_SESSION) $(call layout_strict,$$stem.committed.json,flow/handoff_readback.tcl) > $$stem.committed.txt 2>&1 \
+	    || { tail -3 $$stem.committed.txt; echo "FAIL  handoff sdc: committed constraints of $$mode at $$corner, see $$stem.committed.txt"; \
+	    status=1; continue; }; \
+	  test -s $$file || { echo "FAIL  handoff sdc: no file $$file"; status=1; continue; }; \
+	  SDC=$$file REFERENCE=$$stem.committed.tsv TOLERANCE=$(HANDOFF_TOLERANCE) SPEF=$$spef CORNER=$$corner \
+	    THREADS=$(HANDOFF_THREADS) $(TOP_SESSION) \
+	    $(call layout_strict,$$stem.json,flow/handoff_readback.tcl) > $$stem.txt 2>&1 || status=1; \
+	  grep -E '^(FAIL|PASS)  handoff sdc|^(over tolerance|unmatched)' $$stem.txt \
+	    || { tail -3 $$stem.txt; echo "FAIL  handoff sdc: $$file, see $$stem.txt"; status=1; }; \
+	  if grep -q WARNING $$stem.txt; then grep WARNING $$stem.txt; status=1; fi; \
+	done; exit $$status
 
 # the model against the routed top, port by port
 $(HANDOFF_COMPARE) &: $(HANDOFF_LIBS) $(HANDOFF)/oeta_rmx.lef flow/port_timing.tcl
@@ -92,13 +119,13 @@ HANDOFF_LISTING := \
   $(foreach sdc,$(HANDOFF_SDCS),"sdc|$(sdc)|handoff-views") \
   "pin order|$(HANDOFF)/pin_order.txt|handoff-views" \
   "upf|upf/oeta_rmx.upf|" \
-  $(foreach spef,$(filter $(BUILD)/oeta_rmx/%,$(EXTRACTED_SPEFS)),"spef|$(spef)|extract-top") \
+  $(foreach spef,$(TOP_SPEFS),"spef|$(spef)|extract-top") \
   "partition gds|$(LANE)/final/rmx_lane_b.gds|gds-lane_b" \
   "partition routed database|$(LANE)/final/final.odb|gds-lane_b" \
   "partition routed def|$(LANE)/final/final.def|gds-lane_b" \
   "partition netlist|$(LANE)/final/final.v|gds-lane_b" \
   $(foreach view,$(LANE_ROUTED_VIEWS),"partition view|$(view)|routed-views-lane_b") \
-  $(foreach spef,$(filter $(BUILD)/rmx_lane_b/%,$(EXTRACTED_SPEFS)),"partition spef|$(spef)|extract-lane_b") \
+  $(foreach spef,$(LANE_SPEFS),"partition spef|$(spef)|extract-lane_b") \
   "model against layout|$(HANDOFF)/compare|handoff-compare"
 
 $(HANDOFF)/views.txt: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE) FORCE
@@ -127,9 +154,22 @@ handoff-cases: $(HANDOFF)/oeta_rmx.lef $(HANDOFF)/oeta_rmx.abstract.lef $(HANDOF
 	! python3 flow/abstract_supplies.py $(HANDOFF)/oeta_rmx.abstract.lef --def tests/cases/bumps_misaligned.def \
 	  --bumps $(BUMPS) --out $(HANDOFF_CASES)/misaligned.lef
 	! python3 flow/pin_order.py tests/cases/handoff_pin_inside.def --out $(HANDOFF_CASES)/pin_order.txt
-	sed -f tests/cases/handoff_sdc_budget.sed $(HANDOFF)/sdc/oeta_rmx_func_SS.sdc > $(HANDOFF_CASES)/oeta_rmx_func_SS.sdc
-	cp $(HANDOFF)/sdc/oeta_rmx_func_SS.sdc.slacks $(HANDOFF_CASES)/oeta_rmx_func_SS.sdc.slacks
-	corner=SS; $(call handoff_corner,SS); \
-	! CHECK=1 OUT=$(HANDOFF_CASES)/oeta_rmx_func_SS.sdc SPEF=$$spef CORNER=SS $(TOP_SESSION) \
-	  $(call layout,$(HANDOFF_CASES)/sdc_check.json,flow/handoff_sdc.tcl) > $(HANDOFF_CASES)/sdc_check.txt 2>&1
-	grep 'FAIL handoff sdc' $(HANDOFF_CASES)/sdc_check.txt
+	$(MAKE) --no-print-directory handoff-sdc-cases
+
+# the read-back on three bad copies of typical files, each of which must fail
+# with its own line: a budget raised to 1000 ps, which the worst slack shows,
+# one raised by under a picosecond on a port that is not the worst, and a
+# budget on a port that does not exist. words: case, mode, corner, line
+handoff_sdc_case = folder=$(HANDOFF_CASES)/$(1); file=oeta_rmx_$(2)_$(3).sdc; mkdir -p $$folder; \
+  sed -f tests/cases/$(1).sed $(HANDOFF)/sdc/$$file > $$folder/$$file; \
+  ! cmp -s $$folder/$$file $(HANDOFF)/sdc/$$file || { echo "FAIL  $(1) changes nothing"; exit 1; }; \
+  ! $(MAKE) --no-print-directory handoff-sdc-readback HANDOFF_READBACK=$$folder HANDOFF_SDC_DIR=$$folder \
+    HANDOFF_READBACK_RUNS=$(2):$(3) > $$folder/make.txt 2>&1 || { echo "FAIL  $(1) passed the read-back"; exit 1; }; \
+  grep -E '$(4)' $$folder/make.txt $$folder/$(2)_$(3).txt || { echo "FAIL  $(1) failed for another reason"; exit 1; }
+
+.PHONY: handoff-sdc-cases
+
+handoff-sdc-cases:
+	@$(call handoff_sdc_case,handoff_sdc_budget,func,TT,^FAIL  handoff sdc: .* setup worst -[0-9])
+	@$(call handoff_sdc_case,handoff_sdc_port_budget,func_b_off,TT,^over tolerance$(comma) setup: u_time.count_pin)
+	@$(call handoff_sdc_case,handoff_sdc_unknown_port,shift,TT,port .time_counter\*. not found)

@@ -6,25 +6,6 @@ read_db $::env(ROUTED_DB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 
-# with CHECK set, the written file is read back and held to the slacks of the
-# committed one
-if {[info exists ::env(CHECK)]} {
-  read_sdc $::env(OUT)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF)
-  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  set stored [open $::env(OUT).slacks]
-  lassign [gets $stored] _ committed_setup committed_hold
-  close $stored
-  set verdict [expr {abs($setup - $committed_setup) <= 1.0 && abs($hold - $committed_hold) <= 1.0 ? "PASS" : "FAIL"}]
-  puts [format "%s handoff sdc: %s setup %.2f ps against %.2f, hold %.2f ps against %.2f" \
-    $verdict [file tail $::env(OUT)] $setup $committed_setup $hold $committed_hold]
-  if {$verdict eq "FAIL"} { exit 1 }
-  stage_checks {setup hold}
-  exit 0
-}
-
 # every constraint command is recorded with the line that called it, and then
 # run as usual
 set recorded {}
@@ -170,13 +151,9 @@ foreach call $::recorded {
   lappend text [join [concat $command [lmap argument $arguments { object_text $argument }]]]
 }
 
-# the worst slacks that the written file must give again
 set output [open $::env(OUT) w]
 puts $output [join $text \n]
 close $output
-set stored [open $::env(OUT).slacks w]
-puts $stored [format "%s %.3f %.3f" $mode [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-close $stored
 foreach reference [lsort -unique $::resolved] {
   puts "resolved against [lindex $reference 0] ([lindex $reference 1]): [format %.1f [lindex $reference 2]] ps"
 }
