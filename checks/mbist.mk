@@ -25,13 +25,16 @@ MBIST_FAULT_b_buffer := u_lane_b.u_queue.g_bank[1].u_buffer 200 64 1
 
 # release 1.1 adds MEMORY FAILS, with one bit for each SRAM of the lane.
 # MBIST_MAP=yes plants a fault in each of the fourteen SRAMs in turn, passes
-# the bit that it must set, and judges the register's result lines. The ECO
-# gives its patched sources as CHECK_RTL (or MBIST_RTL) and MBIST_BENCH, its
-# routed netlists as MBIST_TOP and MBIST_LANE, and its own folder as CHECKS.
+# the bit that it must set, and judges the register's result lines. Each of
+# those runs then switches its fault off and tests the failing lane again,
+# and the start of that test must clear the bit. The ECO gives its patched
+# sources as CHECK_RTL (or MBIST_RTL) and MBIST_BENCH, its routed netlists as
+# MBIST_TOP and MBIST_LANE, and its own folder as CHECKS.
 MBIST_MAP ?=
 MBIST_MAP_FAULTS := $(foreach lane,a b,$(lane)_cam $(lane)_clock $(lane)_descriptor $(lane)_bank0 $(lane)_bank1 \
   $(lane)_bank2 $(lane)_bank3)
 MBIST_MAP_RESULTS := memory fails during lane A test,memory fails after lane A test,memory fails during lane B test,memory fails after lane B test
+MBIST_RETEST_RESULT := memory fails cleared at the next start
 MBIST_FAULT_a_bank0 := u_lane_a.u_queue.g_bank[0].u_buffer 0 0 1
 MBIST_FAULT_a_bank1 := u_lane_a.u_queue.g_bank[1].u_buffer 255 127 0
 MBIST_FAULT_a_bank2 := u_lane_a.u_queue.g_bank[2].u_buffer 128 127 0
@@ -56,8 +59,8 @@ mbist_expect = $(or $(MBIST_EXPECT),$(if $(MBIST_FAULT_$(1)),$(firstword $(subst
 mbist_plusargs = +expect_fail=$(call mbist_expect,$(1)) $(if $(MBIST_FAULT_$(1)),+define+RMX_STUCK_BIT \
   '+stuck_macro=$(word 1,$(MBIST_FAULT_$(1)))' +stuck_address=$(word 2,$(MBIST_FAULT_$(1))) \
   +stuck_bit=$(word 3,$(MBIST_FAULT_$(1))) +stuck_value=$(word 4,$(MBIST_FAULT_$(1)))) \
-  $(if $(MBIST_MAP),$(if $(MBIST_BIT_$(1)),+fail_bit=$(MBIST_BIT_$(1))))
-mbist_results = $(MBIST_RESULTS)$(if $(MBIST_FAULT_$(1)),$(comma)stuck bit planted)
+  $(if $(MBIST_MAP),$(if $(MBIST_BIT_$(1)),+fail_bit=$(MBIST_BIT_$(1)))) $(if $(MBIST_MAP),$(if $(MBIST_FAULT_$(1)),+retest))
+mbist_results = $(MBIST_RESULTS)$(if $(MBIST_FAULT_$(1)),$(comma)stuck bit planted$(if $(MBIST_MAP),$(comma)$(MBIST_RETEST_RESULT)))
 
 MBIST_RUNS := clean $(MBIST_FAULTS)
 MBIST_RTL_RUNS := $(addprefix mbist-rtl-,$(MBIST_RUNS))
@@ -82,7 +85,8 @@ $(MBIST_ROUTED_RUNS): mbist-routed-%: $(GATE_MODELS)
 # planted fault where a pass is expected, a memory test that never compares,
 # and a fault whose path names no macro, so that its result line is missing.
 # With MBIST_MAP the never-comparing test, which predates the map, gives way
-# to one whose map has the bits of buffer banks 0 and 1 exchanged.
+# to one whose map has the bits of buffer banks 0 and 1 exchanged, and to
+# one whose map is cleared by reset alone and not at the start of a test.
 MBIST_CASES := $(CHECKS)/mbist_cases
 mbist_case = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/mbist.mk --no-print-directory $(2) \
   CHECKS=$(MBIST_CASES)/$(1) $(3) > $(MBIST_CASES)/$(1).log 2>&1
@@ -104,7 +108,9 @@ else
 	grep -q "^FAIL  simulation: 0 result lines 'stuck bit planted', expected one" $(MBIST_CASES)/fault_nowhere.log
 	! $(call mbist_case,map_swapped,mbist-rtl-a_bank0,MBIST_RTL="$(filter-out %/rmx_mbist.sv,$(MBIST_RTL)) tests/cases/rmx_mbist_map_swapped.sv")
 	grep -q '^FAIL  memory fails after lane A test: A 0x00000010, B 0x00000000, expected A 0x00000008' $(MBIST_CASES)/map_swapped.log
-	@echo "PASS  memory test cases: 3 bad inputs failed as they must"
+	! $(call mbist_case,map_kept,mbist-rtl-b_clock,MBIST_RTL="$(filter-out %/rmx_mbist.sv,$(MBIST_RTL)) tests/cases/rmx_mbist_map_kept.sv")
+	grep -q '^FAIL  memory fails cleared at the next start: lane B 0x00000002 before its second test, expected 0x00000002; after it A 0x00000000, B 0x00000002;' $(MBIST_CASES)/map_kept.log
+	@echo "PASS  memory test cases: 4 bad inputs failed as they must"
 endif
 
 endif

@@ -23,11 +23,13 @@ module fakeram_256x64 (
   // contains +stuck_macro reads bit +stuck_bit of word +stuck_address as
   // +stuck_value. Backslashes and spaces of escaped netlist names are dropped
   // from the path first, so that one name finds the macro in the rtl and in
-  // the netlists.
+  // the netlists. A testbench clears stuck_enable to take the fault away
+  // at run time.
   string       scope;
   string       path;
   string       wanted;
   bit          stuck;
+  bit          stuck_enable = 1'b1;
   int unsigned stuck_address;
   int unsigned stuck_bit;
   bit          stuck_value;
@@ -62,7 +64,7 @@ module fakeram_256x64 (
     end
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
-      if (stuck && 32'(addr_in) == stuck_address) begin
+      if (stuck && stuck_enable && 32'(addr_in) == stuck_address) begin
         rd_out[stuck_bit] <= stuck_value;
         stuck_reads <= stuck_reads + 1;
         if (memory[addr_in][stuck_bit] !== stuck_value) begin
