@@ -16,7 +16,7 @@ all: gds-top routed-views-lane_b handoff scan-description pictures-final eco
 # every command that the build and its checks call
 .PHONY: commands
 commands:
-	@echo make python3 sha256sum perl signoff openroad verilator klayout convert $(tool_commands)
+	@echo make python3 sha256sum perl patch signoff openroad verilator klayout convert $(tool_commands)
 
 # the checks that every landing runs, each sign-off run in a folder of its own
 CI := build/ci

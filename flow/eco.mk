@@ -38,13 +38,15 @@ $(ECO)/source.stamp: FORCE
 	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),)
 
 $(ECO_SOURCE)/applied: $(ECO)/source.stamp
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	cp --parents $(ECO_COPIED) $(ECO_SOURCE).new/
 	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SOURCE) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	  patch -d $(ECO_SOURCE).new -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	touch $@
+	touch $(ECO_SOURCE).new/applied
+	rm -rf $(ECO_SOURCE)
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
 
 # synthesis of the patched rtl, which the ECO's netlists are proved against
 $(ECO_LANE)/synth.stamp: $(ECO_SOURCE)/applied FORCE

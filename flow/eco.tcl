@@ -296,8 +296,9 @@ for {set index 0} {$index < [llength $chain_lines]} {incr index} {
 }
 close $chain_file
 
-# route of the edits, then repair on extracted wires where the edits left
-# setup under 5 ps or hold under 8 ps; left alone, the repair would also pad
+# route of the edits, then repair on extracted wires: slew, load and fanout
+# wherever they break a limit, setup where it fell under 5 ps and hold where
+# it fell under 8 ps. Hold repair runs only then, because it would also pad
 # narrow hold ends of the start, which sign-off passed
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -verbose
 detailed_route -output_drc $reports/route_drc_edit.rpt -verbose 1
@@ -306,17 +307,44 @@ summary $reports/edit_summary.txt
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 puts "after the edits: setup [format %.1f $setup_worst] ps, hold [format %.1f $hold_worst] ps"
-if {$setup_worst < 5 || $hold_worst < 8} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_remap -skip_gate_cloning
-  repair_timing -hold -hold_margin 8 -skip_cell_moves
-  detailed_placement
-  check_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -verbose
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-} else {
-  file copy -force $reports/route_drc_edit.rpt $reports/route_drc.rpt
+global_route -start_incremental
+
+# the repair keeps to the nets that the edits touched: the start's nets met
+# sign-off's limits, and the tool's own rules for long wires and for wires
+# at hardened blocks would buffer some of them too
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
 }
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+if {$setup_worst < 5} {
+  repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_remap -skip_gate_cloning
+}
+if {$hold_worst < 8} {
+  repair_timing -hold -hold_margin 8 -skip_cell_moves
+}
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -verbose
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # start cells go back to their own placement status
 foreach inst [$block getInsts] {
