@@ -64,8 +64,13 @@ Views
 -----
 
 Every view is built by ``make`` from a clean checkout, and none is committed.
-``make handoff`` builds the set below and lists it, with each path and make
-target, in ``build/flow/oeta_rmx/handoff/views.txt``.
+Release 1.1's views have the paths below under ``build/eco/`` in place of
+``build/flow/``: ``make eco`` builds them from 1.0's routed databases and
+lists them in ``build/eco/oeta_rmx/handoff/views.txt``. Release 1.0's views
+stay under ``build/flow/``, where ``make handoff`` builds the set below and
+lists it, with each path and make target, in
+``build/flow/oeta_rmx/handoff/views.txt``. The two releases have the same
+ports, pin shapes, pin order and outline, and the same abstract.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +174,8 @@ scan-out with its inversion against scan-in:
    * - 0 to 7
      - ``clk``
      - always-on
-     - 880 or 881 each, 7,044 in all
+     - 880 or 881 each, 7,044 in all; from release 1.1 chain 5 has 889,
+       7,052 in all
    * - 8
      - ``pclk``
      - always-on
@@ -177,7 +183,8 @@ scan-out with its inversion against scan-in:
    * - 9 to 16
      - ``clk``
      - domain B
-     - 642 or 643 each, 5,138 in all
+     - 642 or 643 each, 5,138 in all; from release 1.1 chain 15 has 650,
+       5,146 in all
 
 Cycles with ``test_mode`` at 1 overwrite the CAM keys (the interface
 document gives the value), so software writes them again after scan test.

@@ -297,6 +297,14 @@ seven memories at once, each to its own depth. It ends with done set and
 failed set on any mismatch. The memories' contents are lost, so software
 configures the lane again.
 
+From release 1.1 each memory's compare register also sets its own bit of
+the lane's MEMORY FAILS register, which the test's start and the lane's reset
+clear, so production test can bin a part by SRAM. The register takes the
+last word of the lane's window, where the clock space has no program, and
+its read joins the window's read data one cycle after the access, as the
+clock model's does. No port of either level changes. The change was made as
+an ECO on the routed databases of 1.0, described under Release 1.1.
+
 Memories
 --------
 
@@ -438,12 +446,13 @@ SRAM clock pins are left out of the build, because the builder would give
 them a macro tree of their own, clocked well ahead of the registers that load
 them. Each SRAM then gets a BUFx4f beside its clock pin, driven from the net
 above its nearest register leaf, so that it is clocked with those registers;
-in the top it is driven from one level higher still, about one buffer ahead,
-which gives lane A's reads that time and its write data hold. The partition's
-timing view carries the latency of its own tree, and the top's tree is built
-against it.
+in the top it is driven from one level higher still, which cut the hold
+buffers at lane A's SRAM inputs from 235 to 63 (run 016). That does not clock
+the top's SRAMs ahead of its registers: their clock pins arrive 10.2 ps
+before to 5.8 ps after the mean of the top's registers at SS. The partition's timing view carries the
+latency of its own tree, and the top's tree is built against it.
 
-.. list-table:: Clock trees of ``clk`` in run 017, at SS
+.. list-table:: Clock trees of ``clk`` at SS, sign-off's figures for each level's own registers (run 021, release 1.1)
    :header-rows: 1
 
    * - level
@@ -454,20 +463,30 @@ against it.
      - slew (TT)
    * - ``rmx_lane_b``
      - 150
-     - 178.1 ps
-     - 16.0 ps
-     - 7.5 ps
-     - 39.6 ps
+     - 178.3 ps
+     - 16.1 ps
+     - 7.6 ps
+     - 39.7 ps
    * - ``oeta_rmx``
      - 262
      - 261.8 ps
-     - 18.9 ps
+     - 18.8 ps
      - 10.6 ps
      - 36.4 ps
 
-The port skew is the spread of the port registers' arrival against their
-mean, which the port budgets count from; 5% of the period, 58.8 ps, is
-allowed.
+The latency is the mean arrival of the level's registers and the skew their
+spread, each level timed alone with its partition as a timing view. The port
+skew is the spread of the port registers' arrival against their mean, which
+the port budgets count from; 5% of the period, 58.8 ps, is allowed.
+
+Across both levels, each partition register counted at the top's arrival on
+the partition's clock pin plus its own latency inside, the 12,202 registers
+arrive between 283.0 and 311.7 ps at SS, a skew of 28.6 ps, and between
+166.4 and 192.0 ps at FF, 25.6 ps (``make check-skew-top``, run 021). That
+check takes late arrivals with the constraints' 5% derate on estimated
+wires, so its latencies lie above sign-off's. The partition's SRAM clock
+pins arrive 7.9 to 15.5 ps after the registers' mean at SS, its registers
+within 13.9 ps of each other.
 
 Power
 -----
@@ -550,4 +569,63 @@ B, which leave through clamps. No chain ends on a synchronizer's first stage.
 Flops are swapped for scan flops after the floorplan and stitched by location
 after global placement. The ``clk`` chains of the always-on domain hold 880
 or 881 flops each, the ``pclk`` chain 136, and domain B's chains 642 or 643
-each.
+each. Release 1.1 adds eight flops to chain 5 of the top (889) and eight to
+chain 6 of the partition (650, the top's chain 15).
+
+Release 1.1
+-----------
+
+Release 1.1 adds MEMORY FAILS (Memory test) as an ECO on the routed
+databases of 1.0. The RTL and testbench of 1.0 stay frozen, so ``make``
+still rebuilds 1.0's layouts byte for byte. The change is a patch in
+``eco/``, which ``make`` applies to a copy under the build folder, and the
+ECO stage (``flow/eco.tcl``) edits each level's 1.0 routed database, the
+partition first. Each lane gains the same 37 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - fail bits and the read decode, scan flops
+     - 8 ``SDFHx1``
+   * - next state of the fail bits
+     - 7 ``AOI21x1``
+   * - clear at reset or test start, lane reset
+     - ``INVx1``, ``OAI21x1``, ``NAND2x1``
+   * - decode of the window's last word
+     - ``OR5x1``, ``OR4x1``, ``NAND3x1``, ``NOR3x1``
+   * - read data into the window's read register
+     - ``OR2x2`` and 7 each of ``NOR2x1`` and ``OR2x2``
+
+The gates take their inputs from the existing flops' inverted outputs. The
+only start pins whose connection changes are the D inputs of the seven
+read-data flops, which move to the new OR gates, and the scan input of the
+flop that follows the new flops in their chain. The new flops are named as the patched RTL's
+synthesis names them, and each takes the clock and scan enable nets of the
+flop beside it.
+
+The stage takes the fill out, holds every start cell in place and starts
+each new cell at the mean position of the existing cells on its nets; the
+legalizer then moves only new cells into free sites. The new flops join the
+``clk`` chain whose flop lies nearest to them, in order of distance. The
+global route follows the edits in an incremental session, and the detailed
+route wires the nets that the edits touched and keeps every other wire. The
+stage then times the layout on extracted wires. Slew, load and fanout are
+repaired on the nets that the edits touched, with every other net held,
+which buffered the lane's fail bits on their way across lane A (36 buffers at
+the top, one in the partition). Setup and hold would be repaired only where
+they fell under 5 ps and 8 ps; neither did at either level, and no start
+cell was resized or moved. Fill, extraction and views follow as for 1.0.
+The partition's abstract is the same as 1.0's, so the top's ECO reads the
+partition's new timing views with the old abstract.
+
+Each level has its own sign-off configuration (``rmx_lane_b_eco`` and
+``oeta_rmx_eco``) with the same locked limits, a ``[frozen]`` table that
+keeps ports, pins, pin order, outline and placement from the 1.0 routed
+database, and goals: at most 90 cells added (twice the 45 planned, 37 cells
+and up to 8 repair buffers), none moved or removed, and setup at SS and hold
+at FF no more than 5 ps below 1.0's. The estimate took the fail bits to sit
+near the window's read register; they sit beside their SRAMs' compare
+registers instead, so at the top their wires to the read register needed
+the 36 buffers, and 73 cells were added.

@@ -114,7 +114,7 @@ $(ECO_TOP)/equiv/pass: $(ECO_TOP)/equiv.stamp
 eco-handoff: eco-top
 	$(ECO_MAKE) extract handoff scan-description
 
-# where the new cells went, over each level, and the committed copies
+# where the new cells went, over each level
 ECO_PICTURE_LEFS := $(filter-out %tech_1x_201209.lef,$(KIT_LEFS))
 
 eco-pictures: eco-top
@@ -126,7 +126,10 @@ eco-pictures: eco-top
 	  --list $(ECO_TOP)/final/eco_cells.txt
 
 .PHONY: eco-doc-pictures
+# the routed pictures of the README and the plan are release 1.1's
 eco-doc-pictures: eco-pictures
+	convert $(ECO_TOP)/final/final.png -resize 600x -colors 128 -strip doc/pictures/oeta_rmx_routed.png
+	convert $(ECO_LANE)/final/final.png -resize 600x -colors 128 -strip doc/pictures/rmx_lane_b_routed.png
 	convert $(ECO_LANE)/final/eco_cells.png -resize 600x -colors 64 -strip doc/pictures/rmx_lane_b_eco_cells.png
 	convert $(ECO_TOP)/final/eco_cells.png -resize 600x -colors 64 -strip doc/pictures/oeta_rmx_eco_cells.png
 

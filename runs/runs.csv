@@ -30,3 +30,6 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 017,oeta_rmx,sign-off,+57.5,0,+13.2,0,0,6258,"the same run: SIGNOFF PASS, 28 passed, levels and goals included; 75.66 mW; ir VDD 1.42%; flat +30.9/+11.6; every project check passed"
 019,rmx_lane_b,sign-off,+36.5,0,+11.7,0,0,4071,"release 1.0: make signoff --release on a clean checkout of 1565f4a: SIGNOFF PASS, 28 passed, lock and record included; layout equal to run 017"
 019,oeta_rmx,sign-off,+57.5,0,+13.2,0,0,6258,"the same run: SIGNOFF PASS, 30 passed, lock, record, levels and goals included; every project check passed"
+020,oeta_rmx,global route,,,,0,,,"the second global route of 1.0 repeated at 4 threads: 39 tracks after its first extra round, none at the end; M6 over lane A's banks 1 and 2"
+021,rmx_lane_b,sign-off,+39.1,0,+11.7,0,0,4077,"release 1.1 ECO on 1.0's routed database: SIGNOFF PASS, 29 passed, frozen and goals included; 38 cells added, none moved, removed or resized; 91 nets rerouted"
+021,oeta_rmx,sign-off,+57.5,0,+13.2,0,0,6266,"the same: SIGNOFF PASS, 30 passed, levels and goals included; 73 cells added, none moved, removed or resized; 131 nets rerouted; every project check passed on the ECO"
