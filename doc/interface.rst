@@ -310,8 +310,8 @@ Memory test results
 -------------------
 
 MEMORY FAILS (0x13FC for link A, 0x23FC for link B, from release 1.1) has one
-bit for each SRAM of the lane. A bit is set in the cycle after the test reads
-a word of that SRAM that differs from the value written, which is the cycle
+bit for each SRAM of the lane. A bit is set when the test's compare of a word
+read from that SRAM finds it different from the value written, in the cycle
 in which STATUS's failed bit is set, and it stays set after the test ends.
 Every bit is cleared when the lane's test starts (the CTRL write) and when the
 lane is reset. STATUS's failed bit is always the OR of the seven bits. Bits
