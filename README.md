@@ -15,7 +15,8 @@ the routed layouts of release 1.0.
 ![oeta_rmx routed, release 1.1, 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
 
 The table gives release 1.1's figures, from its ECO sign-off runs and the
-project's checks on the ECO's layouts (run 021). Release 1.0's are in run 019.
+project's checks on the ECO's layouts (run 021), which the release run 023
+rebuilt byte for byte and passed again. Release 1.0's are in run 019.
 
 | target | required | measured, release 1.1 | run |
 |---|---|---|---|
@@ -40,12 +41,16 @@ project's checks on the ECO's layouts (run 021). Release 1.0's are in run 019.
 
 ## Status
 
-**Release 1.1** is built by `make eco` from release 1.0's routed databases,
-and both of its sign-off configurations ended **SIGNOFF PASS**:
-`rmx_lane_b_eco` with 29 checks passed and `oeta_rmx_eco` with 30, the
-frozen ports, pins, pin order, outline and placement, the goals and the
-partition's run at the top included (run 021, recorded in
-`runs/signoff.csv`). Every project check passed on the ECO's layouts.
+**Release 1.1 is commit 9bd097b.** `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of it rebuilt release 1.0 and the ECO of both levels and
+ended **SIGNOFF PASS** under the release bars for all four configurations:
+`rmx_lane_b` (28 checks passed) and `oeta_rmx` (30) of release 1.0, and
+`rmx_lane_b_eco` (30) and `oeta_rmx_eco` (31) of release 1.1, the lock,
+record, frozen ports, pins, pin order, outline and placement, the goals and
+the partition's run at the top included. Every project check passed on the
+ECO's layouts (run 023). `signoff/pending` is empty. The ECO's layouts are
+byte for byte those of run 021, whose figures `runs/signoff.csv` records.
+The ECO is built by `make eco` from release 1.0's routed databases.
 
 **Release 1.0 is commit 1565f4a** (run 019), signed off under the release
 bars at both levels. `make` still rebuilds its layouts and views byte for
@@ -78,8 +83,6 @@ in-between count; the final global route had none.
 
 Open items and known weaknesses:
 
-* Release 1.1 has not yet passed sign-off under the release bars from one
-  clean `make signoff`.
 * Mutant survivors: in the partition the clock model's negative-error flag
   (6) and one address bit of the memory test (9); in the top the clamp on
   one bit of lane B's configuration read data (12) and two register-window
