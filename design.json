@@ -70,7 +70,8 @@
       "+test=reset_apb",
       "+test=isolate",
       "+test=isolate_apb",
-      "+test=registers"
+      "+test=registers",
+      "+test=memory_fails"
     ]
   },
   "spec": "doc/plan.rst",

@@ -75,6 +75,8 @@ module rmx_lane
   logic [31:0]                  access_wdata;
   logic [31:0]                  cam_read_data;
   logic [31:0]                  clock_read_data;
+  logic                         fails_read;
+  logic [31:0]                  fails_read_data;
 
   // ingest and cam
   logic                         lookup_valid;
@@ -136,6 +138,7 @@ module rmx_lane
   logic [63:0]                  clock_memory_rdata;
   logic [63:0]                  descriptor_rdata;
   logic [3:0][127:0]            buffer_rdata;
+  logic [6:0]                   bist_fail_map;
 
   always_ff @(posedge clk) begin
     rst_entry <= rst;
@@ -205,12 +208,25 @@ module rmx_lane
     end
   end
 
+  // memory test results at the window's last word, read in the cycle in
+  // which the clock model answers
+  always_ff @(posedge clk) begin
+    if (lane_reset) begin
+      fails_read <= 1'b0;
+    end
+    else begin
+      fails_read <= access_valid && !access_write && access_space == 2'd3 && access_index == 6'd63;
+    end
+  end
+
+  assign fails_read_data = fails_read ? {25'd0, bist_fail_map} : '0;
+
   always_ff @(posedge clk) begin
     if (lane_reset) begin
       cfg_rdata <= '0;
     end
     else begin
-      cfg_rdata <= cam_read_data | clock_read_data;
+      cfg_rdata <= cam_read_data | clock_read_data | fails_read_data;
     end
   end
 
@@ -391,6 +407,7 @@ module rmx_lane
     .busy               (bist_busy),
     .done               (bist_done),
     .fail               (bist_fail),
+    .fail_map           (bist_fail_map),
     .bist_select        (bist_select),
     .bist_write         (bist_write),
     .bist_enable_small  (bist_enable_small),

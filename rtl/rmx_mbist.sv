@@ -5,6 +5,7 @@ module rmx_mbist (
   output logic              busy,
   output logic              done,
   output logic              fail,
+  output logic [6:0]        fail_map,
 
   output logic              bist_select,
   output logic              bist_write,
@@ -126,11 +127,13 @@ module rmx_mbist (
       busy <= 1'b0;
       done <= 1'b0;
       fail <= 1'b0;
+      fail_map <= '0;
     end
     else if (start && !busy) begin
       busy <= 1'b1;
       done <= 1'b0;
       fail <= 1'b0;
+      fail_map <= '0;
     end
     else begin
       if (finishing_late) begin
@@ -140,6 +143,7 @@ module rmx_mbist (
       if (|mismatch) begin
         fail <= 1'b1;
       end
+      fail_map <= fail_map | mismatch;
     end
   end
 

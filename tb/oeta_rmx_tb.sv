@@ -652,6 +652,50 @@ module oeta_rmx_tb;
     apb_check(lane_base(lane) + 16'h300 + 16'(4 * program_id));
   endtask
 
+  // memory test results
+  localparam bit [15:0] MEMORY_FAILS = 16'h03FC;
+
+  task automatic check_memory_fails(int lane, string when);
+    bit [31:0] data;
+    bit error;
+    bit [31:0] expect_data;
+    expect_data = {25'b0, model.memory_fails[lane]};
+    apb_access(1'b0, lane_base(lane) + MEMORY_FAILS, 32'h0, data, error);
+    if (error || data != expect_data)
+      bench_fail($sformatf("MEMORY FAILS of lane %0d %s read %08h with %s, expected %08h with OKAY", lane, when, data,
+                           error ? "PSLVERR" : "OKAY", expect_data));
+  endtask
+
+  task automatic check_memory_fails_both(string when);
+    for (int lane = 0; lane < 2; lane++)
+      check_memory_fails(lane, when);
+  endtask
+
+  // a read between two STATUS reads that show the lane's test busy
+  task automatic memory_fails_during_test(int lane);
+    bit [31:0] status_before;
+    bit [31:0] status_after;
+    bit [31:0] data;
+    bit error;
+    apb_read(16'h000C, status_before);
+    apb_access(1'b0, lane_base(lane) + MEMORY_FAILS, 32'h0, data, error);
+    apb_read(16'h000C, status_after);
+    if (!status_before[4 + 4 * lane] || !status_after[4 + 4 * lane])
+      bench_fail($sformatf("MEMORY FAILS of lane %0d not read inside its memory test: STATUS %08h before, %08h after", lane,
+                           status_before, status_after));
+    else if (!error || data != 0)
+      bench_fail($sformatf("MEMORY FAILS of lane %0d read %08h with %s during its memory test, expected 0 with PSLVERR", lane,
+                           data, error ? "PSLVERR" : "OKAY"));
+  endtask
+
+  task automatic memory_fails_isolated();
+    bit [31:0] data;
+    bit error;
+    apb_access(1'b0, lane_base(1) + MEMORY_FAILS, 32'h0, data, error);
+    if (!error)
+      bench_fail($sformatf("MEMORY FAILS of lane 1 read %08h with OKAY while isolated", data));
+  endtask
+
   task automatic configure_lane(int lane, int programs, int pids, int budget_base, int budget_step);
     for (int p = 0; p < programs; p++)
       write_program(lane, p, 1'b1, budget_base + budget_step * p);
@@ -1642,6 +1686,9 @@ module oeta_rmx_tb;
         apb_check(lane_base(lane) + 16'h0004);
         apb_check(lane_base(lane) + 16'h0204);
       end
+    for (int lane = 0; lane < 2; lane++)
+      if (lanes[lane])
+        memory_fails_during_test(lane);
     wait_cycles(20);
     for (int lane = 0; lane < 2; lane++)
       if (lanes[lane]) begin
@@ -1658,8 +1705,9 @@ module oeta_rmx_tb;
     if (polls >= 100)
       bench_fail("memory test never finished");
     for (int lane = 0; lane < 2; lane++)
-      if (lanes[lane] && (!status[5 + 4 * lane] || status[6 + 4 * lane]))
+      if (lanes[lane] && (!status[5 + 4 * lane] || status[6 + 4 * lane] != (model.planted_fails[lane] != 0)))
         bench_fail($sformatf("memory test of lane %0d: STATUS %08h", lane, status));
+    check_memory_fails_both($sformatf("after the memory test of lanes %0d", lanes));
     wait_sources();
     apb_check(lane_base(0) + 16'h0000);
     apb_check(lane_base(1) + 16'h0100);
@@ -1691,6 +1739,7 @@ module oeta_rmx_tb;
                                  16'hFFFC, 16'h23FC};
     watchdog_cycles = 90000;
     power_up();
+    check_memory_fails_both("after reset");
     apb_check(16'h0000);
     apb_check(16'h0004);
     apb_check(16'h0008);
@@ -1771,10 +1820,13 @@ module oeta_rmx_tb;
     apb_access(1'b0, 16'h2000, 32'h0, build_word, build_error);
     if (!build_error)
       bench_fail("lane b read while isolated ended with OKAY");
+    memory_fails_isolated();
+    check_memory_fails(0, "while link b is isolated");
     isolate_request = 1'b0;
     wait_cycles(40);
     apb_check(16'h000C);
     apb_check(16'h2000);
+    check_memory_fails(1, "after power returns");
     test_mode_keys();
 
     // memory test: lane a, lane b, then both
@@ -1792,6 +1844,48 @@ module oeta_rmx_tb;
     end_of_run();
   endtask
 
+  // memory test results through resets and isolation. With a stuck bit
+  // planted in the SRAM models, +memory_fails_a and +memory_fails_b give the
+  // map that each lane's test must leave.
+  task automatic test_memory_fails();
+    int map;
+    watchdog_cycles = 40000;
+    for (int lane = 0; lane < 2; lane++)
+      if ($value$plusargs(lane == 0 ? "memory_fails_a=%d" : "memory_fails_b=%d", map))
+        model.planted_fails[lane] = 7'(map);
+    power_up();
+    check_memory_fails_both("after reset");
+
+    // each lane's results stay through the other lane's test
+    memory_test(1);
+    memory_test(2);
+    memory_test(1);
+
+    // an apb reset keeps them
+    presetn = 1'b0;
+    #17.0;
+    @(negedge pclk);
+    presetn = 1'b1;
+    check_memory_fails_both("after an apb reset");
+
+    // isolation clears link b's alone
+    isolate_request = 1'b1;
+    wait_cycles(40);
+    memory_fails_isolated();
+    check_memory_fails(0, "while link b is isolated");
+    isolate_request = 1'b0;
+    wait_cycles(40);
+    check_memory_fails_both("after power returns");
+
+    // a core reset clears both
+    memory_test(3);
+    core_reset(8);
+    wait_aligned();
+    wait_cycles(30);
+    check_memory_fails_both("after a core reset");
+    end_of_run();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": test_workload();
@@ -1805,6 +1899,7 @@ module oeta_rmx_tb;
       "isolate": test_isolate();
       "isolate_apb": test_isolate_apb();
       "registers": test_registers();
+      "memory_fails": test_memory_fails();
       default: begin
         bench_fail($sformatf("unknown test %s", test));
         finish_run();

@@ -7,6 +7,7 @@ package rmx_model_pkg;
   localparam int HISTORY = 4096;
   localparam int COUNTERS = 15;
   localparam int COUNTER_SLACK = 24;
+  localparam int MEMORY_FAILS_WORD = 255;
 
   // drop reasons, in counting order
   localparam int KEPT = 0;
@@ -277,6 +278,12 @@ package rmx_model_pkg;
     int bist_state [LINKS];
     longint bist_start [LINKS];
 
+    // memory test results: the map that a test leaves, which is 0 unless the
+    // bench plants a stuck bit in the SRAM models
+    bit [6:0] planted_fails [LINKS];
+    bit [6:0] memory_fails [LINKS];
+    bit [6:0] saved_fails;
+
     // counters
     rmx_counter counters [COUNTERS];
 
@@ -361,6 +368,7 @@ package rmx_model_pkg;
         clock_arrival[lane][p] = '0;
         queue[lane * PROGRAMS_PER_LINK + p].clear();
       end
+      memory_fails[lane] = '0;
       free_slots[lane] = PACKET_SLOTS;
       free_at[lane].clear();
       receiving[lane] = null;
@@ -392,6 +400,7 @@ package rmx_model_pkg;
         saved_count[p] = clock_count[1][p];
         saved_drift[p] = clock_drift[1][p];
       end
+      saved_fails = memory_fails[1];
     endfunction
 
     // lane b's events near a rising isolation may be lost on the way to the counters
@@ -1047,6 +1056,8 @@ package rmx_model_pkg;
         drift_bits = 11'(saved ? saved_drift[i] : clock_drift[lane][i]);
         return {14'b0, count_bits, 5'b0, drift_bits};
       end
+      if (word == MEMORY_FAILS_WORD)
+        return {25'b0, saved ? saved_fails : memory_fails[lane]};
       return 32'h0;
     endfunction
 
@@ -1079,12 +1090,14 @@ package rmx_model_pkg;
         case (bist_state[lane])
           0: if (bits != 0 && !(lane == 1 && isolation_between(first - 2, last + 2))) ok = 1'b0;
           1: begin
-            if (bits == 3'b010)
+            if (bits == {planted_fails[lane] != 0, 2'b10}) begin
               bist_state[lane] = 2;
-            else if (bits != 3'b001)
+              memory_fails[lane] = planted_fails[lane];
+            end
+            else if (bits != 3'b001 && !(bits == 3'b101 && planted_fails[lane] != 0))
               ok = 1'b0;
           end
-          default: if (bits != 3'b010) ok = 1'b0;
+          default: if (bits != {memory_fails[lane] != 0, 2'b10}) ok = 1'b0;
         endcase
       end
       if (!ok)
