@@ -23,14 +23,11 @@ MBIST_FAULT_b_clock := u_lane_b.u_clock_model.u_state 64 31 1
 MBIST_FAULT_b_descriptor := u_lane_b.u_queue.u_descriptor 255 63 0
 MBIST_FAULT_b_buffer := u_lane_b.u_queue.g_bank[1].u_buffer 200 64 1
 
-# release 1.1 adds MEMORY FAILS, with one bit for each SRAM of the lane.
-# MBIST_MAP=yes plants a fault in each of the fourteen SRAMs in turn, passes
-# the bit that it must set, and judges the register's result lines. Each of
-# those runs then switches its fault off and tests the failing lane again,
-# and the start of that test must clear the bit. The ECO gives its patched
-# sources as CHECK_RTL (or MBIST_RTL) and MBIST_BENCH, its routed netlists as
-# MBIST_TOP and MBIST_LANE, and its own folder as CHECKS.
-MBIST_MAP ?=
+# MEMORY FAILS has one bit for each SRAM of the lane. A fault is planted in
+# each of the fourteen SRAMs in turn, the bench is given the bit that it must
+# set, and the register's result lines are judged. Each of those runs then
+# switches its fault off and tests the failing lane again, and the start of
+# that test must clear the bit.
 MBIST_MAP_FAULTS := $(foreach lane,a b,$(lane)_cam $(lane)_clock $(lane)_descriptor $(lane)_bank0 $(lane)_bank1 \
   $(lane)_bank2 $(lane)_bank3)
 MBIST_MAP_RESULTS := memory fails during lane A test,memory fails after lane A test,memory fails during lane B test,memory fails after lane B test
@@ -48,10 +45,8 @@ MBIST_FAULT_b_bank3 := u_lane_b.u_queue.g_bank[3].u_buffer 254 126 0
 MBIST_MAP_BITS := cam:0 clock:1 descriptor:2 bank0:3 bank1:4 bank2:5 bank3:6
 $(foreach lane,a b,$(foreach pair,$(MBIST_MAP_BITS),$(eval MBIST_BIT_$(lane)_$(word 1,$(subst :, ,$(pair))) := $(word 2,$(subst :, ,$(pair))))))
 
-ifneq ($(MBIST_MAP),)
 MBIST_FAULTS := $(MBIST_MAP_FAULTS)
 MBIST_RESULTS := $(MBIST_RESULTS),$(MBIST_MAP_RESULTS)
-endif
 
 # the lane whose test must fail follows from the run's name, unless
 # MBIST_EXPECT gives it
@@ -59,8 +54,8 @@ mbist_expect = $(or $(MBIST_EXPECT),$(if $(MBIST_FAULT_$(1)),$(firstword $(subst
 mbist_plusargs = +expect_fail=$(call mbist_expect,$(1)) $(if $(MBIST_FAULT_$(1)),+define+RMX_STUCK_BIT \
   '+stuck_macro=$(word 1,$(MBIST_FAULT_$(1)))' +stuck_address=$(word 2,$(MBIST_FAULT_$(1))) \
   +stuck_bit=$(word 3,$(MBIST_FAULT_$(1))) +stuck_value=$(word 4,$(MBIST_FAULT_$(1)))) \
-  $(if $(MBIST_MAP),$(if $(MBIST_BIT_$(1)),+fail_bit=$(MBIST_BIT_$(1)))) $(if $(MBIST_MAP),$(if $(MBIST_FAULT_$(1)),+retest))
-mbist_results = $(MBIST_RESULTS)$(if $(MBIST_FAULT_$(1)),$(comma)stuck bit planted$(if $(MBIST_MAP),$(comma)$(MBIST_RETEST_RESULT)))
+  $(if $(MBIST_BIT_$(1)),+fail_bit=$(MBIST_BIT_$(1))) $(if $(MBIST_FAULT_$(1)),+retest)
+mbist_results = $(MBIST_RESULTS)$(if $(MBIST_FAULT_$(1)),$(comma)stuck bit planted$(comma)$(MBIST_RETEST_RESULT))
 
 MBIST_RUNS := clean $(MBIST_FAULTS)
 MBIST_RTL_RUNS := $(addprefix mbist-rtl-,$(MBIST_RUNS))
@@ -82,26 +77,16 @@ $(MBIST_ROUTED_RUNS): mbist-routed-%: $(GATE_MODELS)
 	$(call check_simulation,$(CHECKS)/mbist/routed/$*,rtl/rmx_pkg.sv $(SRAM_MODELS) $(MBIST_LANE) $(MBIST_TOP) $(MBIST_BENCH),rmx_mbist_tb,$(GATE_MODELS),,$(call mbist_plusargs,$*),$(call mbist_results,$*),simulate_gates)
 
 # each case must fail, and with the result line that its fault demands: a
-# planted fault where a pass is expected, a memory test that never compares,
-# and a fault whose path names no macro, so that its result line is missing.
-# With MBIST_MAP the never-comparing test, which predates the map, gives way
-# to one whose map has the bits of buffer banks 0 and 1 exchanged, and to
-# one whose map is cleared by reset alone and not at the start of a test.
+# planted fault where a pass is expected, a fault whose path names no macro,
+# so that its result line is missing, a map with the bits of buffer banks 0
+# and 1 exchanged, and a map cleared by reset alone and not at the start of a
+# test
 MBIST_CASES := $(CHECKS)/mbist_cases
 mbist_case = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/mbist.mk --no-print-directory $(2) \
   CHECKS=$(MBIST_CASES)/$(1) $(3) > $(MBIST_CASES)/$(1).log 2>&1
 
 check-mbist-cases:
 	@mkdir -p $(MBIST_CASES)
-ifeq ($(MBIST_MAP),)
-	! $(call mbist_case,fault_unexpected,mbist-rtl-a_buffer,MBIST_EXPECT=none)
-	grep -q '^FAIL  lane A memory test: failed, expected to pass' $(MBIST_CASES)/fault_unexpected.log
-	! $(call mbist_case,fail_lost,mbist-rtl-b_descriptor,MBIST_RTL="$(filter-out rtl/rmx_mbist.sv,$(MBIST_RTL)) tests/cases/mbist_fail_lost.sv")
-	grep -q '^FAIL  lane B memory test: passed, expected to fail' $(MBIST_CASES)/fail_lost.log
-	! $(call mbist_case,fault_nowhere,mbist-rtl-a_cam,MBIST_EXPECT=none MBIST_FAULT_a_cam="u_lane_c.u_cam.u_result 63 20 1")
-	grep -q "^FAIL  simulation: 0 result lines 'stuck bit planted', expected one" $(MBIST_CASES)/fault_nowhere.log
-	@echo "PASS  memory test cases: 3 bad inputs failed as they must"
-else
 	! $(call mbist_case,fault_unexpected,mbist-rtl-a_bank2,MBIST_EXPECT=none)
 	grep -q '^FAIL  lane A memory test: failed, expected to pass' $(MBIST_CASES)/fault_unexpected.log
 	! $(call mbist_case,fault_nowhere,mbist-rtl-a_cam,MBIST_EXPECT=none MBIST_FAULT_a_cam="u_lane_c.u_cam.u_result 63 20 1")
@@ -111,6 +96,5 @@ else
 	! $(call mbist_case,map_kept,mbist-rtl-b_clock,MBIST_RTL="$(filter-out %/rmx_mbist.sv,$(MBIST_RTL)) tests/cases/rmx_mbist_map_kept.sv")
 	grep -q '^FAIL  memory fails cleared at the next start: lane B 0x00000002 before its second test, expected 0x00000002; after it A 0x00000000, B 0x00000002;' $(MBIST_CASES)/map_kept.log
 	@echo "PASS  memory test cases: 4 bad inputs failed as they must"
-endif
 
 endif

@@ -6,6 +6,46 @@ synth = "build/flow/oeta_rmx/synth/synth.v"
 def = "build/flow/oeta_rmx/final/final.def"
 gds = "build/flow/oeta_rmx/final/oeta_rmx.gds"
 
+# release 1.2 is a new layout at release 1.1's outline, ports and pin order;
+# 1.1 kept those of 1.0, whose routed top is rebuilt from its commit
+[frozen]
+start = "build/release/1565f4a/build/flow/oeta_rmx/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# release 1.2: power at the peak workload at least 10 percent below release
+# 1.1's, no more cell area than 1.1's, and timing margins in every mode
+[[goal]]
+figure = "power_mw"
+max = 68.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6266.25
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_func_b_off_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_b_off_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
 [[mode]]
 name = "func"
 sdc = ["constraints/oeta_rmx_func.sdc"]

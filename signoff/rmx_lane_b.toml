@@ -6,6 +6,33 @@ synth = "build/flow/rmx_lane_b/synth/synth.v"
 def = "build/flow/rmx_lane_b/final/final.def"
 gds = "build/flow/rmx_lane_b/final/rmx_lane_b.gds"
 
+
+# release 1.2: power at the peak workload at least 10 percent below release
+# 1.1's, no more cell area than 1.1's, and timing margins in every mode
+[[goal]]
+figure = "power_mw"
+max = 32.3
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4077.12
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rmx_lane_b_func.sdc"]
