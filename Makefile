@@ -8,6 +8,7 @@ include checks/checks.mk
 include checks/flat.mk
 include checks/scan.mk
 include checks/mbist.mk
+include checks/config_reset.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 

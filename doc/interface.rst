@@ -107,16 +107,17 @@ registers, as maximum over minimum. Every data input is driven by a
      - in
      - south
      - static
-     - 1 in scan test; opens every clock gate. Each ``clk`` cycle with
-       ``test_mode`` at 1 loads every CAM key of a lane that is out of
-       reset with the write data of the last APB access to that lane's
-       window, reads included, so software writes the keys again after
-       scan test
+     - 1 in scan test; opens the clock gates of the CAM keys. Each
+       ``clk`` cycle with ``test_mode`` at 1 loads every CAM key of a lane
+       that is out of reset with the write data of the last APB access to
+       that lane's window, reads included, so software writes the keys
+       again after scan test. Every other clock gate opens with
+       ``scan_en``
    * - ``scan_en``
      - in
      - south
      - 5.0 / 0 (shift)
-     - scan shift enable
+     - scan shift enable; opens every clock gate but the CAM keys'
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
      - south
@@ -275,7 +276,7 @@ Register map
    * - 0x1000 + 4 *i*
      - A CAM key *i*
      - RW
-     - [31] valid, [16:13] stream, [12:0] PID; *i* = 0 to 63
+     - [31] valid, [16:13] stream, [12:0] PID; *i* = 0 to 63; reset 0
    * - 0x1100 + 4 *i*
      - A CAM result *i*
      - RW
