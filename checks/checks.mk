@@ -9,12 +9,12 @@ CHECK_TIMEOUT ?= 1800
 LATENCY_TOP ?= rmx_latency_tb
 comma := ,
 
-.PHONY: checks check-unclamped check-vt check-utilization check-latency check-throughput \
+.PHONY: power-units checks check-unclamped check-vt check-utilization check-latency check-throughput \
   check-four-state check-four-state-rtl check-four-state-gates \
   check-acceptance check-acceptance-rtl check-acceptance-gates check-acceptance-routed check-skew-lane_b check-skew-top check-cases
 
 checks: check-unclamped check-vt check-utilization check-latency check-throughput check-four-state check-acceptance \
-  check-skew-lane_b check-skew-top
+  check-skew-lane_b check-skew-top power-units
 
 # netlists and layouts under check: the routed ones
 UNCLAMPED_NETLIST ?= $(TOP)/final/final.v
@@ -63,6 +63,19 @@ check-unclamped:
 # vt mix of both levels
 check-vt:
 	python3 checks/vt_mix.py $(VT_VIEWS)
+
+# sign-off's power table of each level summed by unit and by kind of cell,
+# for the run records; it reads the last whole sign-off run of each level
+POWER_SIGNOFF ?= build/signoff
+power-units:
+	@mkdir -p $(CHECKS)/power
+	python3 checks/power_units.py $(POWER_SIGNOFF)/rmx_lane_b/power/instances.tsv $(LANE)/final/final.v rmx_lane_b \
+	  --report $(POWER_SIGNOFF)/rmx_lane_b/report.json --limits signoff/rmx_lane_b.limits.toml \
+	  --out $(CHECKS)/power/rmx_lane_b > $(CHECKS)/power/rmx_lane_b.txt
+	python3 checks/power_units.py $(POWER_SIGNOFF)/oeta_rmx/power/instances.tsv $(TOP)/final/final.v oeta_rmx \
+	  --partition $(POWER_SIGNOFF)/rmx_lane_b/power/instances.tsv --report $(POWER_SIGNOFF)/oeta_rmx/report.json \
+	  --limits signoff/oeta_rmx.limits.toml --out $(CHECKS)/power/oeta_rmx > $(CHECKS)/power/oeta_rmx.txt
+	@echo "PASS  power by unit: $(CHECKS)/power/rmx_lane_b.txt, $(CHECKS)/power/oeta_rmx.txt"
 
 # utilization of the flat routed block, fill left out, with the other
 # floorplan targets of the top

@@ -35,3 +35,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 021,oeta_rmx,sign-off,+57.5,0,+13.2,0,0,6266,"the same: SIGNOFF PASS, 30 passed, levels and goals included; 73 cells added, none moved, removed or resized; 131 nets rerouted; every project check passed on the ECO"
 023,rmx_lane_b,sign-off,+39.1,0,+11.7,0,0,4077,"release 1.1: make signoff --release on a clean checkout of 9bd097b: rmx_lane_b_eco SIGNOFF PASS, 30 passed, lock, record and frozen included; layout equal to run 021; 1.0's partition again SIGNOFF PASS, 28 passed"
 023,oeta_rmx,sign-off,+57.5,0,+13.2,0,0,6266,"the same run: oeta_rmx_eco SIGNOFF PASS, 31 passed, lock, record, frozen, levels and goals included; 1.0's top again SIGNOFF PASS, 30 passed; every project check passed on the ECO"
+024,rmx_lane_b,power check,,,,,,4077,"release 1.1's layout, power alone: 35.91 mW; SRAM views 16.96, limits' SRAM figures 12.40, logic 6.55"
+024,oeta_rmx,power check,,,,,,6266,"release 1.1's layout, power alone: 75.68 mW with the partition; top's SRAM views 16.94, logic 10.43"
