@@ -264,8 +264,10 @@ because ASAP7 scan flops have no asynchronous reset. The time reference in
 ``rmx_time`` is the exception: it has no reset, so that a packet accepted as
 soon as ``rx*_tready`` rises is stamped with the count of 19 cycles earlier,
 from inside the reset. Its registers are unknown after power-up until
-``time_count`` first changes. Clock gates are open
-while their domain's reset is asserted, so every flop sees the reset. Each
+``time_count`` first changes. Register clock gates are open
+while any reset of their registers is asserted, so every flop sees the reset.
+The SRAM clock gates follow the chip enable alone, since the SRAMs have no
+reset. Each
 lane has its own synchronous reset: ``rst_n``'s for link A, and for link B
 that or the registered isolation.
 
@@ -434,7 +436,8 @@ Clocking
 
 ``clk`` (1.176 ns) and ``pclk`` (10 ns) are asynchronous. There are no
 generated or divided clocks. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
-``rmx_icg``, with the test enable tied to ``test_mode``. The modes are
+``rmx_icg``. The CAM keys' gates take ``test_mode`` as their test enable and
+every other gate ``scan_en`` (Release 1.2: power recovery). The modes are
 ``func``, ``func_b_off`` (``b_isolate`` held at 1) and ``shift`` (scan shift,
 every clock 10 ns, ``test_mode`` and ``scan_en`` at 1, ``b_isolate`` at 0).
 
@@ -442,10 +445,11 @@ Each level's tree is built after placement from BUFx12f and BUFx16f under a
 BUFx24 root (LVT), on M4 to M7, with a skew bound of 25 ps and a slew bound
 of 55 ps. The tree builder is given the resistance of M5 for clock wires (19
 ohm/um against the platform's 51), since the tree's long wires run there.
-SRAM clock pins are left out of the build, because the builder would give
-them a macro tree of their own, clocked well ahead of the registers that load
-them. Each SRAM then gets a BUFx4f beside its clock pin, driven from the net
-above its nearest register leaf, so that it is clocked with those registers;
+SRAM clock pins, or from release 1.2 their clock gates, are left out of the
+build, because the builder would give them a macro tree of their own, clocked
+well ahead of the registers that load them. Each SRAM then gets a BUFx4f, or
+its gate, beside its clock pin, driven from the net above its nearest
+register leaf, so that it is clocked with those registers;
 in the top it is driven from one level higher still, which cut the hold
 buffers at lane A's SRAM inputs from 235 to 63 (run 016). That does not clock
 the top's SRAMs ahead of its registers: their clock pins arrive 10.2 ps
@@ -629,3 +633,375 @@ at FF no more than 5 ps below 1.0's. The estimate took the fail bits to sit
 near the window's read register; they sit beside their SRAMs' compare
 registers instead, so at the top their wires to the read register needed
 the 36 buffers, and 73 cells were added.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 lowers the slice's power at the peak workload by at least 10%,
+because the edge chip carries four slices. Clock, outline, ports, pin order,
+function, modes, test structure and workload are those of release 1.1. It is
+a new base: MEMORY FAILS is part of the RTL and testbench, and both levels
+are synthesized and laid out again. Releases 1.0 and 1.1 are rebuilt from
+their commits.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check on release 1.1's routed layouts (run 024) gives
+75.68 mW for the top with the partition and 35.91 mW for the partition, at
+the typical corner on the workload run. Its groups:
+
+.. list-table:: Release 1.1 by sign-off's power groups, mW (run 024)
+   :header-rows: 1
+
+   * - group
+     - ``oeta_rmx`` without the partition
+     - ``rmx_lane_b``
+   * - SRAMs: fixed power of the limits
+     - 12.40
+     - 12.40
+   * - SRAMs: clock and pin energy of their views
+     - 16.94
+     - 16.96
+   * - clock tree
+     - 3.04
+     - 1.74
+   * - registers
+     - 6.15
+     - 4.13
+   * - other logic
+     - 1.24
+     - 0.69
+   * - total
+     - 39.77
+     - 35.91
+
+The plan's first estimate took the SRAMs' 24.8 mW of fixed power as all that
+the memories draw. Their views also charge 1.345 pJ on each edge of the clock
+pin, whether the chip enable is high or not, which is 2.29 mW a macro at
+850 MHz and 32.0 mW for the fourteen: 42% of the slice. The logic outside the
+SRAMs is 17.0 mW (10.4 at the top, 6.6 in the partition). A 7.7 mW cut out of
+logic alone would be 45% of it, which no gating of registers reaches.
+
+Sign-off takes its activity from the whole workload run of the testbench,
+configuration included, so the figures here are averages over that run. On
+it the SRAMs are enabled in few cycles, as the simulation of the RTL counts
+them:
+
+.. list-table:: Cycles with the chip enable high, workload run
+   :header-rows: 1
+
+   * - SRAM
+     - lane A
+     - lane B
+   * - CAM results
+     - 2.3%
+     - 2.6%
+   * - clock state
+     - 1.7%
+     - 2.1%
+   * - descriptors
+     - 5.6%
+     - 6.8%
+   * - each buffer bank
+     - 8.1%
+     - 10.5%
+
+Means
+~~~~~
+
+.. list-table:: Means, the part that each removes, expected saving in mW
+   :header-rows: 1
+
+   * - means
+     - removes
+     - top's own part
+     - partition
+   * - SRAM clock gates, enabled by the chip enable
+     - clock-pin energy of the SRAMs in idle cycles
+     - 15.1
+     - 14.8
+   * - register clock gates
+     - clock-pin energy of registers that hold, and their tree leaves
+     - 2.4
+     - 1.7
+   * - placement of lane A's units by data flow
+     - placement buffers on lane A's long paths
+     - 0.2
+     - none
+   * - scan chain order
+     - hold buffers on scan paths
+     - under 0.05
+     - under 0.05
+   * - sum
+     -
+     - 17.7
+     - 16.5
+   * - needed
+     -
+     - 7.7 with the partition's
+     - 3.6
+
+The goals are 68.0 and 32.3 mW, 7.7 and 3.6 mW below release 1.1. The sum
+exceeds that several times over, and the SRAM gates alone meet it. Every
+figure of the table is an estimate: the SRAM rows rest on the SRAM views,
+and the register rows take each flop's share of the sequential group (0.86
+uW at the top, 0.80 in the partition) as what a closed gate saves, which is
+an upper bound, since it includes data switching and leaves out the gates'
+own clock power. Without the SRAM views' clock energy the means would save
+about 4.4 mW, 6% of release 1.1's figure, which does not reach the goal. The
+release therefore meets its power goals as sign-off measures them, with the
+SRAM views as they stand. Data gating of pipelines and
+compare trees is not used. The breakdown shows 1.24 and 0.69 mW in all the
+logic outside registers, so data gating would save tenths of a milliwatt at
+the cost of an extra gate in every path that it guards.
+
+In the run's measurement window, where both links are at line rate and every
+slot is filled, the duty is higher (the CAM results about 8%, each bank
+about 25%), and the SRAM gates save about 13 mW a lane there.
+
+The saving of the SRAM gates rests on the SRAM views, which are estimates:
+they state the same clock energy whether the macro is enabled or not. A macro
+that draws little on its clock while deselected would make the saving
+smaller on silicon than in these figures.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each ``rmx_sram_*`` wrapper clocks its macro through an ``rmx_icg`` whose
+enable is the macro's chip enable after the memory test's multiplexer, so the
+macro sees a clock edge exactly in the cycles in which it reads or writes,
+under the function or under the memory test. A macro does nothing on an edge
+with its chip enable low, and its read data holds, so the gate changes no
+cycle's behavior. The wrapper takes ``scan_en`` as the gate's test enable.
+
+The macros have no reset. The lane reset keeps every chip enable low except
+the memory test's, so the gates stay shut during a reset and open for every
+access of the test. The models of the SRAMs in ``sim/`` report a clock edge
+with the chip enable low as an error, so a gate that stays open is seen in
+simulation; simulations of scan shift, in which ``scan_en`` opens the gates,
+turn that report off.
+
+The SRAM gates are kept out of the tree build, as the SRAM clock pins were,
+and each takes the place of its SRAM's clock buffer. The gate is slower than
+that buffer, so the arrival at each SRAM clock pin is reported against
+release 1.1's (from 10.2 ps before to 5.8 ps after the registers' mean at
+the top, 7.9 to 15.5 ps after in the partition), with the hold buffers at
+SRAM inputs (63 at the top in release 1.1). Where a pin falls outside, the
+gate is driven from a higher tree level. The chip enable is timed to the
+gate's clock pin, one tree level above the macro's.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+A register group gets a gate when it loads at most once a slot, a packet,
+an access or a configuration write. Its enable is the group's load condition
+as written in the RTL, ORed with every synchronous reset of its registers, so
+the gate is open in exactly the cycles in which a register of the group can
+take a new value, and each register keeps its cycle behavior. A register
+drops its hold branch behind the gate only where its own load condition,
+ORed with its own resets, equals the gate's enable; its hold multiplexer then
+goes. Where the registers of a group load under different conditions (the 24
+configured flags, the 64 result written flags, the head and tail of a
+program), each keeps its hold branch, or the group is split into gates whose
+enables match their registers. Groups that load
+every cycle (pin registers, the beat pipelines, the CAM's match pipeline) and
+those whose only exact enable would need a compare of the next value stay
+ungated. In the table *c* is the lane's slot cycle and *r* the lane reset.
+
+.. list-table:: Gated register groups, each lane and the top
+   :header-rows: 1
+   :widths: 16 40 8 36
+
+   * - unit
+     - registers
+     - flops
+     - gate enable besides the reset
+   * - ingest
+     - header fields and the held beat 0
+     - 186
+     - a valid first beat
+   * - ingest
+     - packet information (arrival, PCR)
+     - 50
+     - a valid beat 11
+   * - ingest
+     - skid beat
+     - 132
+     - skid write
+   * - ingest
+     - commit fields, not the valid
+     - 64
+     - a decision without a drop
+   * - CAM
+     - lookup result
+     - 24
+     - result read valid
+   * - CAM
+     - result written flags
+     - 64
+     - a configuration write of a result
+   * - clock model
+     - update fields
+     - 57
+     - *c* = 0
+   * - clock model
+     - base count and drift
+     - 13
+     - *c* = 2
+   * - clock model
+     - PCR and arrival steps
+     - 48
+     - *c* = 3 with state needed
+   * - clock model
+     - triple drift
+     - 13
+     - *c* = 3
+   * - clock model
+     - error, divisor
+     - 75
+     - *c* = 4
+   * - clock model
+     - count and drift estimate of each program, 24 gates
+     - 24 x 13
+     - *c* = 10 with an update of that program
+   * - clock model
+     - configured flags
+     - 24
+     - a configuration write of a program
+   * - queue
+     - allocation result
+     - 16
+     - an allocation request
+   * - queue
+     - join fields
+     - 39
+     - *c* = 0
+   * - queue
+     - join deadline
+     - 24
+     - *c* = 1 with a join
+   * - queue
+     - drop fields
+     - 14
+     - *c* = 4
+   * - queue
+     - grant fields and base
+     - 23
+     - *c* = 6 or 7
+   * - queue
+     - head and tail of each program, 24 gates
+     - 24 x 39
+     - a join, drop or grant of that program
+   * - queue
+     - read slot and base
+     - 15
+     - *c* = 8 with a grant
+   * - lane select
+     - offer
+     - 31
+     - *c* = 2
+   * - lane select
+     - elapsed time, restamp drift and PCR
+     - 36
+     - packet word valid
+   * - lane select
+     - PCR valid, offset
+     - 26
+     - *c* = 10
+   * - registers
+     - each of the 15 counters, 15 gates
+     - 15 x 32
+     - its clear or its count event
+   * - registers
+     - configuration access of each lane, 2 gates
+     - 2 x 41
+     - an access issued to that lane's window
+   * - registers
+     - read data and response
+     - 65
+     - an access issued, a response finished
+   * - time count
+     - slot sample
+     - 24
+     - slot count 9
+
+Each lane has about 69 gates over 2,222 flops and the top's units about 20
+over 651. On the workload the lane's gates are open in 0.02% to 17% of cycles.
+With 0.86 uW (top) and 0.80 uW (partition) saved for each flop in each closed
+cycle, the expected saving is 1.86 mW in lane A, 1.73 mW in lane B and 0.55
+mW in the top's units. The APB bridge's command and acknowledge registers on
+the ``clk`` side stay ungated, because their hold multiplexer is the
+qualifier that the crossing from ``pclk`` is built on. Ten more groups of the
+lane (free map, the restamp chain, the memory test) load every cycle as
+written but change only at known slot cycles; they would need a narrower
+enable than their load condition, proved by an assertion, and are left for
+a later release.
+
+Rules for every gate
+~~~~~~~~~~~~~~~~~~~~
+
+- A gate is ``rmx_icg`` (``ICGx1_ASAP7_75t_R``), a latch on the clock's low
+  phase followed by an AND, so its enable is sampled before the rising edge
+  and cannot glitch the gated clock.
+- A gate is open whenever any synchronous reset of its registers is asserted.
+  In a lane that is the lane reset (domain reset or memory test busy), so the
+  memory test clears every register that the lane reset clears, as before;
+  at the top it is each register's own reset, the core reset or the
+  ``clk`` side's copy of ``presetn``. After domain B's power returns its lane
+  is in reset from the registered isolation, so every gate of the lane is
+  open and every register is cleared, exactly as without gates.
+- New gates take ``scan_en`` as their test enable. In shift every gate is
+  open and each chain shifts on every cycle. In capture (``scan_en`` at 0)
+  the gates follow the function, so a gated register captures only when its
+  enable is true, and ATPG sees the enable logic. ``test_mode`` keeps its
+  function in the interface: the CAM's key gates keep it as their test
+  enable, and no new gate takes it.
+- A gate stays inside one domain and one clock. Its enable is made from
+  registers of the same clock and domain, and no enable crosses a clamp, the
+  seam or the APB crossing. Every functional port of the partition is a
+  register on both sides, so a lane's enables, its lane reset included, come
+  from the lane's own entry registers, and the top's counters of link B's
+  events count from the top's registers of those events, after the clamps.
+  The APB bridge's ``pclk`` side has no gate.
+- The enable path is timed to the gate's own clock pin, which is earlier than
+  its registers' clock pins by the gate's delay and the leaves below it.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built through the gates. Each register gate is placed by its
+registers, and the tree builder balances the leaves behind it with the free
+leaves. Where a gate's registers spread over more than one placement
+neighborhood, the gate is cloned, one copy for each group of registers by
+location, each copy with the same enable. The SRAM gates take the place of
+the SRAM clock buffers of release 1.1: each stands beside its macro's clock
+pin and is driven from the net above the nearest register leaf (one level
+higher at the top), so that the macro stays clocked with the registers that
+load it. Skew is reported by the project's check with the gates in.
+
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Macros, pins, outline and the partition stay where release 1.1 has them.
+Lane A's logic lies in the south strip, 200 um from the CAM's result SRAM in
+the west to the buffer banks in the east, and the timing-driven placement
+spread its units over all of it, so its long paths carried most of the top's
+9,656 placement buffers (run 016). In release 1.2 lane A's units are given
+soft placement regions in the order of the data flow: ingest and the CAM by
+link A's pins and the CAM's result SRAM in the west, the clock model and the
+queue's control by the clock-state and descriptor SRAMs, and the queue's
+bank logic and the lane select at the buffer banks, next to the output stage.
+Regions are soft, so that repair buffers and the clock tree can still take
+any free site. The change is kept only if placement buffers and setup at
+placement improve against the same RTL placed without it. The partition's
+floorplan does not change.
+
+Scan
+~~~~
+
+The gated registers stay scan flops on the same chains. The chains are still
+stitched by location after global placement, so that successive flops of a
+chain lie next to each other and mostly on the same clock leaf, where a scan
+path needs no hold buffer. Chain counts per
+domain and clock are unchanged.
