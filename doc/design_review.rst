@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added cases
-R1 to R4. Each row gives the failing case, its severity, the fix, and the test
+R1 to R4. Release 1.2's power plan was reviewed once more, before its RTL,
+against the requirements and the plan alone: findings 14 to 17 and cases R5
+to R16. Each row gives the failing case, its severity, the fix, and the test
 or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -165,3 +167,132 @@ or run that covers it. Bench runs are named by their plusargs.
        ``clk`` is in reset; the ``clk`` side serves a request only after
        seeing it low.
      - bench runs ``test=reset_core`` and ``test=reset_apb``
+   * - 14
+     - A register gate with ``test_mode`` as its test enable loads in the six
+       cycles in which the register run holds ``test_mode`` at 1, so every
+       lane A key reads lane B's word.
+     - serious
+     - New gates take ``scan_en`` as their test enable; the CAM key gates
+       keep ``test_mode``; the interface describes what each opens.
+     - bench run ``test=registers`` on the RTL and the netlists (sign-off's
+       bench and gatesim)
+   * - 15
+     - A configuration flop gated open by the domain reset alone keeps its
+       value through a memory test, so a program reads 0x8000_0000 after the
+       test where 0 is specified.
+     - serious
+     - A gate is open whenever any synchronous reset of its registers is
+       asserted: in a lane the lane reset, which includes the memory test.
+     - ``make check-config-reset`` on the RTL and the routed netlists; two
+       bad inputs fail it (``make check-config-reset-cases``)
+   * - 16
+     - With the partition held at 35.91 mW the top's own logic would have to
+       lose 28%, though both lanes are one module.
+     - moderate
+     - Goals at both levels: at most 32.3 mW for the partition and 68.0 mW
+       for the top.
+     - sign-off goals ``power_mw`` at both levels
+   * - 17
+     - 7.7 mW is more than the register clock gates can save, and the
+       placement buffers cannot be removed at this floorplan.
+     - serious
+     - The breakdown by group and unit first (run 024); it showed 32.0 mW of
+       SRAM clock-pin energy charged in idle cycles, which the SRAM clock
+       gates remove; register gates, data-flow placement of lane A and scan
+       order come on top.
+     - run 024 and the before-and-after tables of the release 1.2 runs
+   * - R5
+     - A gate over registers that load under different conditions (the 64
+       result written flags, the 24 configured flags, a program's head and
+       tail) opens for one of them, and the others, without a hold branch,
+       take their data input instead of holding.
+     - serious
+     - A register drops its hold branch only where its own load condition
+       with its resets equals the gate's enable; otherwise it keeps it or the
+       gate is split.
+     - lockstep simulation of every gated register against the ungated RTL
+       over the testbench's runs; the locked testbench
+   * - R6
+     - 80% of the expected saving rests on the SRAM views' clock energy,
+       which a real macro may not draw while deselected; without it the means
+       save about 6%.
+     - serious
+     - The savings are marked as estimates and the plan and README say that
+       the goal is met as sign-off measures it, with the SRAM views as they
+       stand.
+     - the release 1.2 power runs by unit; README
+   * - R7
+     - The workload run's SRAM duty is below the peak's, because sign-off
+       averages over the whole run, configuration included.
+     - moderate
+     - The plan states that sign-off's figure is the whole run's average and
+       gives the saving in the measurement window too (about 13 mW a lane).
+     - plan, section Release 1.2
+   * - R8
+     - Gate enables in lane B could come from partition inputs (the lane
+       reset, configuration accesses, counted events) and so lose the port
+       budget to the gate's earlier clock.
+     - moderate
+     - None needed: every functional port of the partition is registered on
+       both sides, so every enable comes from the lane's entry registers, and
+       the top counts link B's events from its own registers after the
+       clamps.
+     - sign-off timing and the unclamped-net count at the top
+   * - R9
+     - An SRAM gate in place of the SRAM clock buffer is slower, so the SRAM
+       clock pins arrive later, hold buffers at SRAM inputs return and the
+       chip enable loses time to the gate.
+     - moderate
+     - SRAM gates stay out of the tree build; their clock-pin arrivals and
+       the hold buffers at SRAM inputs are reported against 1.1's, and a gate
+       is moved one tree level up where a pin falls outside.
+     - ``make check-skew-top``, ``check-skew-lane_b``; the release 1.2 layout
+       records
+   * - R10
+     - Gating the APB bridge's command register on the ``clk`` side removes
+       the hold multiplexer that qualifies the crossing from ``pclk``.
+     - moderate
+     - The bridge's ``clk``-side command and acknowledge registers stay
+       ungated.
+     - sign-off's crossings check
+   * - R11
+     - Rebuilding releases 1.0 and 1.1 from their commits rather than from
+       the current checkout drops their sign-off configurations from ``make
+       signoff``.
+     - minor
+     - None: release 1.2 is a new base, and the README says how 1.0 and 1.1
+       are rebuilt from their commits; ``make last-release`` rebuilds 1.0's
+       top for the frozen check.
+     - ``make last-release`` in ``make signoff``
+   * - R12
+     - A gate whose reset term is the core reset alone stays shut for a
+       register cleared by the ``clk`` copy of ``presetn``.
+     - minor
+     - Each gate's reset term is the resets of its own registers.
+     - bench run ``test=reset_apb``; lockstep simulation
+   * - R13
+     - The register-gate savings used the top's 0.86 uW a flop for the
+       partition too, and include data switching.
+     - minor
+     - 0.80 uW in the partition; both marked as upper bounds.
+     - plan, section Release 1.2
+   * - R14
+     - The specification's Resets and Clocking sections still said that every
+       gate opens in reset and that the test enable is ``test_mode``.
+     - minor
+     - Both sections describe the 1.2 gates.
+     - specification
+   * - R15
+     - An SRAM gate that never closes changes only power, so no functional
+       test or mutant run sees it.
+     - minor
+     - The SRAM models report a clock edge with the chip enable low as an
+       error, except in scan shift simulations.
+     - the locked testbench on the RTL and the netlists
+   * - R16
+     - With unknown gate latches at power-up, domain B would need a second
+       cycle before isolation ends.
+     - minor
+     - None needed: the power sequence already holds ``b_isolate`` for 16
+       cycles after VDD_B is back.
+     - ``make check-acceptance`` (power-cycle netlist simulation)
