@@ -199,6 +199,9 @@ check-cases:
 	grep -q '^FAIL  negative drift restamps' $(CHECKS)/cases/drift_sign/acceptance_rtl/workload/sim.log
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-latency CHECKS=$(CHECKS)/cases \
 	  BENCH_FILES="$(BENCH_FILES) tests/cases/latency_late_beat.sv" LATENCY_TOP=latency_late_beat
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-throughput CHECKS=$(CHECKS)/cases/sram_gate_open \
+	  CHECK_RTL="$(filter-out rtl/rmx_sram_256x64.sv,$(CHECK_RTL)) tests/cases/rmx_sram_256x64_gate_open.sv"
+	grep -q 'u_descriptor.u_macro: clock edge with the chip enable low' $(CHECKS)/cases/sram_gate_open/workload/sim.log
 
 # the twenty worst setup paths at SS and hold paths at FF of each level in
 # the functional mode, timed as sign-off times them: on the routed DEF, with

@@ -25,23 +25,31 @@ check-config-reset-rtl:
 check-config-reset-routed: $(GATE_MODELS)
 	$(call check_simulation,$(CHECKS)/config_reset/routed,rtl/rmx_pkg.sv $(SRAM_MODELS) $(CONFIG_RESET_LANE) $(CONFIG_RESET_TOP) $(CONFIG_RESET_BENCH),rmx_config_reset_tb,$(GATE_MODELS),,+seed=$(CONFIG_RESET_SEED),$(CONFIG_RESET_RESULTS),simulate_gates)
 
-# the lane's configuration registers reset by the domain reset alone, so
-# that they keep their values through a memory test; the case names the
-# file that it replaces and the copy that replaces it
-CONFIG_RESET_CASE := rtl/rmx_lane.sv tests/cases/rmx_lane_reset_domain_only.sv
+# bad inputs that keep the lane's configuration through a memory test: the
+# CAM and clock model reset by the domain reset alone, and the clock model's
+# register gates opened by their loads alone, so that the lane reset never
+# reaches the gated flops; each case names the file that it replaces and the
+# copy that replaces it
+CONFIG_RESET_CASE_reset_domain_only := rtl/rmx_lane.sv tests/cases/rmx_lane_reset_domain_only.sv
+CONFIG_RESET_CASE_gate_no_reset := rtl/rmx_clock_model.sv tests/cases/rmx_clock_model_gate_no_reset.sv
 CONFIG_RESET_CASES := $(CHECKS)/config_reset_cases
+
+define config_reset_case
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/config_reset.mk --no-print-directory check-config-reset-rtl \
+	  CHECKS=$(CONFIG_RESET_CASES)/$(1) \
+	  CONFIG_RESET_RTL="$(filter-out $(word 1,$(CONFIG_RESET_CASE_$(1))),$(CONFIG_RESET_RTL)) $(word 2,$(CONFIG_RESET_CASE_$(1)))" \
+	  > $(CONFIG_RESET_CASES)/$(1).log 2>&1
+	grep -q '^FAIL  lane A test readback: ' $(CONFIG_RESET_CASES)/$(1).log
+	grep -q '^FAIL  lane B test readback: ' $(CONFIG_RESET_CASES)/$(1).log
+	grep -q '^PASS  configure: ' $(CONFIG_RESET_CASES)/$(1).log
+	! grep -q '^FAIL  simulation: ' $(CONFIG_RESET_CASES)/$(1).log
+	@grep '^FAIL  lane [AB] test readback: ' $(CONFIG_RESET_CASES)/$(1).log
+endef
 
 check-config-reset-cases:
 	@mkdir -p $(CONFIG_RESET_CASES)
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/config_reset.mk --no-print-directory check-config-reset-rtl \
-	  CHECKS=$(CONFIG_RESET_CASES) \
-	  CONFIG_RESET_RTL="$(filter-out $(word 1,$(CONFIG_RESET_CASE)),$(CONFIG_RESET_RTL)) $(word 2,$(CONFIG_RESET_CASE))" \
-	  > $(CONFIG_RESET_CASES)/reset_domain_only.log 2>&1
-	grep -q '^FAIL  lane A test readback: ' $(CONFIG_RESET_CASES)/reset_domain_only.log
-	grep -q '^FAIL  lane B test readback: ' $(CONFIG_RESET_CASES)/reset_domain_only.log
-	grep -q '^PASS  configure: ' $(CONFIG_RESET_CASES)/reset_domain_only.log
-	! grep -q '^FAIL  simulation: ' $(CONFIG_RESET_CASES)/reset_domain_only.log
-	@grep '^FAIL  lane [AB] test readback: ' $(CONFIG_RESET_CASES)/reset_domain_only.log
-	@echo "PASS  configuration reset case: the readbacks failed as they must"
+	$(call config_reset_case,reset_domain_only)
+	$(call config_reset_case,gate_no_reset)
+	@echo "PASS  configuration reset cases: the readbacks of both failed as they must"
 
 endif

@@ -229,6 +229,7 @@ module oeta_rmx
   rmx_time u_time (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .time_count  (time_count[32:0]),
     .slot_count  (slot_count),
     .reference   (reference),
@@ -523,6 +524,7 @@ module oeta_rmx
   rmx_regs u_regs (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .slot_count      (slot_count),
     .isolated        (isolated),
     .command_valid   (command_valid),

@@ -3,6 +3,7 @@ module rmx_clock_model
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic [3:0]                    slot_cycle,
 
   input  logic                          commit_valid,
@@ -92,6 +93,14 @@ module rmx_clock_model
   logic [6:0]                           memory_address;
   logic [63:0]                          memory_wdata;
 
+  // gated clocks
+  logic                                 update_clock;
+  logic                                 base_clock;
+  logic                                 steps_clock;
+  logic                                 triple_clock;
+  logic                                 error_clock;
+  logic                                 configured_clock;
+
   assign count_wide = (64 * 2)'(count);
   assign drift_wide = (64 * DRIFT_BITS)'(drift_estimate);
   assign index_mapped = 32'(cfg_index) < P;
@@ -100,7 +109,14 @@ module rmx_clock_model
   assign drift = count_wide[drift_program] == 2'd2 ? drift_wide[drift_program] : '0;
 
   // capture in cycle 0
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_update (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (update_clock)
+  );
+
+  always_ff @(posedge update_clock) begin
     if (rst) begin
       update_valid <= 1'b0;
       update_program <= '0;
@@ -109,7 +125,7 @@ module rmx_clock_model
       update_has_pcr <= 1'b0;
       update_discontinuity <= 1'b0;
     end
-    else if (slot_cycle == 4'd0) begin
+    else begin
       update_valid <= commit_valid && commit_pcr_pid && (commit_pcr || commit_discontinuity);
       update_program <= commit_program;
       update_arrival <= commit_arrival;
@@ -123,29 +139,55 @@ module rmx_clock_model
   assign start_count = update_discontinuity ? 2'd0 : count_wide[update_program];
   assign need_state = update_valid && update_has_pcr && start_count != 2'd0;
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_base (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd2),
+    .test_enable (scan_en),
+    .gated_clk   (base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
     if (rst) begin
       base_count <= '0;
       base_drift <= '0;
     end
-    else if (slot_cycle == 4'd2) begin
+    else begin
       base_count <= start_count;
       base_drift <= drift_wide[update_program];
     end
   end
 
   // steps of pcr and arrival, cycle 3
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_steps (
+    .clk         (clk),
+    .enable      (rst || (slot_cycle == 4'd3 && need_state)),
+    .test_enable (scan_en),
+    .gated_clk   (steps_clock)
+  );
+
+  always_ff @(posedge steps_clock) begin
     if (rst) begin
       pcr_step <= '0;
       arrival_step <= '0;
+    end
+    else begin
+      pcr_step <= update_pcr - memory_rdata[2*TIME_BITS-1:TIME_BITS];
+      arrival_step <= update_arrival - memory_rdata[TIME_BITS-1:0];
+    end
+  end
+
+  rmx_icg u_gate_triple_drift (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd3),
+    .test_enable (scan_en),
+    .gated_clk   (triple_clock)
+  );
+
+  always_ff @(posedge triple_clock) begin
+    if (rst) begin
       triple_drift <= '0;
     end
-    else if (slot_cycle == 4'd3) begin
-      if (need_state) begin
-        pcr_step <= update_pcr - memory_rdata[2*TIME_BITS-1:TIME_BITS];
-        arrival_step <= update_arrival - memory_rdata[TIME_BITS-1:0];
-      end
+    else begin
       triple_drift <= (DRIFT_BITS+2)'(base_drift) + (DRIFT_BITS+2)'(base_drift) * (DRIFT_BITS+2)'(2);
     end
   end
@@ -154,14 +196,21 @@ module rmx_clock_model
   assign error_value = pcr_step - arrival_step;
   assign error_opposite = arrival_step - pcr_step;
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_error (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd4),
+    .test_enable (scan_en),
+    .gated_clk   (error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
     if (rst) begin
       error_magnitude <= '0;
       error_negative <= 1'b0;
       divisor <= '0;
       divisor_triple <= '0;
     end
-    else if (slot_cycle == 4'd4) begin
+    else begin
       error_negative <= error_value[TIME_BITS-1];
       error_magnitude <= error_value[TIME_BITS-1] ? error_opposite : error_value;
       divisor <= arrival_step;
@@ -240,23 +289,47 @@ module rmx_clock_model
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      count <= '0;
-      drift_estimate <= '0;
+  // one gate for each program's state
+  for (genvar p = 0; p < P; p++) begin : g_program
+    logic                         state_clock;
+    logic [1:0]                   program_count;
+    logic [DRIFT_BITS-1:0]        program_drift;
+
+    rmx_icg u_gate_state (
+      .clk         (clk),
+      .enable      (rst || (slot_cycle == 4'd10 && update_valid && update_program[INDEX_BITS-1:0] == INDEX_BITS'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (state_clock)
+    );
+
+    always_ff @(posedge state_clock) begin
+      if (rst) begin
+        program_count <= '0;
+        program_drift <= '0;
+      end
+      else begin
+        program_count <= new_count;
+        program_drift <= new_drift;
+      end
     end
-    else if (slot_cycle == 4'd10 && update_valid) begin
-      count[update_program[INDEX_BITS-1:0]] <= new_count;
-      drift_estimate[update_program[INDEX_BITS-1:0]] <= new_drift;
-    end
+
+    assign count[p] = program_count;
+    assign drift_estimate[p] = program_drift;
   end
 
-  // configuration flops
-  always_ff @(posedge clk) begin
+  // configuration flops; a write loads only the addressed flag
+  rmx_icg u_gate_configured (
+    .clk         (clk),
+    .enable      (rst || (cfg_valid && cfg_write && cfg_program_select && index_mapped)),
+    .test_enable (scan_en),
+    .gated_clk   (configured_clock)
+  );
+
+  always_ff @(posedge configured_clock) begin
     if (rst) begin
       configured <= '0;
     end
-    else if (cfg_valid && cfg_write && cfg_program_select && index_mapped) begin
+    else begin
       configured[cfg_index[INDEX_BITS-1:0]] <= cfg_wdata[31];
     end
   end
@@ -291,6 +364,7 @@ module rmx_clock_model
 
   rmx_sram_128x64 u_state (
     .clk          (clk),
+    .scan_en      (scan_en),
     .bist_select  (bist_select),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),

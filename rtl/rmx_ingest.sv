@@ -3,6 +3,7 @@ module rmx_ingest
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic [3:0]                    slot_cycle,
 
   input  logic                          rx_valid,
@@ -114,6 +115,13 @@ module rmx_ingest
   logic                     drop_full;
   logic                     drop_unknown;
   logic                     drop_unconfigured;
+  logic                     accept;
+
+  // gated clocks
+  logic                     header_clock;
+  logic                     info_clock;
+  logic                     skid_clock;
+  logic                     commit_clock;
 
   assign first_beat = beat_index == 4'd0;
 
@@ -158,8 +166,15 @@ module rmx_ingest
     assign kept_data[8*i+7:8*i] = rx_keep[i] ? rx_data[8*i+7:8*i] : 8'd0;
   end
 
-  // header parse on the first beat
-  always_ff @(posedge clk) begin
+  // header parse and beat 0, on the first beat
+  rmx_icg u_gate_header (
+    .clk         (clk),
+    .enable      (rst || (rx_valid && first_beat)),
+    .test_enable (scan_en),
+    .gated_clk   (header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
     if (rst) begin
       header_arrival <= '0;
       header_pcr <= 1'b0;
@@ -168,7 +183,7 @@ module rmx_ingest
       header_ext <= '0;
       packet_tag <= 1'b0;
     end
-    else if (rx_valid && first_beat) begin
+    else begin
       header_arrival <= arrival_ref;
       header_pcr <= rx_data[29] && rx_data[39:32] >= 8'd7 && rx_data[44];
       header_discontinuity <= rx_data[29] && rx_data[39:32] != 8'd0 && rx_data[47];
@@ -187,14 +202,21 @@ module rmx_ingest
   assign pcr_value = {header_base[15:0], 8'd0} + {header_base[18:0], 5'd0} + {header_base[20:0], 3'd0}
                    + {header_base[21:0], 2'd0} + TIME_BITS'(header_ext);
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_info (
+    .clk         (clk),
+    .enable      (rst || (rx_valid && beat_index == 4'd11)),
+    .test_enable (scan_en),
+    .gated_clk   (info_clock)
+  );
+
+  always_ff @(posedge info_clock) begin
     if (rst) begin
       info_arrival <= '0;
       info_pcr <= 1'b0;
       info_discontinuity <= 1'b0;
       info_pcr_value <= '0;
     end
-    else if (rx_valid && beat_index == 4'd11) begin
+    else begin
       info_arrival <= header_arrival;
       info_pcr <= header_pcr;
       info_discontinuity <= header_discontinuity;
@@ -217,15 +239,22 @@ module rmx_ingest
   assign alloc_request = start_2;
 
   // beat 0 waits for its slot and output pid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge header_clock) begin
     if (rst) begin
       hold_data <= '0;
+    end
+    else begin
+      hold_data <= kept_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       hold_pending <= 1'b0;
       hold_slot_ready <= 1'b0;
       hold_cam_ready <= 1'b0;
     end
     else if (rx_valid && first_beat) begin
-      hold_data <= kept_data;
       hold_pending <= !rx_last;
       hold_slot_ready <= 1'b0;
       hold_cam_ready <= 1'b0;
@@ -279,15 +308,27 @@ module rmx_ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
+    end
+    else begin
+      skid_valid <= write_skid;
+    end
+  end
+
+  rmx_icg u_gate_skid (
+    .clk         (clk),
+    .enable      (rst || write_skid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    if (rst) begin
       skid_beat <= '0;
       skid_data <= '0;
     end
     else begin
-      skid_valid <= write_skid;
-      if (write_skid) begin
-        skid_beat <= write_beat;
-        skid_data <= write_beat_data;
-      end
+      skid_beat <= write_beat;
+      skid_data <= write_beat_data;
     end
   end
 
@@ -338,6 +379,8 @@ module rmx_ingest
   assign drop_unknown = !error_3 && alloc_ok && (!cam_hit || !cam_enable);
   assign drop_unconfigured = !error_3 && alloc_ok && cam_hit && cam_enable && !cam_configured;
 
+  assign accept = decide && !drop_framing && !drop_full && !drop_unknown && !drop_unconfigured;
+
   assign ingest_free = decide && alloc_ok && (error_3 || !cam_hit || !cam_enable || !cam_configured);
   assign ingest_free_slot = alloc_slot;
 
@@ -360,6 +403,24 @@ module rmx_ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_valid <= 1'b0;
+    end
+    else if (accept) begin
+      commit_valid <= 1'b1;
+    end
+    else if (slot_cycle == 4'd0) begin
+      commit_valid <= 1'b0;
+    end
+  end
+
+  rmx_icg u_gate_commit (
+    .clk         (clk),
+    .enable      (rst || accept),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clock)
+  );
+
+  always_ff @(posedge commit_clock) begin
+    if (rst) begin
       commit_program <= '0;
       commit_slot <= '0;
       commit_arrival <= '0;
@@ -368,8 +429,7 @@ module rmx_ingest
       commit_discontinuity <= 1'b0;
       commit_pcr_value <= '0;
     end
-    else if (decide && !drop_framing && !drop_full && !drop_unknown && !drop_unconfigured) begin
-      commit_valid <= 1'b1;
+    else begin
       commit_program <= cam_program;
       commit_slot <= alloc_slot;
       commit_arrival <= info_arrival;
@@ -377,9 +437,6 @@ module rmx_ingest
       commit_pcr_pid <= cam_pcr_pid;
       commit_discontinuity <= info_discontinuity;
       commit_pcr_value <= info_pcr_value;
-    end
-    else if (slot_cycle == 4'd0) begin
-      commit_valid <= 1'b0;
     end
   end
 

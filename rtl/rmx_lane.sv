@@ -233,6 +233,7 @@ module rmx_lane
   rmx_ingest u_ingest (
     .clk                  (clk),
     .rst                  (lane_reset),
+    .scan_en              (scan_en),
     .slot_cycle           (slot_cycle_entry),
     .rx_valid             (rx_valid_entry),
     .rx_data              (rx_data_entry),
@@ -279,6 +280,7 @@ module rmx_lane
     .clk               (clk),
     .rst               (lane_reset),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lookup_valid      (lookup_valid),
     .lookup_tag        (lookup_tag),
     .lookup_stream     (lookup_stream),
@@ -310,6 +312,7 @@ module rmx_lane
   rmx_clock_model u_clock_model (
     .clk                  (clk),
     .rst                  (lane_reset),
+    .scan_en              (scan_en),
     .slot_cycle           (slot_cycle_entry),
     .commit_valid         (commit_valid),
     .commit_program       (commit_program),
@@ -340,6 +343,7 @@ module rmx_lane
   rmx_queue u_queue (
     .clk               (clk),
     .rst               (lane_reset),
+    .scan_en           (scan_en),
     .slot_cycle        (slot_cycle_entry),
     .alloc_request     (alloc_request),
     .alloc_ok          (alloc_ok),
@@ -380,6 +384,7 @@ module rmx_lane
   rmx_lane_select u_select (
     .clk               (clk),
     .rst               (lane_reset),
+    .scan_en           (scan_en),
     .slot_cycle        (slot_cycle_entry),
     .slot_sample       (slot_sample_entry),
     .head_valid        (head_valid),

@@ -4,6 +4,7 @@ module rmx_pid_cam
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          test_mode,
+  input  logic                          scan_en,
 
   input  logic                          lookup_valid,
   input  logic                          lookup_tag,
@@ -77,6 +78,10 @@ module rmx_pid_cam
   logic                         memory_write;
   logic [5:0]                   memory_address;
 
+  // gated clocks
+  logic                         written_clock;
+  logic                         result_clock;
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     // the gate is open in reset so that every key clears
     assign key_load[i] = rst || (cfg_valid && cfg_write && cfg_key_select && cfg_index == 6'(i));
@@ -110,11 +115,19 @@ module rmx_pid_cam
     assign key_pid[i] = entry_pid;
   end
 
-  always_ff @(posedge clk) begin
+  // a write sets only the addressed flag, so the others hold
+  rmx_icg u_gate_result_written (
+    .clk         (clk),
+    .enable      (rst || (cfg_valid && cfg_write && cfg_result_select)),
+    .test_enable (scan_en),
+    .gated_clk   (written_clock)
+  );
+
+  always_ff @(posedge written_clock) begin
     if (rst) begin
       result_written <= '0;
     end
-    else if (cfg_valid && cfg_write && cfg_result_select) begin
+    else begin
       result_written[cfg_index] <= 1'b1;
     end
   end
@@ -191,6 +204,7 @@ module rmx_pid_cam
 
   rmx_sram_64x21 u_result (
     .clk          (clk),
+    .scan_en      (scan_en),
     .bist_select  (bist_select),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
@@ -210,6 +224,22 @@ module rmx_pid_cam
   always_ff @(posedge clk) begin
     if (rst) begin
       result_strobe <= 1'b0;
+    end
+    else begin
+      result_strobe <= read_valid;
+    end
+  end
+
+  // lookup result; a miss loads the tag and hit alone
+  rmx_icg u_gate_result (
+    .clk         (clk),
+    .enable      (rst || read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    if (rst) begin
       result_tag <= 1'b0;
       result_hit <= 1'b0;
       result_enable <= 1'b0;
@@ -219,12 +249,9 @@ module rmx_pid_cam
       result_configured <= 1'b0;
     end
     else begin
-      result_strobe <= read_valid;
-      if (read_valid) begin
-        result_tag <= read_tag;
-        result_hit <= read_hit;
-      end
-      if (read_valid && read_hit) begin
+      result_tag <= read_tag;
+      result_hit <= read_hit;
+      if (read_hit) begin
         result_enable <= memory_rdata[20];
         result_pcr_pid <= memory_rdata[19];
         result_program <= read_program;

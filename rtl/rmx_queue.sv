@@ -3,6 +3,7 @@ module rmx_queue
 (
   input  logic                                          clk,
   input  logic                                          rst,
+  input  logic                                          scan_en,
   input  logic [3:0]                                    slot_cycle,
 
   input  logic                                          alloc_request,
@@ -109,6 +110,15 @@ module rmx_queue
   logic [3:0]                   bank_enable;
   logic [3:0][7:0]              bank_address;
 
+  // gated clocks
+  logic                         allocation_clock;
+  logic                         join_clock;
+  logic                         deadline_clock;
+  logic                         drop_clock;
+  logic                         grant_clock;
+  logic                         base_clock;
+  logic                         read_clock;
+
   // head and tail of selected programs
   assign join_nonempty = head_valid[join_program[INDEX_BITS-1:0]];
   assign join_tail = tail_slot[join_program[INDEX_BITS-1:0]];
@@ -132,13 +142,20 @@ module rmx_queue
     lowest_free[lowest_index] = any_free;
   end
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_allocation (
+    .clk         (clk),
+    .enable      (rst || alloc_request),
+    .test_enable (scan_en),
+    .gated_clk   (allocation_clock)
+  );
+
+  always_ff @(posedge allocation_clock) begin
     if (rst) begin
       alloc_ok <= 1'b0;
       alloc_slot <= '0;
       alloc_row <= '0;
     end
-    else if (alloc_request) begin
+    else begin
       alloc_ok <= any_free;
       alloc_slot <= lowest_index;
       alloc_row <= {lowest_index, 1'b0} + {1'b0, lowest_index};
@@ -173,7 +190,14 @@ module rmx_queue
   end
 
   // join: capture in cycle 0, deadline in cycle 1, list in cycle 2
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_join (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (join_clock)
+  );
+
+  always_ff @(posedge join_clock) begin
     if (rst) begin
       join_valid <= 1'b0;
       join_program <= '0;
@@ -181,7 +205,7 @@ module rmx_queue
       join_arrival <= '0;
       join_pcr <= 1'b0;
     end
-    else if (slot_cycle == 4'd0) begin
+    else begin
       join_valid <= commit_valid;
       join_program <= commit_program;
       join_slot <= commit_slot;
@@ -190,11 +214,18 @@ module rmx_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_join_deadline (
+    .clk         (clk),
+    .enable      (rst || (slot_cycle == 4'd1 && join_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (deadline_clock)
+  );
+
+  always_ff @(posedge deadline_clock) begin
     if (rst) begin
       join_deadline <= '0;
     end
-    else if (slot_cycle == 4'd1 && join_valid) begin
+    else begin
       join_deadline <= join_arrival + TIME_BITS'(budget);
     end
   end
@@ -212,81 +243,138 @@ module rmx_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_active <= 1'b0;
+    end
+    else begin
+      drop_active <= slot_cycle == 4'd4 && drop_valid && drop_nonempty;
+    end
+  end
+
+  rmx_icg u_gate_drop (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd4),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clock)
+  );
+
+  always_ff @(posedge drop_clock) begin
+    if (rst) begin
       drop_more <= 1'b0;
       drop_index <= '0;
       drop_slot <= '0;
     end
     else begin
-      drop_active <= slot_cycle == 4'd4 && drop_valid && drop_nonempty;
-      if (slot_cycle == 4'd4) begin
-        drop_more <= drop_head != drop_tail;
-        drop_index <= drop_program;
-        drop_slot <= drop_head;
-      end
+      drop_more <= drop_head != drop_tail;
+      drop_index <= drop_program;
+      drop_slot <= drop_head;
     end
   end
 
   // grant: link read in cycle 6, successor in cycle 7
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_grant (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd6),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clock)
+  );
+
+  always_ff @(posedge grant_clock) begin
     if (rst) begin
       grant_active <= 1'b0;
       grant_more <= 1'b0;
       grant_index <= '0;
       grant_slot <= '0;
+    end
+    else begin
+      grant_active <= grant && offer_active;
+      grant_more <= offer_head != offer_tail;
+      grant_index <= offer_program;
+      grant_slot <= offer_head;
+    end
+  end
+
+  rmx_icg u_gate_grant_base (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd7),
+    .test_enable (scan_en),
+    .gated_clk   (base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
+    if (rst) begin
       grant_base <= '0;
     end
     else begin
-      if (slot_cycle == 4'd6) begin
-        grant_active <= grant && offer_active;
-        grant_more <= offer_head != offer_tail;
-        grant_index <= offer_program;
-        grant_slot <= offer_head;
-      end
-      if (slot_cycle == 4'd7) begin
-        grant_base <= {grant_slot, 1'b0} + {1'b0, grant_slot};
-      end
+      grant_base <= {grant_slot, 1'b0} + {1'b0, grant_slot};
     end
   end
 
   assign link_deadline = descriptor_rdata[TIME_BITS-1:0];
   assign link_slot = descriptor_rdata[TIME_BITS+SLOT_BITS-1:TIME_BITS];
 
-  // head and tail registers
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= '0;
-      head_slot <= '0;
-      head_deadline <= '0;
-      tail_slot <= '0;
+  // head and tail registers, one gate for each program; a join, a drop and
+  // a grant each load only some of them, so the others hold
+  for (genvar p = 0; p < P; p++) begin : g_program
+    logic                   join_here;
+    logic                   drop_here;
+    logic                   grant_here;
+    logic                   list_clock;
+    logic                   program_head_valid;
+    logic [SLOT_BITS-1:0]   program_head_slot;
+    logic [TIME_BITS-1:0]   program_head_deadline;
+    logic [SLOT_BITS-1:0]   program_tail_slot;
+
+    assign join_here = slot_cycle == 4'd2 && join_valid && join_program[INDEX_BITS-1:0] == INDEX_BITS'(p);
+    assign drop_here = slot_cycle == 4'd5 && drop_active && drop_index[INDEX_BITS-1:0] == INDEX_BITS'(p);
+    assign grant_here = slot_cycle == 4'd7 && grant_active && grant_index[INDEX_BITS-1:0] == INDEX_BITS'(p);
+
+    rmx_icg u_gate_list (
+      .clk         (clk),
+      .enable      (rst || join_here || drop_here || grant_here),
+      .test_enable (scan_en),
+      .gated_clk   (list_clock)
+    );
+
+    always_ff @(posedge list_clock) begin
+      if (rst) begin
+        program_head_valid <= 1'b0;
+        program_head_slot <= '0;
+        program_head_deadline <= '0;
+        program_tail_slot <= '0;
+      end
+      else begin
+        if (join_here) begin
+          program_tail_slot <= join_slot;
+          if (!join_nonempty) begin
+            program_head_valid <= 1'b1;
+            program_head_slot <= join_slot;
+            program_head_deadline <= join_deadline;
+          end
+        end
+        if (drop_here) begin
+          if (drop_more) begin
+            program_head_slot <= link_slot;
+            program_head_deadline <= link_deadline;
+          end
+          else begin
+            program_head_valid <= 1'b0;
+          end
+        end
+        if (grant_here) begin
+          if (grant_more) begin
+            program_head_slot <= link_slot;
+            program_head_deadline <= link_deadline;
+          end
+          else begin
+            program_head_valid <= 1'b0;
+          end
+        end
+      end
     end
-    else begin
-      if (slot_cycle == 4'd2 && join_valid) begin
-        tail_slot[join_program[INDEX_BITS-1:0]] <= join_slot;
-        if (!join_nonempty) begin
-          head_valid[join_program[INDEX_BITS-1:0]] <= 1'b1;
-          head_slot[join_program[INDEX_BITS-1:0]] <= join_slot;
-          head_deadline[join_program[INDEX_BITS-1:0]] <= join_deadline;
-        end
-      end
-      if (slot_cycle == 4'd5 && drop_active) begin
-        if (drop_more) begin
-          head_slot[drop_index[INDEX_BITS-1:0]] <= link_slot;
-          head_deadline[drop_index[INDEX_BITS-1:0]] <= link_deadline;
-        end
-        else begin
-          head_valid[drop_index[INDEX_BITS-1:0]] <= 1'b0;
-        end
-      end
-      if (slot_cycle == 4'd7 && grant_active) begin
-        if (grant_more) begin
-          head_slot[grant_index[INDEX_BITS-1:0]] <= link_slot;
-          head_deadline[grant_index[INDEX_BITS-1:0]] <= link_deadline;
-        end
-        else begin
-          head_valid[grant_index[INDEX_BITS-1:0]] <= 1'b0;
-        end
-      end
-    end
+
+    assign head_valid[p] = program_head_valid;
+    assign head_slot[p] = program_head_slot;
+    assign head_deadline[p] = program_head_deadline;
+    assign tail_slot[p] = program_tail_slot;
   end
 
   // descriptor accesses by slot cycle
@@ -328,6 +416,7 @@ module rmx_queue
 
   rmx_sram_256x64 u_descriptor (
     .clk          (clk),
+    .scan_en      (scan_en),
     .bist_select  (bist_select),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
@@ -358,18 +447,32 @@ module rmx_queue
     if (rst) begin
       read_active <= 1'b0;
       read_beat <= '0;
-      read_slot <= '0;
-      read_base <= '0;
     end
     else if (slot_cycle == 4'd8 && grant_active) begin
       read_active <= 1'b1;
       read_beat <= '0;
-      read_slot <= grant_slot;
-      read_base <= grant_base;
     end
     else if (read_active) begin
       read_active <= read_beat != 4'd11;
       read_beat <= read_beat + 4'd1;
+    end
+  end
+
+  rmx_icg u_gate_read (
+    .clk         (clk),
+    .enable      (rst || (slot_cycle == 4'd8 && grant_active)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (rst) begin
+      read_slot <= '0;
+      read_base <= '0;
+    end
+    else begin
+      read_slot <= grant_slot;
+      read_base <= grant_base;
     end
   end
 
@@ -388,6 +491,7 @@ module rmx_queue
 
     rmx_sram_256x128 u_buffer (
       .clk          (clk),
+      .scan_en      (scan_en),
       .bist_select  (bist_select),
       .bist_enable  (bist_enable),
       .bist_write   (bist_write),

@@ -3,6 +3,7 @@ module rmx_regs
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
   input  logic [3:0]               slot_count,
   input  logic                     isolated,
 
@@ -102,6 +103,12 @@ module rmx_regs
   logic [COUNTERS-1:0] count_event;
   logic [31:0]         counter [COUNTERS];
 
+  // gated clocks
+  logic                access_a_clock;
+  logic                access_b_clock;
+  logic                read_clock;
+  logic                response_clock;
+
   // decode
   assign word = command_address[5:0];
   assign top_space = command_address[13:6] == 8'h00;
@@ -165,24 +172,38 @@ module rmx_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_access_a (
+    .clk         (clk),
+    .enable      (reset | (issue & window_a)),
+    .test_enable (scan_en),
+    .gated_clk   (access_a_clock)
+  );
+
+  always_ff @(posedge access_a_clock) begin
     if (reset) begin
       cfg_write_a <= 1'b0;
       cfg_addr_a <= '0;
       cfg_wdata_a <= '0;
-    end else if (issue & window_a) begin
+    end else begin
       cfg_write_a <= command_write;
       cfg_addr_a <= command_address[7:0];
       cfg_wdata_a <= command_wdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_access_b (
+    .clk         (clk),
+    .enable      (reset | (issue & window_b)),
+    .test_enable (scan_en),
+    .gated_clk   (access_b_clock)
+  );
+
+  always_ff @(posedge access_b_clock) begin
     if (reset) begin
       cfg_write_b <= 1'b0;
       cfg_addr_b <= '0;
       cfg_wdata_b <= '0;
-    end else if (issue & window_b) begin
+    end else begin
       cfg_write_b <= command_write;
       cfg_addr_b <= command_address[7:0];
       cfg_wdata_b <= command_wdata;
@@ -204,15 +225,30 @@ module rmx_regs
   assign count_event = {null_sent, sent_b, events_b, sent_a, events_a};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge clk) begin
+    logic        clear;
+    logic        counter_clock;
+    logic [31:0] count;
+
+    assign clear = issue & command_write & top_space & (word == counter_word(i));
+
+    rmx_icg u_gate_counter (
+      .clk         (clk),
+      .enable      (reset | clear | count_event[i]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
       if (reset) begin
-        counter[i] <= '0;
-      end else if (issue & command_write & top_space & (word == counter_word(i))) begin
-        counter[i] <= '0;
-      end else if (count_event[i]) begin
-        counter[i] <= counter[i] + 32'd1;
+        count <= '0;
+      end else if (clear) begin
+        count <= '0;
+      end else begin
+        count <= count + 32'd1;
       end
     end
+
+    assign counter[i] = count;
   end
 
   // top register reads
@@ -239,10 +275,17 @@ module rmx_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_read_data (
+    .clk         (clk),
+    .enable      (reset | issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (reset) begin
       read_data <= '0;
-    end else if (issue) begin
+    end else begin
       read_data <= (top_space & ~command_write) ? top_rdata : 32'h0000_0000;
     end
   end
@@ -253,14 +296,25 @@ module rmx_regs
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= 1'b0;
+    end else begin
+      response_valid <= finish;
+    end
+  end
+
+  rmx_icg u_gate_response (
+    .clk         (clk),
+    .enable      (reset | finish),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    if (reset) begin
       response_rdata <= '0;
       response_error <= 1'b0;
-    end else if (finish) begin
-      response_valid <= 1'b1;
+    end else begin
       response_rdata <= (fault | fault_now | target_write) ? 32'h0000_0000 : read_data | lane_rdata;
       response_error <= fault | fault_now;
-    end else begin
-      response_valid <= 1'b0;
     end
   end
 

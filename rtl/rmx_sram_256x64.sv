@@ -1,5 +1,6 @@
 module rmx_sram_256x64 (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          bist_select,
   input  logic          bist_enable,
   input  logic          bist_write,
@@ -13,6 +14,7 @@ module rmx_sram_256x64 (
 );
 
   logic          macro_enable;
+  logic          macro_clock;
   logic          macro_write;
   logic [7:0]    macro_address;
   logic [63:0]   macro_data;
@@ -23,12 +25,20 @@ module rmx_sram_256x64 (
   assign macro_address = bist_select ? bist_address : address;
   assign macro_data = bist_select ? {64{bist_data}} : write_data;
 
+  // macro clock gate
+  rmx_icg u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (read_data),
     .addr_in (macro_address),
     .we_in   (macro_write),
     .wd_in   (macro_data),
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (macro_enable)
   );
 

@@ -3,6 +3,7 @@ module rmx_time
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
   input  logic [32:0]          time_count,
   input  logic [3:0]           slot_count,
   output logic [TIME_BITS-1:0] reference,
@@ -28,6 +29,7 @@ module rmx_time
   logic [TIME_BITS-1:0] previous;
   logic                 change;
   logic [3:0]           hold_count;
+  logic                 sample_clock;
 
   // the time path has no reset: the reference just after a core reset
   // depends on the time count during the reset, so the delay keeps running
@@ -70,10 +72,17 @@ module rmx_time
   end
 
   // slot sample
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_slot_sample (
+    .clk         (clk),
+    .enable      (reset || slot_count == 4'(SAMPLE_CYCLE)),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     if (reset) begin
       slot_sample <= '0;
-    end else if (slot_count == 4'(SAMPLE_CYCLE)) begin
+    end else begin
       slot_sample <= linear;
     end
   end

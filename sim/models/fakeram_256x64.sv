@@ -84,4 +84,17 @@ module fakeram_256x64 (
   end
 `endif
 
+  // a clean rising edge with the chip enable low means that the macro's
+  // clock gate failed to close; scan shift, where scan_en opens every gate,
+  // defines RMX_SRAM_IDLE_CLOCK
+`ifndef RMX_SRAM_IDLE_CLOCK
+  logic clock_before;
+  always @(clk) begin
+    if (clock_before === 1'b0 && clk === 1'b1 && ce_in === 1'b0) begin
+      $error("%m: clock edge with the chip enable low");
+    end
+    clock_before = clk;
+  end
+`endif
+
 endmodule

@@ -235,6 +235,7 @@ module rmx_lane
   rmx_ingest u_ingest (
     .clk                  (clk),
     .rst                  (lane_reset),
+    .scan_en              (scan_en),
     .slot_cycle           (slot_cycle_entry),
     .rx_valid             (rx_valid_entry),
     .rx_data              (rx_data_entry),
@@ -281,6 +282,7 @@ module rmx_lane
     .clk               (clk),
     .rst               (rst_entry),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lookup_valid      (lookup_valid),
     .lookup_tag        (lookup_tag),
     .lookup_stream     (lookup_stream),
@@ -312,6 +314,7 @@ module rmx_lane
   rmx_clock_model u_clock_model (
     .clk                  (clk),
     .rst                  (rst_entry),
+    .scan_en              (scan_en),
     .slot_cycle           (slot_cycle_entry),
     .commit_valid         (commit_valid),
     .commit_program       (commit_program),
@@ -342,6 +345,7 @@ module rmx_lane
   rmx_queue u_queue (
     .clk               (clk),
     .rst               (lane_reset),
+    .scan_en           (scan_en),
     .slot_cycle        (slot_cycle_entry),
     .alloc_request     (alloc_request),
     .alloc_ok          (alloc_ok),
@@ -382,6 +386,7 @@ module rmx_lane
   rmx_lane_select u_select (
     .clk               (clk),
     .rst               (lane_reset),
+    .scan_en           (scan_en),
     .slot_cycle        (slot_cycle_entry),
     .slot_sample       (slot_sample_entry),
     .head_valid        (head_valid),

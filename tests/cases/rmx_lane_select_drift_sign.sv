@@ -4,6 +4,7 @@ module rmx_lane_select
 (
   input  logic                                          clk,
   input  logic                                          rst,
+  input  logic                                          scan_en,
   input  logic [3:0]                                    slot_cycle,
   input  logic [SAMPLE_COPIES-1:0][TIME_BITS-1:0]       slot_sample,
 
@@ -79,6 +80,11 @@ module rmx_lane_select
   logic                             pcr_stage6;
   logic                             pcr_stage7;
   logic                             pcr_stage8;
+
+  // gated clocks
+  logic                             offer_clock;
+  logic                             stamp_clock;
+  logic                             offset_clock;
 
   // keys
   always_comb begin
@@ -194,13 +200,20 @@ module rmx_lane_select
     end
   end
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_offer (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd2),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clock)
+  );
+
+  always_ff @(posedge offer_clock) begin
     if (rst) begin
       offer_valid <= 1'b0;
       offer_key <= '0;
       offer_program <= '0;
     end
-    else if (slot_cycle == 4'd2) begin
+    else begin
       offer_valid <= final_valid;
       offer_key <= final_key;
       offer_program <= final_program;
@@ -238,13 +251,20 @@ module rmx_lane_select
   end
 
   // elapsed time and drift, cycle 4
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_stamp (
+    .clk         (clk),
+    .enable      (rst || packet_word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clock)
+  );
+
+  always_ff @(posedge stamp_clock) begin
     if (rst) begin
       elapsed <= '0;
       stamp_drift <= '0;
       stamp_pcr <= 1'b0;
     end
-    else if (packet_word_valid) begin
+    else begin
       elapsed <= slot_sample[0] - packet_arrival;
       stamp_drift <= drift;
       stamp_pcr <= packet_pcr;
@@ -341,13 +361,20 @@ module rmx_lane_select
     end
   end
 
-  always_ff @(posedge clk) begin
+  rmx_icg u_gate_offset (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd10),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
     if (rst) begin
       pcr_valid <= 1'b0;
       offset_base <= '0;
       offset_ext <= '0;
     end
-    else if (slot_cycle == 4'd10) begin
+    else begin
       pcr_valid <= granted && pcr_stage8;
       offset_base <= granted ? quotient : '0;
       offset_ext <= granted ? remainder : '0;
