@@ -10,6 +10,7 @@ include checks/scan.mk
 include checks/mbist.mk
 include checks/config_reset.mk
 include checks/power_estimate.mk
+include checks/lockstep.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 

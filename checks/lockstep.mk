@@ -1,0 +1,64 @@
+# the gated rtl against the ungated rtl of the base commit, cycle by cycle,
+# under every run of the testbench; included after checks.mk, and once only,
+# because the case reads it again beside the makefile
+ifndef LOCKSTEP_MK
+LOCKSTEP_MK := 1
+
+LOCKSTEP_BASE ?= a244947
+LOCKSTEP_RTL ?= $(CHECK_RTL)
+LOCKSTEP_BENCH := tests/rmx_lockstep_tb.sv
+LOCKSTEP_OLD := $(CHECKS)/lockstep/base
+LOCKSTEP_RUNS := workload remap framing overload join pcr reset_core reset_apb isolate isolate_apb registers memory_fails
+LOCKSTEP_TARGETS := $(addprefix lockstep-,$(LOCKSTEP_RUNS))
+
+.PHONY: check-lockstep check-lockstep-cases lockstep-base $(LOCKSTEP_TARGETS)
+
+checks: check-lockstep
+check-cases: check-lockstep-cases
+
+check-lockstep: $(LOCKSTEP_TARGETS)
+
+# rtl and sram models of the base commit, every module and package renamed
+# with the suffix _base, so that they elaborate beside the current ones
+lockstep-base:
+	@git rev-parse --quiet --verify '$(LOCKSTEP_BASE)^{commit}' > /dev/null || \
+	  { echo "FAIL  lockstep: base commit $(LOCKSTEP_BASE) is not in this repository"; exit 1; }
+	rm -rf $(LOCKSTEP_OLD)
+	mkdir -p $(LOCKSTEP_OLD)
+	git archive $(LOCKSTEP_BASE) rtl sim/models | tar -x -C $(LOCKSTEP_OLD)
+	sed -n 's/^\s*\(module\|package\)\s\+\([A-Za-z_][A-Za-z0-9_]*\).*/\2/p' \
+	  $(LOCKSTEP_OLD)/rtl/*.sv $(LOCKSTEP_OLD)/sim/models/*.sv | sort -u > $(LOCKSTEP_OLD)/names.txt
+	test -s $(LOCKSTEP_OLD)/names.txt
+	NAMES=$$(paste -sd '|' $(LOCKSTEP_OLD)/names.txt) perl -i -pe 's/\b($$ENV{NAMES})\b/$${1}_base/g' \
+	  $(LOCKSTEP_OLD)/rtl/*.sv $(LOCKSTEP_OLD)/sim/models/*.sv
+	{ grep -l '^\s*package\s' $(LOCKSTEP_OLD)/rtl/*.sv; ls $(LOCKSTEP_OLD)/sim/models/*.sv; \
+	  grep -L '^\s*package\s' $(LOCKSTEP_OLD)/rtl/*.sv; } > $(LOCKSTEP_OLD)/files.txt
+
+# one bench run with both designs
+$(LOCKSTEP_TARGETS): lockstep-%: lockstep-base
+	$(call check_simulation,$(CHECKS)/lockstep/$*,$(LOCKSTEP_RTL) $(BENCH_FILES) $$(cat $(LOCKSTEP_OLD)/files.txt) $(LOCKSTEP_BENCH),oeta_rmx_tb,$(KIT_MODELS),tests,+test=$*,lockstep $*,simulate)
+
+# the slot sample's gate without its reset term: the testbench passes, since
+# the sample is loaded before it is used, but the register keeps its value
+# through a core reset that misses the sample cycle, where the ungated
+# register clears
+LOCKSTEP_CASES := $(CHECKS)/lockstep_cases
+
+check-lockstep-cases:
+	@mkdir -p $(LOCKSTEP_CASES)
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/lockstep.mk --no-print-directory lockstep-reset_core \
+	  CHECKS=$(LOCKSTEP_CASES)/sample_gate_no_reset \
+	  LOCKSTEP_RTL="$(filter-out rtl/rmx_time.sv,$(LOCKSTEP_RTL)) tests/cases/rmx_time_sample_gate_no_reset.sv" \
+	  > $(LOCKSTEP_CASES)/sample_gate_no_reset.log 2>&1
+	grep -q '^FAIL  lockstep reset_core: first difference at cycle [0-9]*: u_time.slot_sample new ' \
+	  $(LOCKSTEP_CASES)/sample_gate_no_reset.log
+	! grep -q '^FAIL  simulation: ' $(LOCKSTEP_CASES)/sample_gate_no_reset.log
+	@grep '^FAIL  lockstep ' $(LOCKSTEP_CASES)/sample_gate_no_reset.log
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/lockstep.mk --no-print-directory lockstep-base \
+	  CHECKS=$(LOCKSTEP_CASES)/base_missing LOCKSTEP_BASE=0000000000000000000000000000000000000000 \
+	  > $(LOCKSTEP_CASES)/base_missing.log 2>&1
+	grep -q '^FAIL  lockstep: base commit 0000000000000000000000000000000000000000 is not in this repository' \
+	  $(LOCKSTEP_CASES)/base_missing.log
+	@echo "PASS  lockstep cases: the slot sample's gate without its reset and a missing base commit failed as they must"
+
+endif
