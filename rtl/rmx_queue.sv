@@ -311,13 +311,16 @@ module rmx_queue
   assign link_deadline = descriptor_rdata[TIME_BITS-1:0];
   assign link_slot = descriptor_rdata[TIME_BITS+SLOT_BITS-1:TIME_BITS];
 
-  // head and tail registers, one gate for each program; a join, a drop and
-  // a grant each load only some of them, so the others hold
+  // head and tail registers, two gates for each program. The head's slot and
+  // deadline load exactly when their gate opens; the valid flag and the tail
+  // load under narrower conditions than theirs, so they hold behind it
   for (genvar p = 0; p < P; p++) begin : g_program
     logic                   join_here;
     logic                   drop_here;
     logic                   grant_here;
+    logic                   head_load;
     logic                   list_clock;
+    logic                   head_clock;
     logic                   program_head_valid;
     logic [SLOT_BITS-1:0]   program_head_slot;
     logic [TIME_BITS-1:0]   program_head_deadline;
@@ -326,6 +329,7 @@ module rmx_queue
     assign join_here = slot_cycle == 4'd2 && join_valid && join_program[INDEX_BITS-1:0] == INDEX_BITS'(p);
     assign drop_here = slot_cycle == 4'd5 && drop_active && drop_index[INDEX_BITS-1:0] == INDEX_BITS'(p);
     assign grant_here = slot_cycle == 4'd7 && grant_active && grant_index[INDEX_BITS-1:0] == INDEX_BITS'(p);
+    assign head_load = (join_here && !join_nonempty) || (drop_here && drop_more) || (grant_here && grant_more);
 
     rmx_icg u_gate_list (
       .clk         (clk),
@@ -334,11 +338,16 @@ module rmx_queue
       .gated_clk   (list_clock)
     );
 
+    rmx_icg u_gate_head (
+      .clk         (clk),
+      .enable      (rst || head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
     always_ff @(posedge list_clock) begin
       if (rst) begin
         program_head_valid <= 1'b0;
-        program_head_slot <= '0;
-        program_head_deadline <= '0;
         program_tail_slot <= '0;
       end
       else begin
@@ -346,28 +355,26 @@ module rmx_queue
           program_tail_slot <= join_slot;
           if (!join_nonempty) begin
             program_head_valid <= 1'b1;
-            program_head_slot <= join_slot;
-            program_head_deadline <= join_deadline;
           end
         end
-        if (drop_here) begin
-          if (drop_more) begin
-            program_head_slot <= link_slot;
-            program_head_deadline <= link_deadline;
-          end
-          else begin
-            program_head_valid <= 1'b0;
-          end
+        if ((drop_here && !drop_more) || (grant_here && !grant_more)) begin
+          program_head_valid <= 1'b0;
         end
-        if (grant_here) begin
-          if (grant_more) begin
-            program_head_slot <= link_slot;
-            program_head_deadline <= link_deadline;
-          end
-          else begin
-            program_head_valid <= 1'b0;
-          end
-        end
+      end
+    end
+
+    always_ff @(posedge head_clock) begin
+      if (rst) begin
+        program_head_slot <= '0;
+        program_head_deadline <= '0;
+      end
+      else if (join_here) begin
+        program_head_slot <= join_slot;
+        program_head_deadline <= join_deadline;
+      end
+      else begin
+        program_head_slot <= link_slot;
+        program_head_deadline <= link_deadline;
       end
     end
 
