@@ -34,15 +34,89 @@ foreach port {test_mode scan_en} {
 # srams off the tree
 # the tree builder would put the srams on a macro tree of their own, clocked
 # well ahead of the registers that load their inputs, so their clock pins
-# wait and join the nearest register branch of their own clock once it stands
+# wait and join the nearest register branch of their own clock once it stands.
+# an sram clocked through its own gate waits with that gate's clock pin
 set block [ord::get_db_block]
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne ""} {
+    dict set sram_gates $inst $gate
+    set pin [$gate findITerm CLK]
+  }
   dict set sram_clocks $inst [$pin getNet]
   $pin disconnect
 }
+
+# register gates cloned by location
+# a gate whose registers spread over more than 40 um (half the perimeter of
+# their box) is split: its registers are cut in two along the longer side of
+# the box until each part fits, and each part gets a copy of the gate at its
+# centre, on the same clock, enable and test enable. No part goes below eight
+# registers
+set clone_span [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+proc sink_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc split_sinks {iterms span} {
+  lassign [sink_box $iterms] x0 y0 x1 y1
+  if {[llength $iterms] < 16 || ($x1 - $x0) + ($y1 - $y0) <= $span} { return [list $iterms] }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    set pa [lindex [[$a getInst] getLocation] $axis]
+    set pb [lindex [[$b getInst] getLocation] $axis]
+    expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]]
+}
+set gate_count 0
+set clone_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {[[$gate findITerm CLK] getNet] eq "NULL"} continue
+  incr gate_count
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set parts [split_sinks $sinks $clone_span]
+  foreach part [lrange $parts 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] clkgate_clone_$clone_count]
+    set net [odb::dbNet_create $block clknet_gate_clone_$clone_count]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [sink_box $part] x0 y0 x1 y1
+    $clone setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $clone setPlacementStatus PLACED
+    incr clone_count
+  }
+}
+puts "register gates: $gate_count, copies made for spread registers: $clone_count"
+detailed_placement
 
 # tree
 # the partition's model carries the latency of its own tree, which the top's
@@ -54,12 +128,15 @@ clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_b
 write_db $out/6_tree.odb
 
 # srams onto register branches
-# each gets a buffer of its own beside its clock pin, driven from the net
-# above the leaf nearest that pin under its old clock net, so that it is
-# clocked with the registers of that leaf without slowing their edges. in the
-# top the net one level higher still drives it: lane a's read paths are the
-# top's longest, and its write data then needs fewer hold buffers
-set sram_clock_levels [dict get {rmx_lane_b 1 oeta_rmx 2} $level]
+# each gets a buffer of its own beside its clock pin, or its own clock gate,
+# driven from the net above the leaf nearest that pin under its old clock
+# net, so that it is clocked with the registers of that leaf without slowing
+# their edges. the gate is slower than the buffer, so it hangs one level
+# higher (two in the top, where lane a's read paths are the longest and its
+# write data then needs fewer hold buffers); at the buffer's level the
+# partition's srams arrived 18 to 25 ps after its registers and their write
+# data took 250 hold buffers
+set sram_clock_levels [dict get {rmx_lane_b 2 oeta_rmx 3} $level]
 proc leaf_nets {net} {
   set leaves {}
   set has_registers 0
@@ -84,6 +161,7 @@ proc net_driver {net} {
   return ""
 }
 set sram_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set count 0
 dict for {sram net} $sram_clocks {
   set pin [$sram findITerm clk]
@@ -101,7 +179,11 @@ dict for {sram net} $sram_clocks {
     }
   }
   if {$best eq ""} {
-    $pin connect $net
+    if {[dict exists $sram_gates $sram]} {
+      [[dict get $sram_gates $sram] findITerm CLK] connect $net
+    } else {
+      $pin connect $net
+    }
     puts "[$sram getName] clock on [$net getName], no register leaf found"
     continue
   }
@@ -111,14 +193,24 @@ dict for {sram net} $sram_clocks {
     if {$upper eq "" || ![string match BUFx* [[$upper getMaster] getName]]} break
     set parent [[$upper findITerm A] getNet]
   }
-  set branch [odb::dbNet_create $block clknet_sram_$count]
-  $branch setSigType CLOCK
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
   set box [$sram getBBox]
   set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  if {[dict exists $sram_gates $sram]} {
+    # the sram's own gate takes the place of its clock buffer, at the
+    # buffer's strength, since the smallest gate drove the macro's clock pin
+    # with a 385 ps edge and 196 ps of delay
+    set buffer [dict get $sram_gates $sram]
+    $buffer swapMaster $sram_gate_master
+    [$buffer findITerm CLK] connect $parent
+    [[$buffer findITerm GCLK] getNet] setSigType CLOCK
+  } else {
+    set branch [odb::dbNet_create $block clknet_sram_$count]
+    $branch setSigType CLOCK
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    $pin connect $branch
+  }
   $buffer setLocation [expr {$pin_x + $side * 2000}] [expr {$pin_y - $pin_y % 270}]
   $buffer setPlacementStatus PLACED
   puts "[$sram getName] clock from [$parent getName], beside [$best getName], [format %.1f [microns $best_distance]] um away"
@@ -140,7 +232,11 @@ report_clock_skew -digits 1 > $out/skew_tree.txt
 puts "partition outputs held to their clamps: [hold_partition_outputs]"
 repair_design
 repair_timing -setup -setup_margin 10
+# the delay cells serve hold alone, where each holds about twice a small
+# buffer's delay in less area
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 15
+set_dont_use {HB*xp67_ASAP7_75t_*}
 detailed_placement
 check_placement
 write_db $out/6_cts.odb

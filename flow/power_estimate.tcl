@@ -171,9 +171,11 @@ if {[llength $macro_outputs]} {
   set_power_activity -pins $macro_outputs -activity $register_activity -duty 0.5
 }
 
-# the gate's enable and test enable, traced back through buffers, tell a
-# copy of a gate made for spread registers from another gate
+# the gate's enable and test enable, traced back through buffers and
+# inverters, tell a copy of a gate made for spread registers from another
+# gate; repair may put an inverter pair between a gate and its copy
 proc signal_source {pin} {
+  set inversions 0
   while {1} {
     set net [$pin net]
     if {$net eq "NULL"} { return "" }
@@ -185,12 +187,15 @@ proc signal_source {pin} {
     }
     $iterator finish
     if {$driver eq ""} { return "" }
-    if {[$driver is_top_level_port]} { return [get_full_name $driver] }
+    if {[$driver is_top_level_port]} { return [list [get_full_name $driver] [expr {$inversions % 2}]] }
     set inst [$driver instance]
     set cell [$inst liberty_cell]
-    if {$cell eq "NULL" || ![$cell is_buffer]} { return [get_full_name $driver] }
+    if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} {
+      return [list [get_full_name $driver] [expr {$inversions % 2}]]
+    }
+    if {[$cell is_inverter]} { incr inversions }
     set pin [$inst find_pin A]
-    if {$pin eq "NULL"} { return [get_full_name $driver] }
+    if {$pin eq "NULL"} { return [list [get_full_name $driver] [expr {$inversions % 2}]] }
   }
 }
 proc gate_key {gate} {

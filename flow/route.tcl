@@ -18,7 +18,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10
+set_dont_use {HB*xp67_ASAP7_75t_*}
 detailed_placement
 check_placement
 global_route -congestion_report_file $out/congestion.rpt -verbose

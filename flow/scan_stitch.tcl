@@ -79,8 +79,14 @@ dict for {name inst} $flops_by_name {
 
 # chains by location
 # each clock's flops are cut into upright strips of equal count, one a chain,
-# and each chain climbs the west half of its strip and comes down the east
-# half, so that it starts and ends near the south edge, where its ports are
+# and each strip into an even number of columns about 5 um wide, which the
+# chain climbs and descends in turn, so that it starts and ends near the south
+# edge, where its ports are. neighbours a few microns apart mostly hang on one
+# leaf of the tree, so that their scan path needs no hold buffer, and short
+# hops load the flops' outputs less. flops in one row of a column follow each
+# other by clock net, so that flops behind one gate stay together
+set column_width [expr {5.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set chain_list [open $chain_file w]
 foreach {clock chains} $scan_chains {
   if {![dict exists $units $clock]} { error "no scan flops on $clock" }
@@ -92,12 +98,23 @@ foreach {clock chains} $scan_chains {
     set end [expr {($index + 1) * $count / $chain_count}]
     set strip [lrange $members $start [expr {$end - 1}]]
     set start $end
-    set half [expr {[llength $strip] / 2}]
-    set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set width [expr {[lindex $strip end 0] - [lindex $strip 0 0]}]
+    set columns [expr {max(2, 2 * round($width / $column_width / 2.0))}]
     set order {}
-    foreach unit [concat $west $east] {
-      lappend order {*}[lindex $unit 2]
+    set first 0
+    for {set column 0} {$column < $columns} {incr column} {
+      set last [expr {($column + 1) * [llength $strip] / $columns - 1}]
+      set climb {}
+      foreach unit [lrange $strip $first $last] {
+        set clock_net [[[lindex $unit 2 0] findITerm CLK] getNet]
+        lappend climb [list [expr {[lindex $unit 1] / $row_height}] [$clock_net getName] $unit]
+      }
+      set first [expr {$last + 1}]
+      set climb [lsort -integer -index 0 [lsort -index 1 $climb]]
+      if {$column % 2} { set climb [lreverse $climb] }
+      foreach entry $climb {
+        lappend order {*}[lindex $entry 2 2]
+      }
     }
 
     set chain [lindex $chains $index]
