@@ -783,13 +783,16 @@ simulation; simulations of scan shift, in which ``scan_en`` opens the gates,
 turn that report off.
 
 The SRAM gates are kept out of the tree build, as the SRAM clock pins were,
-and each takes the place of its SRAM's clock buffer. The gate is slower than
-that buffer, so the arrival at each SRAM clock pin is reported against
-release 1.1's (from 10.2 ps before to 5.8 ps after the registers' mean at
-the top, 7.9 to 15.5 ps after in the partition), with the hold buffers at
-SRAM inputs (63 at the top in release 1.1). Where a pin falls outside, the
-gate is driven from a higher tree level. The chip enable is timed to the
-gate's clock pin, one tree level above the macro's.
+and each takes the place of its SRAM's clock buffer. The arrival at each
+SRAM clock pin is reported against release 1.1's (from 10.2 ps before to 5.8
+ps after the registers' mean at the top, 7.9 to 15.5 ps after in the
+partition), with the hold buffers at SRAM inputs (63 at the top in release
+1.1). The smallest gate, as the RTL has it, drove a macro's clock pin with a
+385 ps edge, so the layout gives the SRAM gates the strength of the buffer
+that they replace (``ICGx4``). At the buffer's tree level the partition's
+SRAMs then arrived 18 to 25 ps after its registers and their write data took
+about 250 hold buffers, so each SRAM gate hangs one level higher than the
+buffer did. The chip enable is timed to the gate's clock pin.
 
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
@@ -926,8 +929,11 @@ ungated. In the table *c* is the lane's slot cycle and *r* the lane reset.
      - 24
      - slot count 9
 
-Each lane has about 69 gates over 2,222 flops and the top's units about 20
-over 651. On the workload the lane's gates are open in 0.02% to 17% of cycles.
+Each lane has 94 gates over 2,222 flops and the top's units 20 over 651. A
+program's head slot and deadline have a gate of their own, which opens
+exactly when they load; its valid flag and tail stay behind the program's
+list gate with their hold branch. The result written and configured flags
+keep theirs. On the workload the lane's gates are open in 0.02% to 17% of cycles.
 With 0.86 uW (top) and 0.80 uW (partition) saved for each flop in each closed
 cycle, the expected saving is 1.86 mW in lane A, 1.73 mW in lane B and 0.55
 mW in the top's units. The APB bridge's command and acknowledge registers on
@@ -985,23 +991,24 @@ Floorplan and placement
 
 Macros, pins, outline and the partition stay where release 1.1 has them.
 Lane A's logic lies in the south strip, 200 um from the CAM's result SRAM in
-the west to the buffer banks in the east, and the timing-driven placement
-spread its units over all of it, so its long paths carried most of the top's
-9,656 placement buffers (run 016). In release 1.2 lane A's units are given
-soft placement regions in the order of the data flow: ingest and the CAM by
-link A's pins and the CAM's result SRAM in the west, the clock model and the
-queue's control by the clock-state and descriptor SRAMs, and the queue's
-bank logic and the lane select at the buffer banks, next to the output stage.
-Regions are soft, so that repair buffers and the clock tree can still take
-any free site. The change is kept only if placement buffers and setup at
-placement improve against the same RTL placed without it. The partition's
-floorplan does not change.
+the west to the buffer banks in the east. The plan was to give lane A's
+units placement regions in the order of the data flow, so that its long
+paths, and the placement buffers on them, would shorten. Run 025 judged that
+at placement against the same RTL placed without it: the timing-driven
+placement already puts each unit by its SRAMs in data-flow order, and every
+region tried (soft regions for each unit, the CAM fenced by its SRAM, the
+plan's order as fences) gave more placement buffers and worse setup. The
+placement buffers sit mostly on short nets and on paths with slack to spare,
+not on long ones. No region is kept, and the floorplan of neither level
+changes.
 
 Scan
 ~~~~
 
 The gated registers stay scan flops on the same chains. The chains are still
-stitched by location after global placement, so that successive flops of a
-chain lie next to each other and mostly on the same clock leaf, where a scan
-path needs no hold buffer. Chain counts per
+stitched by location after global placement. Each chain's strip is cut into
+columns about 5 um wide, which the chain climbs and descends in turn, and
+flops behind one gate follow each other within a row, so that successive
+flops of a chain mostly hang on the same clock leaf, where a scan path needs
+no hold buffer (run 025). Chain counts per
 domain and clock are unchanged.
