@@ -986,6 +986,13 @@ pin and is driven from the net above the nearest register leaf (one level
 higher at the top), so that the macro stays clocked with the registers that
 load it. Skew is reported by the project's check with the gates in.
 
+Gated leaves arrive a little apart from free ones, so more paths between
+them need hold delay than in release 1.1. Hold repair may therefore use the
+kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the flow otherwise
+bars with every ``xp`` cell: each gives about twice a small buffer's delay
+in less area, which took the partition from 1,192 to 990 hold buffers at the
+tree.
+
 Floorplan and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
