@@ -186,6 +186,11 @@ check-cases:
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-skew-top CHECKS=$(CHECKS)/cases/skew_no_lane \
 	  SKEW_LANE_DB=$(CHECKS)/cases/skew_no_lane/absent.odb
 	! python3 checks/unclamped_nets.py tests/cases/unclamped_top.v --partition-lef tests/cases/lane_b_abstract.lef
+	@mkdir -p $(CHECKS)/cases
+	! python3 checks/unclamped_nets.py tests/cases/unclamped_clock_inverters.v --partition-lef tests/cases/lane_b_abstract.lef \
+	  > $(CHECKS)/cases/unclamped_clock_inverters.txt
+	grep -q '^FAIL  clamp enables: 2 of 3 clamps .*g_bit\[1\].u_clamp_and/B comes from b_isolate through 2 inversions' \
+	  $(CHECKS)/cases/unclamped_clock_inverters.txt
 	! python3 checks/vt_mix.py tests/cases/vt_mix_slvt.v
 	! python3 checks/throughput.py tests/cases/workload_slow.log
 	! python3 checks/throughput.py tests/cases/workload_cut.log

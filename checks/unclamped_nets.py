@@ -14,8 +14,8 @@ PARTITION_CELL = "rmx_lane_b"
 CLAMP_CELL = "AND2x2_ASAP7_75t_R"
 CLAMP_NAME = re.compile(r"^u_clamp_\w+\.g_bit\[\d+\]\.u_clamp_and$")
 ISOLATE_PORT = "b_isolate"
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTING = re.compile(r"^INV")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINVDC)\w*_ASAP7_75t_(R|L|SL)$")
+INVERTING = re.compile(r"^(INV|CKINVDC)")
 SRAMS = ("fakeram7_64x21", "fakeram7_128x64", "fakeram_256x64", "fakeram_256x128")
 
 
