@@ -97,7 +97,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth.stamp
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/synth.v FORCE
 	$(call stamp,$(TOP)/synth/synth.v $(LANE_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/floorplan.tcl \
-	  flow/oeta_rmx_floorplan.tcl flow/oeta_rmx_grid.tcl flow/oeta_rmx_supplies.tcl flow/scan_swap.tcl,$(VTS))
+	  flow/oeta_rmx_floorplan.tcl flow/oeta_rmx_pins.tcl flow/oeta_rmx_grid.tcl flow/oeta_rmx_supplies.tcl flow/scan_swap.tcl,$(VTS))
 
 $(TOP)/floorplan/3_scan.odb: $(TOP)/floorplan.stamp
 	@mkdir -p $(@D)

@@ -65,30 +65,28 @@ place_macro -macro_name [[instances_of fakeram7_128x64] getName] -location [list
 place_macro -macro_name [[instances_of fakeram7_64x21] getName] -location [list $cam_x $buffer_y] -orientation R0
 
 # pins
-# link a on the south half of the west edge, link b beside the partition and
-# the time count at the seam; the output link east; apb, clocks, resets, test
-# and isolation south
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] { get_name $port }
+# the pins of the last release, kept exactly: link a on the south half of the
+# west edge, link b beside the partition and the time count at the seam; the
+# output link east; apb, clocks, resets, test and isolation south.
+# flow/oeta_rmx_pins.tcl is generated from that release's routed top
+# (make frozen-pins)
+set port_names [lsort [lmap port [get_ports *] { get_name $port }]]
+source $flow/oeta_rmx_pins.tcl
+set placed_names {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] != 1} {
+    error "pin [$bterm getName] has [llength [$bterm getBPins]] shapes after the kept placement"
+  }
+  if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    error "pin [$bterm getName] is not placed by flow/oeta_rmx_pins.tcl"
+  }
+  lappend placed_names [$bterm getName]
 }
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$core_width + 2 * $margin}]
-set seam_band 8.0
-set link_a [port_names {rxa_*}]
-set link_b [port_names {rxb_*}]
-set time_count [port_names {time_count*}]
-set output_link [port_names {tx_*}]
-set south_ports {}
-foreach port [get_ports *] {
-  set name [get_name $port]
-  if {$name ni [concat $link_a $link_b $time_count $output_link]} { lappend south_ports $name }
+if {[lsort $placed_names] ne $port_names} {
+  error "the kept pins and the ports differ"
 }
-set_io_pin_constraint -region left:0-[expr {$seam_y - $seam_band}] -pin_names $link_a
-set_io_pin_constraint -region left:[expr {$seam_y - $seam_band}]-[expr {$seam_y + $seam_band}] -pin_names $time_count
-set_io_pin_constraint -region left:[expr {$seam_y + $seam_band}]-$die_height -pin_names $link_b
-set_io_pin_constraint -region right:* -pin_names $output_link
-set_io_pin_constraint -region bottom:* -pin_names $south_ports
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+puts "pins: [llength $placed_names] placed as in the last release"
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -17,3 +17,9 @@ $(LAST_RELEASE_DEF):
 	git archive $(LAST_RELEASE) | tar -x -C $(LAST_RELEASE_DIR)
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(LAST_RELEASE_DIR) build/flow/oeta_rmx/final/final.def > $(LAST_RELEASE_DIR).log 2>&1 || \
 	  { tail -20 $(LAST_RELEASE_DIR).log >&2; echo "FAIL  last release: its top did not build, see $(LAST_RELEASE_DIR).log" >&2; exit 1; }
+
+# the top's pins as the last release placed them, for the top's floorplan;
+# the generated file is committed, so the layout needs no earlier release
+.PHONY: frozen-pins
+frozen-pins: $(LAST_RELEASE_DEF)
+	python3 flow/frozen_pins.py $(LAST_RELEASE_DEF) --source "release 1.0's routed top (commit $(LAST_RELEASE))" --out flow/oeta_rmx_pins.tcl
