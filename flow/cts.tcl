@@ -230,7 +230,11 @@ report_clock_skew -digits 1 > $out/skew_tree.txt
 # hold gets a margin for the top's flat timing and for the fast corner's
 # extraction to come
 puts "partition outputs held to their clamps: [hold_partition_outputs]"
+# scan_en and test_mode are freed for slew repair: the functional
+# constraints hold them at 0, and a net held constant gets no slew
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10
 # the delay cells serve hold alone, where each holds about twice a small
 # buffer's delay in less area

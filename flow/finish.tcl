@@ -42,6 +42,9 @@ report_worst_slack -min -digits 1 >> $reports/summary.txt
 report_design_area >> $reports/summary.txt
 report_clock_skew -digits 1 >> $reports/summary.txt
 report_clock_latency -digits 1 >> $reports/summary.txt
+# slew and load of every net, the trees of scan_en and test_mode included
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 stage_checks {placement power_grid routed route_violations}

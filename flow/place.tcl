@@ -51,7 +51,11 @@ source $flow/scan_stitch.tcl
 
 # repair and legalize
 estimate_parasitics -placement
+# scan_en and test_mode are freed for slew repair: the functional
+# constraints hold them at 0, and a net held constant gets no slew
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement
 write_db $out/5_placed.odb

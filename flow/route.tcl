@@ -17,9 +17,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # global route and repair on its wires
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
-# slew and load with a margin on the routed wires, since sign-off's extraction
-# read the scan-enable tree's slew 5% above the flow's
+# slew and load with a margin on the routed wires. The functional constraints
+# hold scan_en and test_mode at 0, and a net held constant gets no slew, so
+# their trees are freed for this repair: sign-off reads their slews in every
+# mode
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10
