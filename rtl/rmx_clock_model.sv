@@ -405,8 +405,14 @@ module rmx_clock_model
     end
   end
 
+  // the check starts once the unit has been in reset, since before that
+  // its registers hold whatever they powered up with
+  logic check_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+    if (!rst && check_armed) begin
       assert (!cfg_valid || slot_cycle == 4'd7)
         else $error("register access outside slot cycle 7");
     end

@@ -285,8 +285,14 @@ module rmx_pid_cam
     end
   end
 
+  // the check starts once the unit has been in reset, since before that
+  // its registers hold whatever they powered up with
+  logic check_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+    if (!rst && check_armed) begin
       assert (!(wait_valid && match_valid))
         else $error("lookup while another waits");
     end

@@ -527,8 +527,14 @@ module rmx_queue
   end
 
   // writes never use a bank's read phase
+  // the check starts once the unit has been in reset, since before that
+  // its registers hold whatever they powered up with
+  logic check_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+    if (!rst && check_armed) begin
       assert ((bank_read & write_enable) == '0)
         else $error("buffer write in a read phase");
     end
