@@ -24,7 +24,12 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5
+# the partition's paths read up to 15 ps slower in the flat timing of both
+# levels than in the partition alone (the extraction scaled for SS, and the
+# layout tool's delay term for inputs that switch together), so the partition
+# keeps that much more in hand than the top; in ps
+set setup_margin [dict get {rmx_lane_b 30 oeta_rmx 5} $::env(LEVEL)]
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10
 set_dont_use {HB*xp67_ASAP7_75t_*}
