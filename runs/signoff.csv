@@ -2,68 +2,34 @@ name,figure,value
 oeta_rmx,bench_cycles_per_packet,12
 oeta_rmx,bench_window_end_ns,34970.7
 oeta_rmx,bench_window_start_ns,26502.3
-oeta_rmx,cell_area_um2,6257.74
+oeta_rmx,cell_area_um2,6085.91
 oeta_rmx,core_area_um2,44265
 oeta_rmx,die_area_um2,44748.2
 oeta_rmx,excepted_endpoints,658
 oeta_rmx,exceptions,20
-oeta_rmx,hold_slack_ns,0.013219
+oeta_rmx,hold_slack_ns,0.010897
 oeta_rmx,max_delays_ns,1.176
 oeta_rmx,multicycles,9
 oeta_rmx,period_ns,1.176
-oeta_rmx,power_mw,75.6559
-oeta_rmx,setup_slack_ns,0.057487
-oeta_rmx,synth_cells,29709
+oeta_rmx,power_mw,39.6392
+oeta_rmx,setup_slack_ns,0.085692
+oeta_rmx,synth_cells,27853
 oeta_rmx,throughput_gbps,106.576
-oeta_rmx,timed_endpoints,46409
-oeta_rmx,wire_length_um,333881
-oeta_rmx_eco,bench_cycles_per_packet,12
-oeta_rmx_eco,bench_window_end_ns,34970.7
-oeta_rmx_eco,bench_window_start_ns,26502.3
-oeta_rmx_eco,cell_area_um2,6266.25
-oeta_rmx_eco,core_area_um2,44265
-oeta_rmx_eco,die_area_um2,44748.2
-oeta_rmx_eco,excepted_endpoints,658
-oeta_rmx_eco,exceptions,20
-oeta_rmx_eco,hold_slack_ns,0.013237
-oeta_rmx_eco,max_delays_ns,1.176
-oeta_rmx_eco,multicycles,9
-oeta_rmx_eco,period_ns,1.176
-oeta_rmx_eco,power_mw,75.6804
-oeta_rmx_eco,setup_slack_ns,0.057504
-oeta_rmx_eco,synth_cells,29741
-oeta_rmx_eco,throughput_gbps,106.576
-oeta_rmx_eco,timed_endpoints,46457
-oeta_rmx_eco,wire_length_um,335686
+oeta_rmx,timed_endpoints,46964
+oeta_rmx,wire_length_um,323072
 rmx_lane_b,bench_cycles_per_packet,12
 rmx_lane_b,bench_window_end_ns,34970.7
 rmx_lane_b,bench_window_start_ns,26502.3
-rmx_lane_b,cell_area_um2,4071.22
+rmx_lane_b,cell_area_um2,4016.19
 rmx_lane_b,core_area_um2,14803.6
 rmx_lane_b,die_area_um2,15077
 rmx_lane_b,excepted_endpoints,32
 rmx_lane_b,exceptions,8
-rmx_lane_b,hold_slack_ns,0.011709
+rmx_lane_b,hold_slack_ns,0.008703
 rmx_lane_b,multicycles,9
 rmx_lane_b,period_ns,1.176
-rmx_lane_b,power_mw,35.8985
-rmx_lane_b,setup_slack_ns,0.036516
-rmx_lane_b,synth_cells,22211
-rmx_lane_b,timed_endpoints,22494
-rmx_lane_b,wire_length_um,225467
-rmx_lane_b_eco,bench_cycles_per_packet,12
-rmx_lane_b_eco,bench_window_end_ns,34970.7
-rmx_lane_b_eco,bench_window_start_ns,26502.3
-rmx_lane_b_eco,cell_area_um2,4077.12
-rmx_lane_b_eco,core_area_um2,14803.6
-rmx_lane_b_eco,die_area_um2,15077
-rmx_lane_b_eco,excepted_endpoints,32
-rmx_lane_b_eco,exceptions,8
-rmx_lane_b_eco,hold_slack_ns,0.011709
-rmx_lane_b_eco,multicycles,9
-rmx_lane_b_eco,period_ns,1.176
-rmx_lane_b_eco,power_mw,35.9107
-rmx_lane_b_eco,setup_slack_ns,0.03906
-rmx_lane_b_eco,synth_cells,22290
-rmx_lane_b_eco,timed_endpoints,22526
-rmx_lane_b_eco,wire_length_um,226717
+rmx_lane_b,power_mw,18.6386
+rmx_lane_b,setup_slack_ns,0.056329
+rmx_lane_b,synth_cells,21178
+rmx_lane_b,timed_endpoints,22816
+rmx_lane_b,wire_length_um,246954
