@@ -30,6 +30,15 @@ Clocks and resets
        0.300 ns of delay to the pin, because it reaches the clamps without a
        register.
 
+From release 1.2 the block gates its own clock: each SRAM is clocked only in
+the cycles in which it is enabled, and register groups that load at most once
+a slot, a packet or an access have a clock gate (94 in each lane, 20 in the
+top's own units, with copies placed by their registers). Every gate is
+inside the block and needs nothing from the chip. Each is open while any
+synchronous reset of its registers is asserted, and ``scan_en`` opens every
+gate; ``test_mode`` opens only the CAM's key gates, as before. The timing
+model's clock latency includes the gates.
+
 Power sequence of domain B
 --------------------------
 
@@ -64,13 +73,11 @@ Views
 -----
 
 Every view is built by ``make`` from a clean checkout, and none is committed.
-Release 1.1's views have the paths below under ``build/eco/`` in place of
-``build/flow/``: ``make eco`` builds them from 1.0's routed databases and
-lists them in ``build/eco/oeta_rmx/handoff/views.txt``. Release 1.0's views
-stay under ``build/flow/``, where ``make handoff`` builds the set below and
-lists it, with each path and make target, in
-``build/flow/oeta_rmx/handoff/views.txt``. The two releases have the same
-ports, pin shapes, pin order and outline, and the same abstract.
+Release 1.2's views are under ``build/flow/``, where ``make handoff`` builds
+the set below and lists it, with each path and make target, in
+``build/flow/oeta_rmx/handoff/views.txt``. Releases 1.0 and 1.1 are rebuilt
+from their own commits, as the README says, and their views have the same
+ports, pin shapes, pin order and outline as release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +181,8 @@ scan-out with its inversion against scan-in:
    * - 0 to 7
      - ``clk``
      - always-on
-     - 880 or 881 each, 7,044 in all; from release 1.1 chain 5 has 889,
-       7,052 in all
+     - 881 or 882 each, 7,052 in all (release 1.0: 880 or 881, 7,044;
+       release 1.1: chain 5 has 889)
    * - 8
      - ``pclk``
      - always-on
@@ -183,8 +190,8 @@ scan-out with its inversion against scan-in:
    * - 9 to 16
      - ``clk``
      - domain B
-     - 642 or 643 each, 5,138 in all; from release 1.1 chain 15 has 650,
-       5,146 in all
+     - 643 or 644 each, 5,146 in all (release 1.0: 642 or 643, 5,138;
+       release 1.1: chain 15 has 650)
 
 Cycles with ``test_mode`` at 1 overwrite the CAM keys (the interface
 document gives the value), so software writes them again after scan test.
@@ -193,7 +200,10 @@ Each lane has a March C- memory test over its seven SRAMs. Writing 1 to bit 0
 of CTRL starts link A's, bit 1 link B's. STATUS shows each test's busy, done
 and failed bits (4 to 6 for link A, 8 to 10 for link B). From release 1.1
 each lane's MEMORY FAILS register (0x13FC for link A, 0x23FC for link B) has
-one bit for each of its SRAMs, so a failure is logged by instance. A test
+one bit for each of its SRAMs, so a failure is logged by instance.
+From release 1.2 each SRAM's clock is gated by its chip enable, and the
+memory test opens it for every access; ``scan_en`` opens every clock gate
+in shift. A test
 takes 2,563 cycles, during which the lane's ``rx*_tready`` is low.
 
 The tester reads the results in this order:

@@ -571,16 +571,19 @@ Full scan with chains kept within each domain and each clock: eight ``clk``
 chains in the always-on domain, one ``pclk`` chain and eight chains in domain
 B, which leave through clamps. No chain ends on a synchronizer's first stage.
 Flops are swapped for scan flops after the floorplan and stitched by location
-after global placement. The ``clk`` chains of the always-on domain hold 880
-or 881 flops each, the ``pclk`` chain 136, and domain B's chains 642 or 643
-each. Release 1.1 adds eight flops to chain 5 of the top (889) and eight to
-chain 6 of the partition (650, the top's chain 15).
+after global placement. From release 1.2, with MEMORY FAILS in the RTL, the
+``clk`` chains of the always-on domain hold 881 or 882 flops each (7,052),
+the ``pclk`` chain 136, and domain B's chains 643 or 644 each (5,146).
+Release 1.0 had 880 or 881 and 642 or 643; release 1.1's ECO added eight
+flops to chain 5 of the top (889) and eight to chain 6 of the partition
+(650, the top's chain 15).
 
 Release 1.1
 -----------
 
-Release 1.1 adds MEMORY FAILS (Memory test) as an ECO on the routed
-databases of 1.0. The RTL and testbench of 1.0 stay frozen, so ``make``
+Release 1.1 (commit 9bd097b) adds MEMORY FAILS (Memory test) as an ECO on
+the routed databases of 1.0. Its ECO stage, patches and configurations stay
+at that commit; from release 1.2 MEMORY FAILS is part of the RTL. The RTL and testbench of 1.0 stay frozen, so ``make``
 still rebuilds 1.0's layouts byte for byte. The change is a patch in
 ``eco/``, which ``make`` applies to a copy under the build folder, and the
 ECO stage (``flow/eco.tcl``) edits each level's 1.0 routed database, the
