@@ -200,7 +200,7 @@ or run that covers it. Bench runs are named by their plusargs.
        SRAM clock-pin energy charged in idle cycles, which the SRAM clock
        gates remove; register gates, data-flow placement of lane A and scan
        order come on top.
-     - run 024 and the before-and-after tables of the release 1.2 runs
+     - run 024 and the before-and-after tables of run 026
    * - R5
      - A gate over registers that load under different conditions (the 64
        result written flags, the 24 configured flags, a program's head and
@@ -220,7 +220,8 @@ or run that covers it. Bench runs are named by their plusargs.
      - The savings are marked as estimates and the plan and README say that
        the goal is met as sign-off measures it, with the SRAM views as they
        stand.
-     - the release 1.2 power runs by unit; README
+     - run 026: power by unit, and each SRAM's clock power against its
+       chip-enable duty; README
    * - R7
      - The workload run's SRAM duty is below the peak's, because sign-off
        averages over the whole run, configuration included.
@@ -246,8 +247,8 @@ or run that covers it. Bench runs are named by their plusargs.
      - SRAM gates stay out of the tree build; their clock-pin arrivals and
        the hold buffers at SRAM inputs are reported against 1.1's, and a gate
        is moved one tree level up where a pin falls outside.
-     - ``make check-skew-top``, ``check-skew-lane_b``; the release 1.2 layout
-       records
+     - ``make check-skew-top``, ``check-skew-lane_b``; SRAM arrivals and hold
+       buffers at SRAM inputs in run 026
    * - R10
      - Gating the APB bridge's command register on the ``clk`` side removes
        the hold multiplexer that qualifies the crossing from ``pclk``.

@@ -37,3 +37,15 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 023,oeta_rmx,sign-off,+57.5,0,+13.2,0,0,6266,"the same run: oeta_rmx_eco SIGNOFF PASS, 31 passed, lock, record, frozen, levels and goals included; 1.0's top again SIGNOFF PASS, 30 passed; every project check passed on the ECO"
 024,rmx_lane_b,power check,,,,,,4077,"release 1.1's layout, power alone: 35.91 mW; SRAM views 16.96, limits' SRAM figures 12.40, logic 6.55"
 024,oeta_rmx,power check,,,,,,6266,"release 1.1's layout, power alone: 75.68 mW with the partition; top's SRAM views 16.94, logic 10.43"
+025,oeta_rmx,placement,-35.5,-1503,,0,,,"lane A's placement by data flow, baseline of timing-driven placement alone: 9,509 placement buffers (7,818 in lane A)"
+025,oeta_rmx,placement,-61.1,-2982,,0,,,"the CAM fenced west of its result SRAM: 9,939 placement buffers; not kept"
+025,oeta_rmx,placement,-3200,,,6834,,,"the plan's order as fences: 11,684 placement buffers; not kept"
+025,oeta_rmx,global route,+41.1,0,+5.4,,,6122,"scan chains in 5 um columns: hold buffers after the tree 1,079 to 789, scan wire 33,335 to 15,994 um (area after the tree); kept"
+026,rmx_lane_b,clock tree,,,,,,,"SRAM gates as ICGx1 at the SRAM buffers' level: 385 ps edge at the macro clock pin, 1,791 hold buffers; ICGx4 one level higher 1,192; delay cells for hold 990; head gates split 855; kept"
+026,rmx_lane_b,sign-off,+42.7,0,+9.1,0,0,4011,"first layouts with the clock gates: 18.63 mW; failed electrical (12 pins of the scan-enable net at 0.336 ns) and record"
+026,oeta_rmx,sign-off,+40.5,0,+11.6,0,0,6094,"the same: 39.59 mW with the partition; failed frozen (601 pins moved), electrical (29 pins), levels and record"
+026,rmx_lane_b,sign-off,+31.3,0,+10.9,0,0,4013,"top's pins from release 1.0's table, slew repair with a 10% margin at global route: electrical failed again (the net held constant)"
+026,rmx_lane_b,sign-off,+31.3,0,+10.0,0,0,4014,"slew repair with scan_en and test_mode freed: SIGNOFF PASS with --record; flat timing +16.7 ps, under the 20 ps margin"
+026,oeta_rmx,sign-off,+98.8,0,+12.0,0,0,6084,"the same: frozen and electrical passed; gatesim failed from random start 3 (an RTL assertion before reset); 39.64 mW"
+026,rmx_lane_b,sign-off,+56.3,0,+8.7,0,0,4016,"partition's setup repaired to 30 ps at global route (74f3dc6): SIGNOFF PASS with --record, 28 passed; 18.64 mW; ir 0.21%; mutants 93.3%"
+026,oeta_rmx,sign-off,+85.7,0,+10.9,0,0,6086,"the same, assertions after reset: SIGNOFF PASS with --record, 30 passed; 39.64 mW; ir VDD 0.84%; flat +44.7/+9.6; every project check passed"
