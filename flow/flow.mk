@@ -273,3 +273,15 @@ pictures-final: $(LANE)/final/final.def $(TOP)/final/final.def
 doc-pictures: pictures-final
 	convert $(TOP)/final/final.png -resize 600x -colors 128 -strip doc/pictures/oeta_rmx_routed.png
 	convert $(LANE)/final/final.png -resize 600x -colors 128 -strip doc/pictures/rmx_lane_b_routed.png
+
+# hold buffers at SRAM inputs of each routed level, for the run records
+.PHONY: sram-hold-buffers
+sram-hold-buffers: $(LANE)/final/final.odb $(TOP)/final/final.odb
+	@ROUTED_DB=$(LANE)/final/final.odb CORNER=SS VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS= \
+	  $(call layout,$(LANE)/final/sram_hold.json,flow/sram_hold_buffers.tcl) > $(LANE)/final/sram_hold.txt 2>&1 \
+	  || { tail -5 $(LANE)/final/sram_hold.txt; exit 1; }
+	@grep '^sram hold' $(LANE)/final/sram_hold.txt | sed 's/^/rmx_lane_b: /'
+	@ROUTED_DB=$(TOP)/final/final.odb CORNER=SS VTS="$(VTS)" BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef BLOCK_LIBS= \
+	  $(call layout,$(TOP)/final/sram_hold.json,flow/sram_hold_buffers.tcl) > $(TOP)/final/sram_hold.txt 2>&1 \
+	  || { tail -5 $(TOP)/final/sram_hold.txt; exit 1; }
+	@grep '^sram hold' $(TOP)/final/sram_hold.txt | sed 's/^/oeta_rmx: /'
