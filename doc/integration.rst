@@ -134,7 +134,8 @@ models carry the 5% derate in their setup and hold checks but not in their
 clock-to-output arcs or the clock latency, so the chip must time them with
 its own 5% cell derate. The model leaves out the false path to ``scan_out``,
 so it is tighter there than the block. Timed with that derate, each model
-matched the routed top port by port within 0.8 ps (run 018).
+matched the routed top port by port within 0.8 ps in release 1.0 (run 018)
+and within 0.7 ps in release 1.2 (``make handoff-compare``, run 026).
 
 The SDC files are the committed constraints with the port budgets resolved:
 each input and output delay counts from the clock port, with the mean

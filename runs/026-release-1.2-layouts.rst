@@ -349,7 +349,9 @@ Timing, area, cells
      - 210.6
 
 The gates add one cell and its leaf buffer to every gated branch, so the
-tree is about 32 ps longer at both levels and the skew grew. Flat timing of
+tree is about 32 ps longer at both levels and the skew grew. Over both
+levels' registers together (``make check-skew-top``) skew is 47.7 ps at SS
+(312.4 to 360.1 ps) and 33.1 ps at FF (release 1.1: 28.6 and 25.6 ps). Flat timing of
 both levels (``make check-flat-timing``): +44.7 ps setup at SS and +9.6 ps
 hold at FF in every mode (release 1.1: +33.4 and +11.6).
 
@@ -408,6 +410,15 @@ The estimate of each stage, with the partition's estimate of the same stage:
 36.04 mW for the slice at placement (clocks ideal, no tree), 39.59 after the
 tree, 39.62 after global route and routed.
 
+Hand-off views
+--------------
+
+``make handoff`` wrote every view of ``doc/integration.rst`` from these
+layouts. The top's timing models, timed with the 5% cell derate, matched
+the routed top port by port within 0.7 ps at SS, 0.3 ps at TT and 0.4 ps at
+FF (``make handoff-compare``), and every hand-off SDC file read back within
+its tolerance (``make handoff-sdc-readback``).
+
 SRAM clocks and hold buffers
 ----------------------------
 
@@ -422,7 +433,7 @@ pins against the mean of their level's registers:
      - release 1.2
    * - top
      - 10.2 ps before to 5.8 ps after
-     - 47.7 to 19.5 ps before
+     - 51.5 to 24.7 ps before
    * - partition
      - 7.9 to 15.5 ps after
      - 15.6 to 3.5 ps before
@@ -431,9 +442,11 @@ The SRAM gates hang one level higher than the buffers that they replace,
 and each gated branch of the registers gains a gate, so the SRAMs are now
 clocked ahead of their registers at both levels. Their read paths gain the
 time; their write data needs hold there instead. Hold buffers driving an
-SRAM input pin directly, counted on the routed databases by a query of the
-layout tool: 0 at the top (63 in release 1.1, run 016) and 143 of the
-partition's 1,366 hold buffers (not counted for 1.1).
+SRAM input pin directly (``make sram-hold-buffers``): none at the top (63 in
+release 1.1, run 016) and 145 of the partition's 735 SRAM input pins, with
+1,365 hold buffers in the partition in all (not counted for 1.1). The count
+takes the buffer next to the pin; run 016 counted each hold buffer whose
+chain ends at an SRAM pin, which is none at the top either.
 
 Mutant survivors
 ----------------

@@ -39,6 +39,7 @@ release 1.1's (run 021) beside them.
 | coverage | 90% of lines and branches | 99.8% and 99.8% top, 99.8% and 99.7% partition, with no exclusion | the same | 026 |
 | mutants | 85% | 93.3% top (control draw 85%), 93.3% partition (control 100%) | 96.7%, 93.3% | 026 |
 | clock skew, each level's registers (sign-off) | | 35.6 ps at 293.3 ps latency at the top, 22.3 ps at 210.6 ps in the partition, at SS | 18.8, 16.1 | 026 |
+| clock skew, both levels' registers together (`make check-skew-top`) | | 47.7 ps, 312.4 to 360.1 ps at SS; 33.1 ps at FF | 28.6, 25.6 | 026 |
 | memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the RTL and the routed netlists (`make check-mbist`) | the same | 026 |
 
 ## Status
