@@ -49,3 +49,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 026,oeta_rmx,sign-off,+98.8,0,+12.0,0,0,6084,"the same: frozen and electrical passed; gatesim failed from random start 3 (an RTL assertion before reset); 39.64 mW"
 026,rmx_lane_b,sign-off,+56.3,0,+8.7,0,0,4016,"partition's setup repaired to 30 ps at global route (74f3dc6): SIGNOFF PASS with --record, 28 passed; 18.64 mW; ir 0.21%; mutants 93.3%"
 026,oeta_rmx,sign-off,+85.7,0,+10.9,0,0,6086,"the same, assertions after reset: SIGNOFF PASS with --record, 30 passed; 39.64 mW; ir VDD 0.84%; flat +44.7/+9.6; every project check passed"
+027,rmx_lane_b,sign-off,+56.3,0,+8.7,0,0,4016,"release 1.2: make signoff --release on a clean checkout of 5132733: SIGNOFF PASS, 29 passed, lock, record and goals included; layout equal to run 026"
+027,oeta_rmx,sign-off,+85.7,0,+10.9,0,0,6086,"the same run: SIGNOFF PASS, 31 passed, lock, record, frozen, levels and goals included; 39.64 mW; every project check passed"

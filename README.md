@@ -17,8 +17,9 @@ structure, as a new build of both levels.
 ![oeta_rmx routed, release 1.2, 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
 
 The table gives release 1.2's figures, from the sign-off runs of both levels
-and the project's checks on the layouts of commit 74f3dc6 (run 026), with
-release 1.1's (run 021) beside them.
+and the project's checks on the layouts of commit 74f3dc6 (run 026), which
+the release run 027 rebuilt byte for byte and passed again, with release
+1.1's (run 021) beside them.
 
 | target | required | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
@@ -44,14 +45,15 @@ release 1.1's (run 021) beside them.
 
 ## Status
 
-**Release 1.2** is built from commit 74f3dc6's RTL, flow and constraints.
-Both levels signed off there with `--record`: `SIGNOFF PASS rmx_lane_b: 28
-passed` and `SIGNOFF PASS oeta_rmx: 30 passed`, the frozen ports, pins, pin
-order and outline against release 1.0's routed top, the goals and the
-partition's run at the top included, and every project check passed on
-those layouts (run 026). `signoff/pending` is empty. The release run, `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout, is recorded in the
-runs table.
+**Release 1.2 is commit 5132733.** `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of it, with an empty build folder, built both levels and
+every hand-off view and ended **SIGNOFF PASS** under the release bars at
+both levels: `rmx_lane_b` (29 checks passed) and `oeta_rmx` (31), the lock,
+record, goals, the frozen ports, pins, pin order and outline against release
+1.0's routed top, and the partition's run at the top included. Every
+project check passed on its layouts (run 027). `signoff/pending` is empty.
+Its layouts are byte for byte those of run 026 (RTL, flow and constraints of
+commit 74f3dc6), whose figures the table and `runs/signoff.csv` give.
 
 Release 1.2 against 1.1 (run 026 gives every figure):
 
@@ -67,9 +69,9 @@ Release 1.2 against 1.1 (run 026 gives every figure):
   whenever its registers load or any synchronous reset of them is asserted
   (the memory test included), with `scan_en` as test enable: 3.54 mW at
   the top and 2.50 mW in the partition, registers and tree together. Every
-  gated register keeps its cycle behavior (`make check-lockstep` against
-  the ungated RTL, and `make check-config-reset` for the memory test's
-  reset).
+  gated register matches the ungated RTL in every cycle of the bench's
+  twelve runs (`make check-lockstep`, on the RTL), and the configuration
+  reads back after each lane's memory test (`make check-config-reset`).
 * Scan chains stitched in narrow columns cut the hold buffers on scan paths
   (run 025); lane A's placement by data flow was tried and not taken,
   because the timing-driven placement already follows the data flow.
