@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added cases
 R1 to R4. Release 1.2's power plan was reviewed once more, before its RTL,
 against the requirements and the plan alone: findings 14 to 17 and cases R5
-to R16. Each row gives the failing case, its severity, the fix, and the test
+to R16. Release 1.3's spare-cell plan had findings 18 to 22 before it was
+written out, and the written plan was reviewed once, before its RTL,
+against the requirements and the plan alone: cases R17 to R33. Each row gives the failing case, its severity, the fix, and the test
 or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -297,3 +299,158 @@ or run that covers it. Bench runs are named by their plusargs.
      - None needed: the power sequence already holds ``b_isolate`` for 16
        cycles after VDD_B is back.
      - ``make check-acceptance`` (power-cycle netlist simulation)
+   * - 18
+     - A revision bit wired to its tie-low cell, with the pair's tie-high
+       driving nothing: synthesis removes the unloaded half and folds the bit
+       into the read path, so a metal change finds no cell to move to, while
+       equivalence, the testbench and sign-off all pass.
+     - serious
+     - Keep attributes on the sixteen tie cells and their nets, the pairs
+       placed side by side and fixed by the floorplan, dont_touch through the
+       layout.
+     - ``make check-spares`` on the final netlists and DEF; it fails on a
+       netlist with bit 3 folded to a constant (``make check-spares-cases``)
+   * - 19
+     - A spare flop with D tied low behind a gate whose enable is tied low
+       never sees a clock edge, so it stays unknown and the power-cycle
+       netlist simulation fails.
+     - serious
+     - Each spare gate's enable is its domain's reset (active high), so the
+       spare flops clear at every reset and stay quiet in function.
+     - four-state reset check and power-cycle netlist simulation on the
+       routed netlists (``make check-acceptance``)
+   * - 20
+     - A dont_touch spare clock gate or flop stops the tree builder, which
+       reconnects every sink, and blocks the repair of the ``scan_en`` tree.
+     - moderate
+     - Only the combinational spares, the tie cells and the enable buffers
+       are dont_touch; the spare check confirms every spare after each stage.
+     - spare check after each layout stage; sign-off's electrical check
+   * - 21
+     - A later fix that needs a flag out of domain B has no port, and gates
+       from a seam group would clamp logically but fail the unclamped-net
+       count.
+     - serious
+     - Four spare outputs of ``rmx_lane_b``, each through its own bit of
+       ``u_clamp_spare``, and four spare inputs, all tied low now.
+     - unclamped-net check; the partition's interface table; the spare
+       check's crossing lines
+   * - 22
+     - A 30 um reach over a sparse grid holds about two groups, and every
+       spare flop on ``clk`` leaves a fix in the APB unit without a flop.
+     - moderate
+     - Larger groups with AOI21, OAI21, three-input gates and a delay cell, a
+       denser grid where changes are likeliest (four groups within 30 um),
+       and one ``pclk`` group by the APB unit in the ``pclk`` chain.
+     - the spare check's groups per unit
+   * - R17
+     - A reused spare flop whose D takes data with no reset (an SRAM read,
+       the time reference) loads unknown data during reset and can carry it
+       into always-on logic after domain B returns.
+     - serious
+     - The recipe for a flop gates its D low by the reset (an ``INV`` and a
+       ``NOR2`` of the group), so it still clears at every reset.
+     - plan, Using the spares; the metal-only trial keeps the base's reset
+       behaviour (no spare flop is used there)
+   * - R18
+     - The partition's spare gates on the lane's internal reset would hold a
+       reused flop at 0 through the whole memory test.
+     - moderate
+     - The partition's enable is domain B's reset (the port ``rst``), which
+       the memory test does not assert.
+     - spare check: each gate's enable traced to ``rst``
+   * - R19
+     - Release 1.1's change sits by the compare registers along the whole
+       lane, not in one place, so four groups by the memory test do not
+       hold it.
+     - moderate
+     - The plan counts the groups along each lane (about 16 and 12) against
+       what the change needs; the lattice covers every compare register.
+     - not covered by a test: no replay of the change on the spares was made
+   * - R20
+     - The spare ports could land between the partition's buffers, far from
+       any logic, with no budget for a fix across them.
+     - moderate
+     - The ports stand on the south edge 5 to 35 um from the west corner and
+       take the 588 ps port budget of the other functional ports.
+     - partition floorplan; sign-off's timing of the ports
+   * - R21
+     - One tie cell drives 39 pins of its group; a fanout limit would fail
+       every tie net.
+     - minor
+     - None needed: the limits set no fanout limit and the tie has no load
+       limit in the library; the tie nets are dont_touch.
+     - sign-off's electrical check
+   * - R22
+     - Sign-off's view of open outputs, unloaded inputs and constant ports
+       was not established.
+     - moderate
+     - Sign-off runs on the placed layouts (``--early``) and on the final
+       ones; any construct it refuses is changed, not waived.
+     - CI's early sign-off runs; run record of release 1.3
+   * - R23
+     - The routed netlists carry spare flops and gates that the RTL lacks.
+     - moderate
+     - Spares are inserted in the placement stage, which CI's equivalence
+       jobs read, with ``scan_en`` held at 0; the spare flops reach only the
+       chains.
+     - ``make equiv-lane_b equiv-top`` in CI; sign-off's equivalence check
+   * - R24
+     - The RTL-only spare logic (enable buffers, spare crossings, the unused
+       revision halves) cannot be observed by the locked testbench, so
+       mutants there survive.
+     - minor
+     - None in the design: survivors are listed with their reason in the
+       run record; the testbench stays as locked.
+     - mutant run of release 1.3
+   * - R25
+     - The revision cells, kept in synthesis and fixed in placement, could
+       still be replaced or buffered by repair.
+     - minor
+     - The sixteen cells and their output nets are dont_touch from the
+       floorplan on.
+     - spare check after each stage
+   * - R26
+     - The polarity of the top's enable was not stated, and an inverted
+       enable would leave the spare flops unknown through reset.
+     - minor
+     - Every enable is the active-high reset; the check traces polarity.
+     - spare check; four-state reset check
+   * - R27
+     - The spares' power was put at 30 uW, below the clock pins' own figure.
+     - minor
+     - About 0.1 mW over both levels, against the 0.36 and 0.26 mW between
+       release 1.2 and the goals.
+     - sign-off's power at both levels against run 026
+   * - R28
+     - The cell-area target had two definitions.
+     - minor
+     - The goal is release 1.2's area plus the spares as built; 6,238 and
+       4,117 um2 bound it.
+     - sign-off's goals
+   * - R29
+     - The distance to a group had no end point.
+     - minor
+     - The group's mean position; groups are inserted as one cluster each.
+     - spare check
+   * - R30
+     - Three failing inputs are too few for the check.
+     - minor
+     - More bad inputs as time allows; those not made are listed.
+     - ``make check-spares-cases``
+   * - R31
+     - The chain lengths grow and were not stated.
+     - minor
+     - The specification's Test section gives them.
+     - scan shift simulation through every chain
+   * - R32
+     - The 15 ps for a 30 um ECO wire leaves out its x1 driver.
+     - minor
+     - The figure is restated with the driver, as an estimate.
+     - metal-only trial
+   * - R33
+     - Names whose index follows a kind ending in a digit read ambiguously
+       (``aoi211``).
+     - minor
+     - ``<group>_<kind>_<i>``; domain and clock come from connections.
+     - spare check

@@ -1022,3 +1022,321 @@ flops behind one gate follow each other within a row, so that successive
 flops of a chain mostly hang on the same clock leaf, where a scan path needs
 no hold buffer (run 025). Chain counts per
 domain and clock are unchanged.
+
+Release 1.3: spare cells and a metal-programmable revision
+-----------------------------------------------------------
+
+Release 1.3 prepares the block for a change after its base layers are made.
+Both levels gain spare cells, ``rmx_lane_b`` gains four spare outputs and
+four spare inputs, and the revision byte of ID is drawn from tie cells that a
+metal change can swap. Clock, outline, top ports, top pin order, function,
+modes, test structure and workload are those of release 1.2 (commit
+5132733), and both levels are synthesized and laid out again. Releases 1.0
+to 1.2 are rebuilt from their commits. The spare mix is sized from the one
+change that this block has needed after layout: release 1.1's MEMORY FAILS
+took 37 cells a lane in one place, 8 of them flops, mostly AOI21, NOR2, OR2
+and three-input gates.
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the same 21 cells, all RVT, the flavor of 87% of each
+level's routed cells in release 1.2. The kit has no delay cell at x1, so the
+group takes the smallest of the delay cells that hold repair already uses.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - cells
+     - count
+     - area (um2)
+   * - ``INVx1``
+     - 2
+     - 0.087
+   * - ``BUFx2``
+     - 2
+     - 0.146
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.350
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - 0.466
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - 0.321
+   * - ``XOR2x2``, ``AO22x1``
+     - 1 each
+     - 0.292
+   * - ``HB1xp67`` (delay)
+     - 1
+     - 0.058
+   * - ``SDFHx1`` (scan flop)
+     - 2
+     - 0.729
+   * - ``ICGx1`` (clock gate)
+     - 1
+     - 0.262
+   * - ``TIELOx1`` (tie)
+     - 1
+     - 0.044
+   * - group
+     - 21
+     - 2.755
+
+Groups are named ``spare_top_<n>`` and ``spare_lane_b_<n>``, and the top's
+pclk group ``spare_pclk_0``. A group's cells are ``<group>_<kind>_<i>``
+(for example ``spare_top_12_nand2_1`` or ``spare_lane_b_3_flop_0``), its
+clock gate ``<group>_gate`` and its tie cell ``<group>_tie``. Its nets are
+``<group>_low`` (tie output), ``<group>_gclk`` (gated clock) and
+``<group>_q_<i>`` (flop outputs). The check takes each group's domain and
+clock from its connections, not from its name.
+
+Ties and gates
+~~~~~~~~~~~~~~
+
+Every input of a combinational spare and the D input of each spare flop is
+tied to the group's tie cell, and every combinational output is left open.
+The group's flops are clocked from the domain's core clock through the
+group's own clock gate. The gate's enable is the domain's reset, its test
+enable is ``scan_en``, and its clock input hangs on the tree like every
+other gate's. A spare flop therefore clears at every reset, as every other
+flop does, sits in the balanced tree and draws no clock power in function.
+It shifts with its domain's chains, since ``scan_en`` opens the gate, and
+holds its data at capture, when the gate is closed unless reset is
+asserted.
+
+The reset reaches the gates through a buffer that the RTL instantiates for
+the purpose, because synthesis renames the reset nets. Each buffer is an
+``rmx_spare_enable`` instance kept through synthesis, with its output open in
+the RTL. The layout connects each gate's enable to that output.
+
+.. list-table:: Spare gate enables
+   :header-rows: 1
+
+   * - level and clock
+     - instance
+     - enable
+   * - ``oeta_rmx``, ``clk``
+     - ``u_spare_enable``
+     - ``reset``, the core reset from ``u_reset_sync``
+   * - ``oeta_rmx``, ``pclk``
+     - ``u_apb.u_spare_enable``
+     - ``apb_reset``, from ``u_reset_sync_apb``
+   * - ``rmx_lane_b``, ``clk``
+     - ``u_spare_enable``
+     - the port ``rst``, domain B's reset
+
+Every enable is active high, so a gate is open while its domain is in reset.
+The partition's gates take domain B's reset (the core reset or the registered
+isolation), not the lane's internal reset that the memory test also asserts,
+so a fix in the memory test can load a spare flop while the test runs.
+
+The spare flops join the scan chains of their domain and clock when the
+chains are stitched by location, so the ``pclk`` group's flops lie in the
+``pclk`` chain. Chain lengths therefore grow by the spare flops of each
+domain and clock.
+
+The combinational spares and the tie cells are dont_touch in the layout.
+The spare flops and clock gates are not, because the tree builder must
+reconnect their clock pins and repair may buffer ``scan_en`` ahead of them.
+The enable buffers are dont_touch from placement on, since timing-driven
+placement would remove them while they have no load, and repair may buffer
+their outputs. The revision cells and their nets are dont_touch from the
+floorplan on.
+
+Grid
+~~~~
+
+Groups lie on a diamond lattice over each domain's standard-cell area: rows
+of groups 26 um apart, groups 52 um apart along a row, and every other row
+shifted by 26 um, so that no place lies more than 26 um from a lattice point.
+The first row is 13 um above the core's south edge at the top and 6.5 um in
+the partition, and the first point of a row 13 um from the core's west edge.
+A point that falls on a macro, in a macro's halo, within 3 um of the core's
+edge or, at the top, on the partition moves to the nearest free place.
+Points that then lie within 8 um of an earlier one are merged. Where macros
+break the lattice, groups are added until every standard cell of the domain
+lies within 26 um of a group. Each goes to the nearest free place to the
+median of the cells out of reach around the farthest cell. A cell that
+global placement leaves over a macro counts from the nearest free place,
+where legalization will take it. The check's limit
+is 30 um. The 4 um between them covers cells that move or are added after
+global placement. Distance is measured along x plus y between cell origins
+and a group's mean position, since an ECO wire runs on M2 and M3. A 30 um
+wire adds about 15 ps at SS, and the x1 spare that drives it about as much
+again (an estimate, which the metal-only trial of release 1.3 times).
+
+Where changes are likeliest the grid is denser, so that at least four groups
+lie within 30 um of the register block, of each lane's configuration window
+(the ``cfg_*_entry``, ``access_*`` and ``cfg_rdata`` registers) and memory
+test (``u_mbist``), of the scheduler (its decision and grant registers,
+since its slot counter lies apart) and of the output stage (``u_out``). Each
+unit's position is the mean position of those registers, moved to the
+nearest free place where it falls on a macro. Where fewer than four groups
+lie within 26 um of a unit, groups are added at the nearest free places to
+points 12, 18 and then 24 um from it in eight directions, each kept only
+within 26 um of the unit and 8 um from other groups. One group with its flops and gate
+on ``pclk`` lies at the nearest free place to the APB unit's ``pclk``
+registers. Domain B's groups are cells of ``rmx_lane_b`` on VDD_B, and the
+top's are on VDD, the west strip and the seam included.
+
+.. list-table:: Expected spares (on release 1.2's global placement)
+   :header-rows: 1
+
+   * - level
+     - lattice
+     - fill
+     - denser areas
+     - pclk
+     - groups
+     - cells
+     - area (um2)
+   * - ``oeta_rmx``
+     - 30
+     - 8
+     - 10
+     - 1
+     - 49
+     - 1,029
+     - 135.0
+   * - ``rmx_lane_b``
+     - 12
+     - 11
+     - 2
+     - 0
+     - 25
+     - 525
+     - 68.9
+
+The counts of the built layouts are given in the run record of release 1.3
+and the README. With the crossings and revision cells, the spares take the
+utilization at the frozen outline from 53.7% to about 54.2%.
+
+Spares are inserted by the placement stage after global placement and
+before the chains are stitched, then legalized with the rest. They are placed
+exactly once per build and never removed or moved to pass a check.
+
+Spare crossings
+~~~~~~~~~~~~~~~
+
+A metal-only change can add no port to ``rmx_lane_b``, so four spare outputs
+and four spare inputs are reserved now.
+
+.. list-table:: Spare ports of ``rmx_lane_b``
+   :header-rows: 1
+
+   * - port
+     - direction
+     - in the partition
+     - at the top
+   * - ``spare_out[3:0]``
+     - output
+     - driven by a tie-low cell
+     - passes bit *i* of ``u_clamp_spare``, whose output ends open
+   * - ``spare_in[3:0]``
+     - input
+     - ends open
+     - driven by a tie-low cell
+
+The clamp ``u_clamp_spare`` is an ``rmx_clamp`` like every other clamp of the
+partition's outputs, so the isolation strategy and the unclamped-net check
+cover the spare outputs with the rest. The ports stand on the partition's
+south edge between 5 and 35 um from its west corner, west of the buffers,
+where logic lies on both sides of the seam. They take the same budget as
+every other functional port (588 ps each side, registered on both sides),
+which a fix across them must keep.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+ID reads 0x524D58 and the revision byte. Each of the eight revision bits
+comes from a pair of tie cells, ``u_regs.g_revision[i].u_high``
+(``TIEHIx1``) and ``u_regs.g_revision[i].u_low`` (``TIELOx1``), on the nets
+``u_regs.revision_high[i]`` and ``u_regs.revision_low[i]``. The read data
+takes each bit from the net of the cell that gives 0x01 (``revision_high[0]``
+and ``revision_low[1]`` to ``[7]``), and the other net has no load. The RTL
+marks all sixteen instances and the nets keep, so that synthesis neither
+removes the unused half nor folds the bit into the read path. The floorplan
+places the pairs side by side, one pair a row from 28 um above the core's
+south edge and 66 um from its west edge, where the register block lies, and
+fixes them. A metal change moves the net from one cell of the pair to
+the other. The revision byte reads 0x01 in release 1.3, as in every release
+so far, so the testbench is unchanged.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A later fix is made in metal only, in the layers above the cells.
+
+* A gate: a combinational spare's input is disconnected from the tie net and
+  connected to the signals, and its output to the load.
+* A flop with a load enable: the group's gate enable becomes the OR of the
+  reset and the load enable (a ``NOR2`` and an ``INV`` of the group), and the
+  flop's D takes the data gated low by the reset (an ``INV`` and a ``NOR2``),
+  so that the flop still clears at every reset, whatever its data source
+  holds then. The flop stays in its chain. Both flops of a group share its
+  gate, so flops with different load enables come from different groups.
+* A signal out of domain B: inside the partition, ``spare_out[i]``'s tie-low
+  is disconnected and a register's output drives the port. At the top, the
+  open output of ``u_clamp_spare`` bit *i* drives the load, which is a
+  register too, so the signal stays clamped while domain B is off and meets
+  the port budgets.
+* A signal into domain B: at the top, the tie-low of ``spare_in[i]`` is
+  disconnected and a register's output drives the port. Inside the
+  partition, the port's open net is connected to a register.
+* A revision bit: the read data's connection moves from one tie cell of the
+  pair to the other, in metal.
+
+The change that sized the mix, release 1.1's MEMORY FAILS, would take 8
+flops (four groups' flops, four load enables), 7 ``AOI21``, 15 ``NOR2`` and
+9 ``INV`` (its ``OR2`` built as ``NOR2`` and ``INV``) and a few three-input
+gates a lane. Its cells sit by the compare registers of the lane's seven
+SRAMs, over the whole length of the lane, and the lattice puts a group within
+26 um of each of them: lane A's stretch holds about 16 groups and lane B
+about 12, more than the change needs. A replay of that change on the spares
+has not been made, and the fit rests on this count.
+
+Checks
+~~~~~~
+
+A project check reads each level's netlist and DEF after every layout stage
+and in ``make checks``. It reports the spares by kind and domain, the largest
+distance from a standard cell to the nearest group of its domain (at most
+30 um), and the groups within 30 um of each named unit (at least four in the
+denser areas, and the pclk group by the APB unit). It confirms that every
+spare input is tied to its group's tie cell, that no spare output is loaded
+except a spare flop's output by the next scan input, that every spare flop
+is clocked through its group's gate whose enable traces back to the
+domain's reset and whose test enable is ``scan_en``, that each revision pair
+is present, side by side, with its net driven by the pair and reaching the
+read data, and that the spare crossings are tied and clamped. It must fail on
+a layout with one area's groups removed, on a spare output loaded and on a
+revision bit folded to a constant.
+
+The hand-off gains a spare table (instance, kind, domain, location, group)
+and a table of the revision cells, both written from the routed DEF by
+committed scripts.
+
+Cost and targets
+~~~~~~~~~~~~~~~~
+
+Power, cell area and margins are those of release 1.2 plus what the spares
+add. Release 1.2 measured 39.64 mW for the top with the partition and
+18.64 mW for the partition (run 026). The spares add their leakage and their
+gates' clock inputs, about 0.8 uW each at TT, with the tree's wire to them:
+about 0.1 mW over both levels. The goals are at most 40.0 mW and 18.9 mW,
+and cell area at most release 1.2's (6,085.9 and 4,016.2 um2) plus the
+spares, crossings and revision cells as built: 21
+cells and 2.755 um2 a group, 0.525 um2 for the crossings at the top and
+0.175 um2 in the partition, 0.70 um2 for the revision cells and 0.073 um2
+for each enable buffer. With the expected groups that is 136.4 um2 at the
+top and 69.1 um2 in the partition, so the goals would be 6,222.3 um2 and
+4,085.3 um2. Cell area stays at most 6,238 um2 at the top and 4,117 um2 in
+the partition whatever the count. Setup at SS keeps 20 ps and hold at FF 5 ps in
+every mode, at each level and flat.
+
+The top's hold buffers rose from 1,272 in release 1.1 to 2,094 in release
+1.2 with the clock gates. The rebuild reports them by cause and balances the
+tree where gated leaves or early SRAM clocks cause them, since recovered
+hold buffers pay for the spares' area.
