@@ -6,6 +6,7 @@
     "rtl/rmx_reset_sync.sv",
     "rtl/rmx_icg.sv",
     "rtl/rmx_clamp.sv",
+    "rtl/rmx_spare_enable.sv",
     "rtl/rmx_sram_64x21.sv",
     "rtl/rmx_sram_128x64.sv",
     "rtl/rmx_sram_256x64.sv",

@@ -246,7 +246,7 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x524D5801
+     - 0x524D5801: [31:8] 0x524D58, [7:0] revision (0x01)
    * - 0x0004
      - BUILD
      - RO
@@ -462,3 +462,34 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - scan controls and chains; ``scan_out`` passes clamps in the top
+   * - ``spare_out[3:0]``
+     - out
+     - reserved, 0; driven by a tie-low cell, passes ``u_clamp_spare`` in the
+       top, whose output is open
+   * - ``spare_in[3:0]``
+     - in
+     - reserved; driven by a tie-low cell in the top, open in the partition
+
+Revision byte and spare crossings
+---------------------------------
+
+The low byte of ID is the revision, which reads 0x01. Each bit is taken
+from one of a pair of tie cells beside the register block
+(``u_regs.g_revision[i].u_high`` and ``.u_low``), so a later release can set
+the revision by a change in metal alone: the bit's load moves from one cell
+of its pair to the other.
+
+The spare ports of ``rmx_lane_b`` stand on its south edge, 5 to 35 um from
+its west corner, and carry the same 0.588 ns budgets as every other
+functional port. A metal-only fix may connect:
+
+* to ``spare_out[i]``, the output of a register inside the partition, in
+  place of its tie-low cell; at the top, the output of ``u_clamp_spare``
+  bit *i* then drives a register or the logic in front of one, and reads 0
+  while ``b_isolate`` is 1;
+* to ``spare_in[i]``, the output of a register at the top, in place of its
+  tie-low cell; inside the partition, the port's net then drives a register
+  or the logic in front of one.
+
+Spare cells for such a fix lie in groups over both levels, and the hand-off
+lists them (Integration notes).

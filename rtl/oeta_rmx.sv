@@ -159,12 +159,19 @@ module oeta_rmx
   logic [31:0]                 cfg_rdata_b;
   logic [5:0]                  events_b;
   logic [2:0]                  bist_b;
+  logic [SPARE_CROSSINGS-1:0]  lane_spare_b;
 
   // core reset
   rmx_reset_sync u_reset_sync (
     .clk        (clk),
     .reset_in_n (rst_n),
     .reset      (reset)
+  );
+
+  // enable of the layout's spare clock gates on clk
+  rmx_spare_enable u_spare_enable (
+    .reset  (reset),
+    .enable ()
   );
 
   // registered isolation drives control; the clamps take the pin
@@ -335,7 +342,9 @@ module oeta_rmx
     .bist_start      (bist_start_b),
     .bist_busy       (lane_bist_b[0]),
     .bist_done       (lane_bist_b[1]),
-    .bist_fail       (lane_bist_b[2])
+    .bist_fail       (lane_bist_b[2]),
+    .spare_out       (lane_spare_b),
+    .spare_in        ('0)
   );
 
   // clamps on every partition output
@@ -401,6 +410,15 @@ module oeta_rmx
     .isolate  (b_isolate),
     .data_in  (lane_scan_out_b),
     .data_out (scan_out[CHAINS-1:TOP_CLK_CHAINS+1])
+  );
+
+  // spare crossings out of domain b end open after their clamps
+  rmx_clamp #(
+    .WIDTH (SPARE_CROSSINGS)
+  ) u_clamp_spare (
+    .isolate  (b_isolate),
+    .data_in  (lane_spare_b),
+    .data_out ()
   );
 
   // top chains are stitched after placement

@@ -57,6 +57,12 @@ module rmx_apb (
     .reset      (apb_reset)
   );
 
+  // enable of the layout's spare clock gate on pclk
+  rmx_spare_enable u_spare_enable (
+    .reset  (apb_reset),
+    .enable ()
+  );
+
   rmx_reset_sync u_reset_sync_core_seen (
     .clk        (pclk),
     .reset_in_n (rst_n),

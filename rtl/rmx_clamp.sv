@@ -8,13 +8,13 @@ module rmx_clamp #(
 
   logic pass;
 
-  INVx1_ASAP7_75t_R u_isolate_inv (
+  (* keep *) INVx1_ASAP7_75t_R u_isolate_inv (
     .A (isolate),
     .Y (pass)
   );
 
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    AND2x2_ASAP7_75t_R u_clamp_and (
+    (* keep *) AND2x2_ASAP7_75t_R u_clamp_and (
       .A (data_in[i]),
       .B (pass),
       .Y (data_out[i])

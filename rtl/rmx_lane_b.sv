@@ -44,11 +44,23 @@ module rmx_lane_b
   input  logic                         bist_start,
   output logic                         bist_busy,
   output logic                         bist_done,
-  output logic                         bist_fail
+  output logic                         bist_fail,
+
+  output logic [SPARE_CROSSINGS-1:0]   spare_out,
+  input  logic [SPARE_CROSSINGS-1:0]   spare_in
 );
 
   // scan chains are stitched after placement
   assign scan_out = '0;
+
+  // spare crossings for a metal-only fix; spare_in ends open
+  assign spare_out = '0;
+
+  // enable of the layout's spare clock gates
+  rmx_spare_enable u_spare_enable (
+    .reset  (rst),
+    .enable ()
+  );
 
   rmx_lane u_lane_b (
     .clk             (clk),

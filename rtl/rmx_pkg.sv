@@ -34,4 +34,7 @@ package rmx_pkg;
   parameter int TOP_CLK_CHAINS = 8;
   parameter int LANE_CHAINS = 8;
 
+  // spare crossings of domain b, each way
+  parameter int SPARE_CROSSINGS = 4;
+
 endpackage

@@ -50,7 +50,9 @@ module rmx_regs
   // lane b is refused while isolation was seen in this many cycles before issue
   localparam int ISOLATION_GUARD = 15;
 
-  localparam logic [31:0] IDENTITY = 32'h524D_5801;
+  // the low byte of ID is the revision, drawn from tie cells
+  localparam logic [23:0] IDENTITY = 24'h524D58;
+  localparam logic [7:0] REVISION = 8'h01;
   localparam logic [31:0] BUILD = {16'h0000, 8'(LATENCY), 8'(PROGRAMS_PER_LINK)};
 
   // word addresses within the top space
@@ -251,11 +253,30 @@ module rmx_regs
     assign counter[i] = count;
   end
 
+  // revision byte
+  // each bit has a tie-high and a tie-low cell side by side, kept through
+  // synthesis so that a metal change can move the bit from one to the other
+  (* keep *) logic [7:0] revision;
+  (* keep *) logic [7:0] revision_high;
+  (* keep *) logic [7:0] revision_low;
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    (* keep *) TIEHIx1_ASAP7_75t_R u_high (
+      .H (revision_high[i])
+    );
+
+    (* keep *) TIELOx1_ASAP7_75t_R u_low (
+      .L (revision_low[i])
+    );
+
+    assign revision[i] = REVISION[i] ? revision_high[i] : revision_low[i];
+  end
+
   // top register reads
   always_comb begin
     top_rdata = '0;
     case (word)
-      WORD_ID: top_rdata = IDENTITY;
+      WORD_ID: top_rdata = {IDENTITY, revision};
       WORD_BUILD: top_rdata = BUILD;
       WORD_STATUS: begin
         top_rdata[0] = isolated;
