@@ -9,6 +9,7 @@ if {[info exists ::env(PLACED_DEF)]} {
   # a def keeps no supply rules, so new cells need the level's again
   read_def $::env(PLACED_DEF)
   source $flow/${level}_supplies.tcl
+  puts "spares and revision cells held: [hold_spares]"
 } else {
   read_db $::env(PLACED_DB)
 }
@@ -131,12 +132,11 @@ write_db $out/6_tree.odb
 # each gets a buffer of its own beside its clock pin, or its own clock gate,
 # driven from the net above the leaf nearest that pin under its old clock
 # net, so that it is clocked with the registers of that leaf without slowing
-# their edges. the gate is slower than the buffer, so it hangs one level
-# higher (two in the top, where lane a's read paths are the longest and its
-# write data then needs fewer hold buffers); at the buffer's level the
-# partition's srams arrived 18 to 25 ps after its registers and their write
-# data took 250 hold buffers
-set sram_clock_levels [dict get {rmx_lane_b 2 oeta_rmx 3} $level]
+# their edges. the gate is slower than the buffer, so it hangs two levels
+# higher; one level higher, the partition's srams arrived about 8 ps after the
+# registers that write them, and their write data took 381 hold buffers at
+# the tree, against 261
+set sram_clock_levels 3
 proc leaf_nets {net} {
   set leaves {}
   set has_registers 0
@@ -244,6 +244,8 @@ set_dont_use {HB*xp67_ASAP7_75t_*}
 detailed_placement
 check_placement
 write_db $out/6_cts.odb
+write_def $out/6_cts.def
+write_verilog -remove_cells {TAPCELL*} $out/6_cts.v
 
 # reports
 set reports $out/reports

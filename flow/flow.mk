@@ -63,7 +63,7 @@ $(LANE)/floorplan/3_scan.odb: $(LANE)/floorplan.stamp
 	  $(call layout,$(@D)/run.json,flow/floorplan.tcl) > $(@D)/log.txt 2>&1
 
 $(LANE)/place.stamp: $(LANE)/floorplan/3_scan.odb FORCE
-	$(call stamp,$(LANE)/floorplan/3_scan.odb $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(VTS))
+	$(call stamp,$(LANE)/floorplan/3_scan.odb $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(VTS))
 
 $(LANE)/place/placed.def: $(LANE)/place.stamp
 	@mkdir -p $(@D)
@@ -106,7 +106,7 @@ $(TOP)/floorplan/3_scan.odb: $(TOP)/floorplan.stamp
 	  $(call layout,$(@D)/run.json,flow/floorplan.tcl) > $(@D)/log.txt 2>&1
 
 $(TOP)/place.stamp: $(TOP)/floorplan/3_scan.odb FORCE
-	$(call stamp,$(TOP)/floorplan/3_scan.odb $(LANE_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(VTS))
+	$(call stamp,$(TOP)/floorplan/3_scan.odb $(LANE_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(VTS))
 
 # the partition's scan outputs are constant until its chains are stitched, so
 # its timing view has no arc to them
@@ -285,3 +285,4 @@ sram-hold-buffers: $(LANE)/final/final.odb $(TOP)/final/final.odb
 	  $(call layout,$(TOP)/final/sram_hold.json,flow/sram_hold_buffers.tcl) > $(TOP)/final/sram_hold.txt 2>&1 \
 	  || { tail -5 $(TOP)/final/sram_hold.txt; exit 1; }
 	@grep '^sram hold' $(TOP)/final/sram_hold.txt | sed 's/^/oeta_rmx: /'
+

@@ -92,3 +92,46 @@ puts "pins: [llength $placed_names] placed as in the last release"
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 tap_bare_rows TAPCELL_ASAP7_75t_R
+
+# revision cells
+# each bit's tie-high and tie-low side by side, one pair a row, fixed beside
+# the register block so that a metal change finds both
+set revision_x [expr {round(66.0 / $site_width) * $site_width}]
+set revision_y 28.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc row_is_free {block x0 x1 y} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] < $x1 && [$box xMax] > $x0} { return 0 }
+  }
+  return 1
+}
+set first_row [expr {int(ceil(($revision_y - $margin) / $row_height))}]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set high [$block findInst "u_regs.g_revision\[$bit\].u_high"]
+  set low [$block findInst "u_regs.g_revision\[$bit\].u_low"]
+  if {$high eq "NULL" || $low eq "NULL"} { error "revision bit $bit has no pair of tie cells" }
+  set y [expr {round(($margin + ($first_row + $bit) * $row_height) * $dbu)}]
+  set x [expr {round($revision_x * $dbu)}]
+  set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+  while {![row_is_free $block $x [expr {$x + $width}] $y]} {
+    incr x [expr {round($site_width * $dbu)}]
+  }
+  set orient R0
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} { set orient [$row getOrient] }
+  }
+  $high setOrient $orient
+  $low setOrient $orient
+  $high setLocation $x $y
+  $low setLocation [expr {$x + [[$high getMaster] getWidth]}] $y
+  foreach inst [list $high $low] {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+  }
+}
+puts "revision cells: 8 pairs from row $first_row"

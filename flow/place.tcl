@@ -34,9 +34,14 @@ set density [format %.2f [expr {min(0.95, max(0.60, $cell_area / $row_area + 0.1
 puts "rows hold cells at [format %.1f [expr {100 * $cell_area / $row_area}]]%, target density $density"
 # timing-driven placement buffers nets too, so the clamps' nets are held first
 puts "partition outputs held to their clamps: [hold_partition_outputs]"
+# and it removes cells without loads, such as the spare gates' enables
+puts "revision cells and spare enables held: [hold_spares]"
 global_placement -timing_driven -density $density
 write_db $out/4_global.odb
 write_def $out/4_global.def
+
+# spare groups, before the chains so that their flops are stitched too
+source $flow/spares.tcl
 
 # scan chains
 # eight clk chains in each domain and the top's one pclk chain, stitched by

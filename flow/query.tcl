@@ -104,3 +104,34 @@ proc hold_partition_outputs {} {
   }
   return $held
 }
+
+# spares, their ties and enables, and the revision cells, which repair must
+# leave as they are; a def read drops dont_touch, so stages that start from
+# one hold them again
+proc hold_spares {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* $name]} {
+      if {[string match SDFH* $master] || [string match ICG* $master]} continue
+      $inst setDoNotTouch 1
+      if {[string match TIE* $master]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+        }
+      }
+      incr held
+    } elseif {[string match *u_spare_enable.u_cell $name]} {
+      $inst setDoNotTouch 1
+      incr held
+    } elseif {[string match u_regs.g_revision*.u_high $name] || [string match u_regs.g_revision*.u_low $name]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+      }
+      incr held
+    }
+  }
+  return $held
+}

@@ -69,14 +69,18 @@ proc port_names {patterns} {
 }
 set west_ports [port_names {rx_*}]
 set east_ports [port_names {offer_* grant beat_data* pcr_valid offset_*}]
+# the spare crossings stand west of the buffers, where logic lies on both
+# sides of the seam
+set spare_ports [port_names {spare_*}]
 set south_ports {}
 foreach port [get_ports *] {
   set name [get_name $port]
-  if {$name ni $west_ports && $name ni $east_ports} { lappend south_ports $name }
+  if {$name ni $west_ports && $name ni $east_ports && $name ni $spare_ports} { lappend south_ports $name }
 }
 set_io_pin_constraint -region left:* -pin_names $west_ports
 set_io_pin_constraint -region right:* -pin_names $east_ports
 set_io_pin_constraint -region bottom:* -pin_names $south_ports
+set_io_pin_constraint -region bottom:5-35 -pin_names $spare_ports
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 # taps

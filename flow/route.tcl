@@ -50,5 +50,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 write_db $out/8_route.odb
+write_def $out/8_route.def
+write_verilog -remove_cells {TAPCELL*} $out/8_route.v
 
 stage_checks {placement power_grid routed route_violations}

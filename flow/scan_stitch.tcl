@@ -77,16 +77,39 @@ dict for {name inst} $flops_by_name {
   dict lappend units $clock [list $x $y $members]
 }
 
+# whether a clock net is the output of a clock gate
+proc gated {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# items {x y ..} sorted by x, cut into columns of equal count, which are
+# climbed and descended in turn
+proc serpentine {items columns descend} {
+  set path {}
+  set first 0
+  for {set column 0} {$column < $columns} {incr column} {
+    set last [expr {($column + 1) * [llength $items] / $columns - 1}]
+    set climb [lsort -real -index 1 [lrange $items $first $last]]
+    set first [expr {$last + 1}]
+    if {($column + $descend) % 2} { set climb [lreverse $climb] }
+    lappend path {*}$climb
+  }
+  return $path
+}
+
 # chains by location
-# each clock's flops are cut into upright strips of equal count, one a chain,
-# and each strip into an even number of columns about 5 um wide, which the
-# chain climbs and descends in turn, so that it starts and ends near the south
-# edge, where its ports are. neighbours a few microns apart mostly hang on one
-# leaf of the tree, so that their scan path needs no hold buffer, and short
-# hops load the flops' outputs less. flops in one row of a column follow each
-# other by clock net, so that flops behind one gate stay together
+# each clock's flops are cut into upright strips of equal count, one a chain.
+# in a strip the flops behind one clock gate form a group that the chain takes
+# whole, because a hop from one gate's branch to another's, or to a free leaf,
+# sees the skew between them and needs a hold buffer. groups, at their centre,
+# and free flops are ordered in an even number of columns about 5 um wide,
+# which the chain climbs and descends in turn, so that it starts and ends near
+# the south edge, where its ports are. a group is walked in columns of its own
+# from the corner that keeps the hops into and out of it shortest
 set column_width [expr {5.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set chain_list [open $chain_file w]
 foreach {clock chains} $scan_chains {
   if {![dict exists $units $clock]} { error "no scan flops on $clock" }
@@ -98,23 +121,53 @@ foreach {clock chains} $scan_chains {
     set end [expr {($index + 1) * $count / $chain_count}]
     set strip [lrange $members $start [expr {$end - 1}]]
     set start $end
-    set width [expr {[lindex $strip end 0] - [lindex $strip 0 0]}]
-    set columns [expr {max(2, 2 * round($width / $column_width / 2.0))}]
+
+    set groups {}
+    set items {}
+    foreach unit $strip {
+      set clock_net [[[lindex $unit 2 0] findITerm CLK] getNet]
+      if {[gated $clock_net]} {
+        dict lappend groups [$clock_net getName] $unit
+      } else {
+        lappend items [list {*}[lrange $unit 0 1] [list $unit]]
+      }
+    }
+    dict for {name group} $groups {
+      set x [::tcl::mathop::+ {*}[lmap unit $group { lindex $unit 0 }]]
+      set y [::tcl::mathop::+ {*}[lmap unit $group { lindex $unit 1 }]]
+      lappend items [list [expr {double($x) / [llength $group]}] [expr {double($y) / [llength $group]}] $group]
+    }
+    set items [lsort -real -index 0 $items]
+    set width [expr {[lindex $items end 0] - [lindex $items 0 0]}]
+    set items [serpentine $items [expr {max(2, 2 * round($width / $column_width / 2.0))}] 0]
+
     set order {}
-    set first 0
-    for {set column 0} {$column < $columns} {incr column} {
-      set last [expr {($column + 1) * [llength $strip] / $columns - 1}]
-      set climb {}
-      foreach unit [lrange $strip $first $last] {
-        set clock_net [[[lindex $unit 2 0] findITerm CLK] getNet]
-        lappend climb [list [expr {[lindex $unit 1] / $row_height}] [$clock_net getName] $unit]
+    set here {}
+    foreach item $items next [lrange $items 1 end] {
+      set group [lsort -integer -index 0 [lindex $item 2]]
+      set width [expr {[lindex $group end 0] - [lindex $group 0 0]}]
+      set columns [expr {max(1, round($width / $column_width))}]
+      set best {}
+      foreach descend {0 1} {
+        set walk [serpentine $group $columns $descend]
+        foreach path [list $walk [lreverse $walk]] {
+          set cost 0.0
+          if {$here ne ""} {
+            set cost [expr {$cost + abs([lindex $path 0 0] - [lindex $here 0]) + abs([lindex $path 0 1] - [lindex $here 1])}]
+          }
+          if {$next ne ""} {
+            set cost [expr {$cost + abs([lindex $path end 0] - [lindex $next 0]) + abs([lindex $path end 1] - [lindex $next 1])}]
+          }
+          if {$best eq "" || $cost < $best_cost} {
+            set best $path
+            set best_cost $cost
+          }
+        }
       }
-      set first [expr {$last + 1}]
-      set climb [lsort -integer -index 0 [lsort -index 1 $climb]]
-      if {$column % 2} { set climb [lreverse $climb] }
-      foreach entry $climb {
-        lappend order {*}[lindex $entry 2 2]
+      foreach unit $best {
+        lappend order {*}[lindex $unit 2]
       }
+      set here [lindex $best end]
     }
 
     set chain [lindex $chains $index]
