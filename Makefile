@@ -4,6 +4,7 @@ include flow/extract.mk
 include flow/handoff.mk
 include flow/scan.mk
 include flow/release.mk
+include flow/hold.mk
 include checks/checks.mk
 include checks/flat.mk
 include checks/scan.mk
