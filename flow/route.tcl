@@ -33,6 +33,12 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10
 set_dont_use {HB*xp67_ASAP7_75t_*}
+# the top's cells on paths with slack to spare are sized down, which took
+# 42 um2 from it at global route for 4 ps of its worst slack; the partition
+# keeps its slack for the flat timing of both levels
+if {$::env(LEVEL) eq "oeta_rmx"} {
+  repair_timing -recover_power 100 -setup_margin 35
+}
 detailed_placement
 check_placement
 global_route -congestion_report_file $out/congestion.rpt -verbose
