@@ -6,21 +6,22 @@ synth = "build/flow/oeta_rmx/synth/synth.v"
 def = "build/flow/oeta_rmx/final/final.def"
 gds = "build/flow/oeta_rmx/final/oeta_rmx.gds"
 
-# release 1.2 is a new layout at release 1.1's outline, ports and pin order;
-# 1.1 kept those of 1.0, whose routed top is rebuilt from its commit
+# release 1.3 is a new layout at release 1.2's outline, ports and pin order;
+# 1.1 and 1.2 kept those of 1.0, whose routed top is rebuilt from its commit
 [frozen]
 start = "build/release/1565f4a/build/flow/oeta_rmx/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# release 1.2: power at the peak workload at least 10 percent below release
-# 1.1's, no more cell area than 1.1's, and timing margins in every mode
+# release 1.3: power at the peak workload and cell area those of release 1.2
+# plus the spare groups, crossings and revision cells as built (21 cells and
+# 2.755 um2 a group), and timing margins in every mode
 [[goal]]
 figure = "power_mw"
-max = 68.0
+max = 40.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6266.25
+max = 6219.51
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

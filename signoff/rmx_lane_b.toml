@@ -7,15 +7,16 @@ def = "build/flow/rmx_lane_b/final/final.def"
 gds = "build/flow/rmx_lane_b/final/rmx_lane_b.gds"
 
 
-# release 1.2: power at the peak workload at least 10 percent below release
-# 1.1's, no more cell area than 1.1's, and timing margins in every mode
+# release 1.3: power at the peak workload and cell area those of release 1.2
+# plus the spare groups, crossings and revision cells as built (21 cells and
+# 2.755 um2 a group), and timing margins in every mode
 [[goal]]
 figure = "power_mw"
-max = 32.3
+max = 18.9
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4077.12
+max = 4074.30
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
@@ -76,6 +77,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare crossings into domain b, reserved for a metal-only fix; each is driven low at the top and ends open here until a fix connects it"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare crossings out of domain b, reserved for a metal-only fix; each is driven by a tie-low cell until a fix connects a register to it"
 
 [[allow]]
 what = "unread_input"
