@@ -286,3 +286,17 @@ sram-hold-buffers: $(LANE)/final/final.odb $(TOP)/final/final.odb
 	  || { tail -5 $(TOP)/final/sram_hold.txt; exit 1; }
 	@grep '^sram hold' $(TOP)/final/sram_hold.txt | sed 's/^/oeta_rmx: /'
 
+# a metal-only change on a copy of the routed top, for the next release:
+# the revision byte set to 0x02 and spare crossing 0 wired into a spare NAND2,
+# then judged against the routed top for base layers, routing and rules. Its
+# layout is not part of the release
+TRIAL := $(TOP)/metal_trial
+.PHONY: metal-trial
+metal-trial: $(TOP)/final/final.def $(LANE)/final/rmx_lane_b.gds $(LANE_ROUTED_VIEWS)
+	@mkdir -p $(TRIAL)
+	OUT=$(TRIAL) ROUTED_DB=$(TOP)/final/final.odb REVISION=0x02 CORNER=SS VTS="$(VTS)" \
+	  BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef BLOCK_LIBS=$(LANE)/final/views/rmx_lane_b_slow.lib \
+	  $(call layout,$(TRIAL)/run.json,flow/metal_trial.tcl) > $(TRIAL)/log.txt 2>&1
+	grep '^metal trial\|^revision bit\|^spare crossing' $(TRIAL)/log.txt
+	$(call stream,$(TRIAL)/trial.def,$(TRIAL)/oeta_rmx.gds,oeta_rmx,$(LANE)/final/views/rmx_lane_b.lef,$(abspath $(LANE)/final/rmx_lane_b.gds)) > $(TRIAL)/stream.log 2>&1
+	signoff run signoff/oeta_rmx_metal_trial.toml --only frozen,routing,drc --out build/signoff/metal_trial
