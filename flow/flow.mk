@@ -44,6 +44,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the spare check on a stage's netlist and def (level, their path without
+# the extension); a stage whose spares fail it is not kept
+stage_spares = $(call spare_check,$(1),$(2).v,$(2).def) > $(2)_spares.txt 2>&1 \
+  || { grep FAIL $(2)_spares.txt; rm -f $@; exit 1; }
+
 # rmx_lane_b
 $(LANE)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(LANE_CONSTRAINTS) tools/synth.tcl,$(VTS))
@@ -70,6 +75,7 @@ $(LANE)/place/placed.def: $(LANE)/place.stamp
 	LEVEL=rmx_lane_b OUT=$(@D) FLOORPLAN_DB=$(LANE)/floorplan/3_scan.odb SDC=constraints/rmx_lane_b_func.sdc \
 	  CORNER=SS VTS="$(VTS)" BLOCK_LEFS= BLOCK_LIBS= \
 	  $(call layout_strict,$(@D)/run.json,flow/place.tcl) > $(@D)/log.txt 2>&1
+	$(call stage_spares,rmx_lane_b,$(@D)/placed)
 
 $(LANE)/views.stamp: $(LANE)/place/placed.def FORCE
 	$(call stamp,$(LANE)/place/placed.def $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/views.tcl,$(VTS))
@@ -115,6 +121,7 @@ $(TOP)/place/placed.def: $(TOP)/place.stamp
 	LEVEL=oeta_rmx OUT=$(@D) FLOORPLAN_DB=$(TOP)/floorplan/3_scan.odb SDC=constraints/oeta_rmx_func.sdc \
 	  CORNER=SS VTS="$(VTS)" BLOCK_LEFS=$(LANE)/views/rmx_lane_b.lef BLOCK_LIBS=$(LANE)/views/rmx_lane_b_slow.lib \
 	  $(call layout_strict,$(@D)/run.json,flow/place.tcl,STA-9716) > $(@D)/log.txt 2>&1
+	$(call stage_spares,oeta_rmx,$(@D)/placed)
 
 $(TOP)/equiv/pass: $(TOP)/place/placed.def
 	$(call equivalence_scan,oeta_rmx,$(TOP)/synth,$(TOP)/place/placed.v,$(TOP)/equiv,$(LANE)/views/rmx_lane_b_slow.lib,clk pclk) > $(TOP)/equiv.log 2>&1
@@ -183,6 +190,7 @@ $(LANE)/cts/6_cts.odb: $(LANE)/cts.stamp
 	@mkdir -p $(@D)
 	LEVEL=rmx_lane_b OUT=$(@D) PLACED_DB=$(LANE)/place/5_placed.odb SDC=constraints/rmx_lane_b_func.sdc $(LANE_CORNERS) \
 	  $(call layout,$(@D)/run.json,flow/cts.tcl) > $(@D)/log.txt 2>&1
+	$(call stage_spares,rmx_lane_b,$(@D)/6_cts)
 
 $(LANE)/route.stamp: $(LANE)/cts/6_cts.odb FORCE
 	$(call stamp,$(LANE)/cts/6_cts.odb $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/route.tcl,$(VTS))
@@ -191,6 +199,7 @@ $(LANE)/route/8_route.odb: $(LANE)/route.stamp
 	@mkdir -p $(@D)
 	LEVEL=rmx_lane_b OUT=$(@D) CTS_DB=$(LANE)/cts/6_cts.odb SDC=constraints/rmx_lane_b_func.sdc $(LANE_CORNERS) \
 	  $(call layout,$(@D)/run.json,flow/route.tcl) > $(@D)/log.txt 2>&1
+	$(call stage_spares,rmx_lane_b,$(@D)/8_route)
 
 $(LANE)/final.stamp: $(LANE)/route/8_route.odb FORCE
 	$(call stamp,$(LANE)/route/8_route.odb $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/finish.tcl,$(VTS))
@@ -199,6 +208,7 @@ $(LANE)/final/final.def: $(LANE)/final.stamp
 	@mkdir -p $(@D)
 	LEVEL=rmx_lane_b OUT=$(@D) ROUTED_DB=$(LANE)/route/8_route.odb SDC=constraints/rmx_lane_b_func.sdc $(LANE_CORNERS) \
 	  $(call layout,$(@D)/run.json,flow/finish.tcl) > $(@D)/log.txt 2>&1
+	$(call stage_spares,rmx_lane_b,$(@D)/final)
 
 $(LANE)/gds.stamp: $(LANE)/final/final.def FORCE
 	$(call stamp,$(LANE)/final/final.def flow/stream.py,$(VTS))
@@ -236,6 +246,7 @@ $(TOP)/cts/6_cts.odb: $(TOP)/cts.stamp
 	@mkdir -p $(@D)
 	LEVEL=oeta_rmx OUT=$(@D) PLACED_DEF=$(TOP)/place/placed.def SDC=constraints/oeta_rmx_func.sdc $(TOP_CORNERS) \
 	  $(call layout,$(@D)/run.json,flow/cts.tcl) > $(@D)/log.txt 2>&1
+	$(call stage_spares,oeta_rmx,$(@D)/6_cts)
 
 $(TOP)/route.stamp: $(TOP)/cts/6_cts.odb FORCE
 	$(call stamp,$(TOP)/cts/6_cts.odb $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/route.tcl,$(VTS))
@@ -244,6 +255,7 @@ $(TOP)/route/8_route.odb: $(TOP)/route.stamp
 	@mkdir -p $(@D)
 	LEVEL=oeta_rmx OUT=$(@D) CTS_DB=$(TOP)/cts/6_cts.odb SDC=constraints/oeta_rmx_func.sdc $(TOP_CORNERS) \
 	  $(call layout,$(@D)/run.json,flow/route.tcl) > $(@D)/log.txt 2>&1
+	$(call stage_spares,oeta_rmx,$(@D)/8_route)
 
 $(TOP)/final.stamp: $(TOP)/route/8_route.odb FORCE
 	$(call stamp,$(TOP)/route/8_route.odb $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/finish.tcl,$(VTS))
@@ -252,6 +264,7 @@ $(TOP)/final/final.def: $(TOP)/final.stamp
 	@mkdir -p $(@D)
 	LEVEL=oeta_rmx OUT=$(@D) ROUTED_DB=$(TOP)/route/8_route.odb SDC=constraints/oeta_rmx_func.sdc $(TOP_CORNERS) \
 	  $(call layout,$(@D)/run.json,flow/finish.tcl) > $(@D)/log.txt 2>&1
+	$(call stage_spares,oeta_rmx,$(@D)/final)
 
 $(TOP)/gds.stamp: $(TOP)/final/final.def $(LANE)/final/rmx_lane_b.gds FORCE
 	$(call stamp,$(TOP)/final/final.def $(LANE)/final/rmx_lane_b.gds $(LANE)/final/views/rmx_lane_b.lef flow/stream.py,$(VTS))

@@ -66,15 +66,58 @@ proc nearest_free {x y} {
 
 # standard cells of the domain
 # global placement leaves some cells over macros, where legalization will
-# take them to the nearest free place, so they count from there
+# take them beside the macro's halo, so they count from there
+proc over_macro {x y} {
+  foreach box $::blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $box }
+  }
+  return ""
+}
 set cell_x {}
 set cell_y {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  lassign [nearest_free {*}[$inst getLocation]] x y
+  lassign [$inst getLocation] x y
+  set box [over_macro $x $y]
+  if {$box ne ""} {
+    lassign $box x0 y0 x1 y1
+    set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+    set move [lindex [lsort -integer -index 2 [lmap m $moves { list {*}$m [expr {abs([lindex $m 0]) + abs([lindex $m 1])}] }]] 0]
+    set x [expr {$x + [lindex $move 0]}]
+    set y [expr {$y + [lindex $move 1]}]
+  }
   lappend cell_x $x
   lappend cell_y $y
+}
+
+# places where repair may add cells later: free places within 6 um of a
+# cell, on a 2 um grid
+set bin [um 2]
+set occupied {}
+foreach x $cell_x y $cell_y {
+  dict set occupied [expr {$x / $bin}],[expr {$y / $bin}] 1
+}
+set near_cells {}
+foreach key [dict keys $occupied] {
+  lassign [split $key ,] bx by
+  for {set dx -3} {$dx <= 3} {incr dx} {
+    for {set dy -3} {$dy <= 3} {incr dy} {
+      dict set near_cells [expr {$bx + $dx}],[expr {$by + $dy}] 1
+    }
+  }
+}
+set place_x {}
+set place_y {}
+foreach key [dict keys $near_cells] {
+  lassign [split $key ,] bx by
+  set x [expr {$bx * $bin + $bin / 2}]
+  set y [expr {$by * $bin + $bin / 2}]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+  if {[over_macro $x $y] ne ""} continue
+  lappend place_x $x
+  lappend place_y $y
 }
 
 # grid
@@ -106,54 +149,71 @@ set grid_count [llength $points]
 
 # fill
 # where macros break the lattice, a group goes to the free place nearest the
-# median of the cells out of reach around the farthest one, until every cell
-# is within 26 um; the check allows 30
-set reach [um 26]
-set distances {}
-foreach x $cell_x y $cell_y {
-  set best inf
-  foreach point $points {
-    lassign $point px py
-    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
-  }
-  lappend distances $best
-}
+# median of what is out of reach around the farthest cell or place, until
+# every cell is within 27 um and every place near a cell within 29 um. the
+# check allows 30: the margins cover the cells that repair adds and a group's
+# cells spreading in legalization
 proc median {values} {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
-while {1} {
-  set worst -1
-  set worst_distance 0
-  set index 0
-  foreach distance $distances {
-    if {$distance > $worst_distance} {
-      set worst $index
-      set worst_distance $distance
+proc nearest_group {xs ys} {
+  global points
+  set distances {}
+  foreach x $xs y $ys {
+    set best inf
+    foreach point $points {
+      lassign $point px py
+      set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
     }
-    incr index
+    lappend distances $best
   }
-  if {$worst_distance <= $reach} break
-  set wx [lindex $cell_x $worst]
-  set wy [lindex $cell_y $worst]
+  return $distances
+}
+set targets [list [list $cell_x $cell_y [nearest_group $cell_x $cell_y] [um 27]] \
+  [list $place_x $place_y [nearest_group $place_x $place_y] [um 29]]]
+while {1} {
+  set worst ""
+  set worst_excess 0
+  foreach target $targets {
+    lassign $target xs ys distances limit
+    set index 0
+    foreach distance $distances {
+      if {$distance - $limit > $worst_excess} {
+        set worst [list $target $index]
+        set worst_excess [expr {$distance - $limit}]
+      }
+      incr index
+    }
+  }
+  if {$worst eq ""} break
+  lassign $worst target index
+  lassign $target xs ys distances limit
+  set wx [lindex $xs $index]
+  set wy [lindex $ys $index]
   set near_x {}
   set near_y {}
-  foreach x $cell_x y $cell_y distance $distances {
-    if {$distance > $reach && abs($x - $wx) + abs($y - $wy) <= $reach} {
+  foreach x $xs y $ys distance $distances {
+    if {$distance > $limit && abs($x - $wx) + abs($y - $wy) <= $limit} {
       lappend near_x $x
       lappend near_y $y
     }
   }
   lassign [nearest_free [median $near_x] [median $near_y]] px py
-  if {abs($px - $wx) + abs($py - $wy) > $reach} {
+  if {abs($px - $wx) + abs($py - $wy) > $limit} {
     lassign [nearest_free $wx $wy] px py
   }
   lappend points [list $px $py]
   set updated {}
-  foreach x $cell_x y $cell_y distance $distances {
-    lappend updated [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+  foreach target $targets {
+    lassign $target xs ys distances limit
+    set new_distances {}
+    foreach x $xs y $ys distance $distances {
+      lappend new_distances [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+    }
+    lappend updated [list $xs $ys $new_distances $limit]
   }
-  set distances $updated
+  set targets $updated
 }
 set fill_count [expr {[llength $points] - $grid_count}]
 
@@ -180,6 +240,7 @@ proc register_mean {patterns} {
   if {$count == 0} { error "no registers match $patterns" }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
+set reach [um 26]
 proc groups_near {x y} {
   global points reach
   set count 0
