@@ -6,6 +6,7 @@ include flow/scan.mk
 include flow/release.mk
 include flow/hold.mk
 include checks/checks.mk
+include checks/spares.mk
 include checks/flat.mk
 include checks/scan.mk
 include checks/mbist.mk
