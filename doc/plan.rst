@@ -573,7 +573,9 @@ B, which leave through clamps. No chain ends on a synchronizer's first stage.
 Flops are swapped for scan flops after the floorplan and stitched by location
 after global placement. From release 1.2, with MEMORY FAILS in the RTL, the
 ``clk`` chains of the always-on domain hold 881 or 882 flops each (7,052),
-the ``pclk`` chain 136, and domain B's chains 643 or 644 each (5,146).
+the ``pclk`` chain 136, and domain B's chains 643 or 644 each (5,146). The
+spare flops of release 1.3 take them to 894 or 895 (7,156), 138 and 650 or
+651 (5,202).
 Release 1.0 had 880 or 881 and 642 or 643; release 1.1's ECO added eight
 flops to chain 5 of the top (889) and eight to chain 6 of the partition
 (650, the top's chain 15).
@@ -1156,13 +1158,15 @@ the partition, and the first point of a row 13 um from the core's west edge.
 A point that falls on a macro, in a macro's halo, within 3 um of the core's
 edge or, at the top, on the partition moves to the nearest free place.
 Points that then lie within 8 um of an earlier one are merged. Where macros
-break the lattice, groups are added until every standard cell of the domain
-lies within 26 um of a group. Each goes to the nearest free place to the
-median of the cells out of reach around the farthest cell. A cell that
-global placement leaves over a macro counts from the nearest free place,
-where legalization will take it. The check's limit
-is 30 um. The 4 um between them covers cells that move or are added after
-global placement. Distance is measured along x plus y between cell origins
+and edges break the lattice, groups are added until every standard cell of
+the domain lies within 27 um of a group, and every free place within 6 um of
+a cell within 29 um. Each goes to the nearest free place to the median of
+what is out of reach around the farthest cell or place. A cell that global
+placement leaves over a macro counts from beside the macro's halo, where
+legalization will take it. The check's limit is 30 um. The margins cover
+the cells that repair adds later, mostly beside existing ones, and a group's
+cells spreading in legalization: with 26 um for cells alone, repair buffers
+at the core's edges ended 32 um from a group at both levels. Distance is measured along x plus y between cell origins
 and a group's mean position, since an ECO wire runs on M2 and M3. A 30 um
 wire adds about 15 ps at SS, and the x1 spare that drives it about as much
 again (an estimate, which the metal-only trial of release 1.3 times).
@@ -1181,7 +1185,7 @@ on ``pclk`` lies at the nearest free place to the APB unit's ``pclk``
 registers. Domain B's groups are cells of ``rmx_lane_b`` on VDD_B, and the
 top's are on VDD, the west strip and the seam included.
 
-.. list-table:: Expected spares (on release 1.2's global placement)
+.. list-table:: Spares as built (run 028)
    :header-rows: 1
 
    * - level
@@ -1194,24 +1198,23 @@ top's are on VDD, the west strip and the seam included.
      - area (um2)
    * - ``oeta_rmx``
      - 30
-     - 8
+     - 12
      - 10
      - 1
-     - 49
-     - 1,029
-     - 135.0
+     - 53
+     - 1,113
+     - 146.0
    * - ``rmx_lane_b``
      - 12
-     - 11
+     - 14
      - 2
      - 0
-     - 25
-     - 525
-     - 68.9
+     - 28
+     - 588
+     - 77.2
 
-The counts of the built layouts are given in the run record of release 1.3
-and the README. With the crossings and revision cells, the spares take the
-utilization at the frozen outline from 53.7% to about 54.2%.
+With the crossings and revision cells, the spares take the utilization at
+the frozen outline from 53.7% to about 54.2%.
 
 Spares are inserted by the placement stage after global placement and
 before the chains are stitched, then legalized with the rest. They are placed
@@ -1330,13 +1333,33 @@ and cell area at most release 1.2's (6,085.9 and 4,016.2 um2) plus the
 spares, crossings and revision cells as built: 21
 cells and 2.755 um2 a group, 0.525 um2 for the crossings at the top and
 0.175 um2 in the partition, 0.70 um2 for the revision cells and 0.073 um2
-for each enable buffer. With the expected groups that is 136.4 um2 at the
-top and 69.1 um2 in the partition, so the goals would be 6,222.3 um2 and
-4,085.3 um2. Cell area stays at most 6,238 um2 at the top and 4,117 um2 in
+for each enable buffer. With the groups as built that is 147.4 um2 at the
+top and 77.4 um2 in the partition, so the goals are 6,233.32 um2 and
+4,093.61 um2. Cell area stays at most 6,238 um2 at the top and 4,117 um2 in
 the partition whatever the count. Setup at SS keeps 20 ps and hold at FF 5 ps in
 every mode, at each level and flat.
 
+Hold buffers
+~~~~~~~~~~~~
+
 The top's hold buffers rose from 1,272 in release 1.1 to 2,094 in release
-1.2 with the clock gates. The rebuild reports them by cause and balances the
-tree where gated leaves or early SRAM clocks cause them, since recovered
-hold buffers pay for the spares' area.
+1.2 with the clock gates. Read by cause at FF on release 1.2's routed top
+(``make hold-causes``), 1,489 of them sat on scan hops and 449 on paths from
+input ports. Gated leaves were not late: at the tree, the gated registers
+arrived 2 ps before the free ones on average. SRAMs caused 3. A scan hop
+has about 35 ps from clock to QN and needs a buffer wherever its two flops'
+clocks part by more than about 5 ps, which a hop between two gates' branches,
+or between a gate's branch and a free leaf, mostly does. Three changes to
+the tree (a tighter skew bound, no timing-driven tree, larger register
+gates) each added hold buffers.
+
+The chains are therefore stitched by gate. Within each strip the flops
+behind one clock gate form a group that the chain takes whole, walked in
+5 um columns of its own from the corner nearest the chain's path, and the
+groups, at their centres, and the free flops follow the columns of release
+1.2. On release 1.2's RTL this took the top's routed hold buffers from 2,094
+to 1,160 for 17% more scan wire and no more routing overflow. In the
+partition, the SRAM gates hang two levels above their leaf, as at the top,
+since one level left the SRAMs about 8 ps behind the registers that write
+them (381 hold buffers at the tree, against 261). Run 028 gives the counts
+by cause before and after.

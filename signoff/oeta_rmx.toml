@@ -14,14 +14,14 @@ keep = ["ports", "pins", "pin_order", "outline"]
 
 # release 1.3: power at the peak workload and cell area those of release 1.2
 # plus the spare groups, crossings and revision cells as built (21 cells and
-# 2.755 um2 a group), and timing margins in every mode
+# 2.7556 um2 a group; 53 groups, 6,085.9 + 146.05 + 1.37 um2), and timing margins in every mode
 [[goal]]
 figure = "power_mw"
 max = 40.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6219.51
+max = 6233.32
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

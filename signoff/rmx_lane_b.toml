@@ -9,14 +9,14 @@ gds = "build/flow/rmx_lane_b/final/rmx_lane_b.gds"
 
 # release 1.3: power at the peak workload and cell area those of release 1.2
 # plus the spare groups, crossings and revision cells as built (21 cells and
-# 2.755 um2 a group), and timing margins in every mode
+# 2.7556 um2 a group; 28 groups, 4,016.2 + 77.16 + 0.25 um2), and timing margins in every mode
 [[goal]]
 figure = "power_mw"
 max = 18.9
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4074.30
+max = 4093.61
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
