@@ -73,11 +73,11 @@ Views
 -----
 
 Every view is built by ``make`` from a clean checkout, and none is committed.
-Release 1.2's views are under ``build/flow/``, where ``make handoff`` builds
+Release 1.3's views are under ``build/flow/``, where ``make handoff`` builds
 the set below and lists it, with each path and make target, in
-``build/flow/oeta_rmx/handoff/views.txt``. Releases 1.0 and 1.1 are rebuilt
+``build/flow/oeta_rmx/handoff/views.txt``. Releases 1.0 to 1.2 are rebuilt
 from their own commits, as the README says, and their views have the same
-ports, pin shapes, pin order and outline as release 1.2's.
+ports, pin shapes, pin order and outline as release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,59 @@ ports, pin shapes, pin order and outline as release 1.2's.
      - ``extract-lane_b``
 
 The UPF is ``upf/oeta_rmx.upf``.
+
+Spare cells and the revision byte
+---------------------------------
+
+From release 1.3 both levels carry spare groups for a fix in metal after the
+base layers are made: 53 groups at the top (52 on ``clk``, ``spare_pclk_0``
+on ``pclk`` beside the APB unit) and 28 in ``rmx_lane_b``, each of 21 cells
+(2 ``INVx1``, 2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 2 ``AOI21x1``, 2
+``OAI21x1``, ``NAND3x1``, ``NOR3x1``, ``XOR2x2``, ``AO22x1``, ``HB1xp67``, 2
+``SDFHx1``, ``ICGx1``, ``TIELOx1``). Every standard cell lies within 30 um of
+a group of its own domain. ``make spare-tables`` writes the tables from the
+routed DEF and netlist of each level, with ``flow/spare_tables.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file under ``build/flow/oeta_rmx/handoff/``
+     - columns
+   * - ``oeta_rmx_spares.csv``, ``rmx_lane_b_spares.csv``
+     - instance, kind, master, domain, clock, x and y in um, group
+   * - ``oeta_rmx_revision.csv``
+     - bit, instance, cell, x and y in um, whether it drives the bit, net
+
+A fix changes connections only, on M2 and above, and keeps every cell where
+it is:
+
+* A gate: take the spare's inputs off its group's tie net (``<group>_low``)
+  onto the signals, and connect its output to the load. Outputs of
+  combinational spares are open in the base.
+* A flop: the two flops of a group share the group's clock gate, whose
+  enable is the domain's reset. Drive the gate's enable with the OR of that
+  reset and the load enable (a ``NOR2`` and an ``INV``), and the flop's D with
+  the data gated low by the reset (an ``INV`` and a ``NOR2``), so that the
+  flop still clears at reset. The flop stays in its scan chain.
+* Out of domain B: inside the partition, replace the tie-low of
+  ``spare_out[i]`` by a register's output; at the top, take the load from
+  the open output of ``u_clamp_spare`` bit *i*, which reads 0 while
+  ``b_isolate`` is 1. Into domain B: replace the top's tie-low on
+  ``spare_in[i]`` by a register's output, and load the port's open net in
+  the partition. The ports carry the 0.588 ns budgets of the other ports.
+* The revision byte: move the read data's connection of bit *i* from one
+  tie cell of the pair to the other (``revision_low[i]`` to
+  ``revision_high[i]`` or back).
+
+``make metal-trial`` shows the procedure on a copy of the routed top
+(``flow/metal_trial.tcl``): it sets the revision byte to 0x02 and wires
+spare crossing 0 into a spare ``NAND2``, reroutes the six nets it touched,
+and runs sign-off's frozen check (base layers, ports, pins, pin order,
+outline), routing and DRC on the result (run 028). A fix that uses a spare
+flop must also keep the scan chain and the four-state reset behaviour, and
+a fix inside the partition changes its abstract's timing, so both levels'
+sign-off runs again.
 
 The abstract blocks every routing layer over the whole die, M9 aside. Its
 supply pins are the M9 straps under the package's bumps: 8 shapes of VDD, 8
@@ -182,17 +235,21 @@ scan-out with its inversion against scan-in:
    * - 0 to 7
      - ``clk``
      - always-on
-     - 881 or 882 each, 7,052 in all (release 1.0: 880 or 881, 7,044;
-       release 1.1: chain 5 has 889)
+     - 894 or 895 each, 7,156 in all, 104 of them spare flops (release
+       1.2: 881 or 882, 7,052)
    * - 8
      - ``pclk``
      - always-on
-     - 136
+     - 138, 2 of them spare flops (release 1.2: 136)
    * - 9 to 16
      - ``clk``
      - domain B
-     - 643 or 644 each, 5,146 in all (release 1.0: 642 or 643, 5,138;
-       release 1.1: chain 15 has 650)
+     - 650 or 651 each, 5,202 in all, 56 of them spare flops (release
+       1.2: 643 or 644, 5,146)
+
+The spare flops shift like the others. Their D is tied low and their gates
+open only in reset and shift, so they clear at reset and hold their data in
+capture cycles.
 
 Cycles with ``test_mode`` at 1 overwrite the CAM keys (the interface
 document gives the value), so software writes them again after scan test.

@@ -80,22 +80,24 @@ HANDOFF_THREADS ?= 4
 
 .PHONY: handoff-sdc-readback
 
+# the partition's spare outputs are tied low inside it, so its timing views
+# give them no arc (STA-9716); every other warning fails the readback
 handoff-sdc-readback:
 	@mkdir -p $(HANDOFF_READBACK)
 	@status=0; for run in $(HANDOFF_READBACK_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; $(call handoff_corner,$$corner); \
 	  file=$(HANDOFF_SDC_DIR)/oeta_rmx_$${mode}_$$corner.sdc; stem=$(HANDOFF_READBACK)/$${mode}_$$corner; \
 	  SDC=constraints/oeta_rmx_$$mode.sdc OUT=$$stem.committed.tsv SPEF=$$spef CORNER=$$corner THREADS=$(HANDOFF_THREADS) \
-	    $(TOP_SESSION) $(call layout_strict,$$stem.committed.json,flow/handoff_readback.tcl) > $$stem.committed.txt 2>&1 \
+	    $(TOP_SESSION) $(call layout_strict,$$stem.committed.json,flow/handoff_readback.tcl,STA-9716) > $$stem.committed.txt 2>&1 \
 	    || { tail -3 $$stem.committed.txt; echo "FAIL  handoff sdc: committed constraints of $$mode at $$corner, see $$stem.committed.txt"; \
 	    status=1; continue; }; \
 	  test -s $$file || { echo "FAIL  handoff sdc: no file $$file"; status=1; continue; }; \
 	  SDC=$$file REFERENCE=$$stem.committed.tsv TOLERANCE=$(HANDOFF_TOLERANCE) SPEF=$$spef CORNER=$$corner \
 	    THREADS=$(HANDOFF_THREADS) $(TOP_SESSION) \
-	    $(call layout_strict,$$stem.json,flow/handoff_readback.tcl) > $$stem.txt 2>&1 || status=1; \
+	    $(call layout_strict,$$stem.json,flow/handoff_readback.tcl,STA-9716) > $$stem.txt 2>&1 || status=1; \
 	  grep -E '^(FAIL|PASS)  handoff sdc|^(over tolerance|unmatched)' $$stem.txt \
 	    || { tail -3 $$stem.txt; echo "FAIL  handoff sdc: $$file, see $$stem.txt"; status=1; }; \
-	  if grep -q WARNING $$stem.txt; then grep WARNING $$stem.txt; status=1; fi; \
+	  if grep WARNING $$stem.txt | grep -qv STA-9716; then grep WARNING $$stem.txt | grep -v STA-9716; status=1; fi; \
 	done; exit $$status
 
 # the model against the routed top, port by port
