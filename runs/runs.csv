@@ -51,3 +51,8 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 026,oeta_rmx,sign-off,+85.7,0,+10.9,0,0,6086,"the same, assertions after reset: SIGNOFF PASS with --record, 30 passed; 39.64 mW; ir VDD 0.84%; flat +44.7/+9.6; every project check passed"
 027,rmx_lane_b,sign-off,+56.3,0,+8.7,0,0,4016,"release 1.2: make signoff --release on a clean checkout of 5132733: SIGNOFF PASS, 29 passed, lock, record and goals included; layout equal to run 026"
 027,oeta_rmx,sign-off,+85.7,0,+10.9,0,0,6086,"the same run: SIGNOFF PASS, 31 passed, lock, record, frozen, levels and goals included; 39.64 mW; every project check passed"
+028,rmx_lane_b,sign-off,+75.5,0,+14.5,0,0,4075,"release 1.3, first layouts with spares (21 groups) and chains stitched by gate: 28 passed, goals failed on cell area (4,075.3 against 4,074.3); 885 hold buffers against 1,365"
+028,rmx_lane_b,sign-off,+71.9,0,+13.9,0,0,4040,"the partition's SRAM gates two levels up: SIGNOFF PASS, 28 passed; 539 hold buffers; 18.65 mW"
+028,oeta_rmx,sign-off,+56.1,0,+10.4,0,0,6182,"top with 48 groups and its cells sized down above 35 ps: every check passed but record (figures moved); 39.66 mW; the spare check then failed on reach (32.0 um), so the fill was widened"
+028,rmx_lane_b,sign-off,+61.9,0,+8.1,0,0,4069,"fill to 27 um from cells and 29 um from places near them, 28 groups (096341a): SIGNOFF PASS with --record, 28 passed; 18.76 mW; ir 0.15%; mutants 93.3%"
+028,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"53 groups (096341a): SIGNOFF PASS with --record, 30 passed, frozen, levels and goals included; 39.73 mW; ir VDD 0.87%; mutants 96.7%"

@@ -2,34 +2,34 @@ name,figure,value
 oeta_rmx,bench_cycles_per_packet,12
 oeta_rmx,bench_window_end_ns,34970.7
 oeta_rmx,bench_window_start_ns,26502.3
-oeta_rmx,cell_area_um2,6085.91
+oeta_rmx,cell_area_um2,6212.03
 oeta_rmx,core_area_um2,44265
 oeta_rmx,die_area_um2,44748.2
 oeta_rmx,excepted_endpoints,658
 oeta_rmx,exceptions,20
-oeta_rmx,hold_slack_ns,0.010897
+oeta_rmx,hold_slack_ns,0.01249
 oeta_rmx,max_delays_ns,1.176
 oeta_rmx,multicycles,9
 oeta_rmx,period_ns,1.176
-oeta_rmx,power_mw,39.6392
-oeta_rmx,setup_slack_ns,0.085692
-oeta_rmx,synth_cells,27853
+oeta_rmx,power_mw,39.7259
+oeta_rmx,setup_slack_ns,0.053607
+oeta_rmx,synth_cells,27884
 oeta_rmx,throughput_gbps,106.576
-oeta_rmx,timed_endpoints,46964
-oeta_rmx,wire_length_um,323072
+oeta_rmx,timed_endpoints,47438
+oeta_rmx,wire_length_um,325203
 rmx_lane_b,bench_cycles_per_packet,12
 rmx_lane_b,bench_window_end_ns,34970.7
 rmx_lane_b,bench_window_start_ns,26502.3
-rmx_lane_b,cell_area_um2,4016.19
+rmx_lane_b,cell_area_um2,4069.26
 rmx_lane_b,core_area_um2,14803.6
 rmx_lane_b,die_area_um2,15077
 rmx_lane_b,excepted_endpoints,32
 rmx_lane_b,exceptions,8
-rmx_lane_b,hold_slack_ns,0.008703
+rmx_lane_b,hold_slack_ns,0.008071
 rmx_lane_b,multicycles,9
 rmx_lane_b,period_ns,1.176
-rmx_lane_b,power_mw,18.6386
-rmx_lane_b,setup_slack_ns,0.056329
-rmx_lane_b,synth_cells,21178
-rmx_lane_b,timed_endpoints,22816
-rmx_lane_b,wire_length_um,246954
+rmx_lane_b,power_mw,18.764
+rmx_lane_b,setup_slack_ns,0.061878
+rmx_lane_b,synth_cells,21152
+rmx_lane_b,timed_endpoints,23014
+rmx_lane_b,wire_length_um,245337

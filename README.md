@@ -167,9 +167,11 @@ sign-off of both levels.
   timing from extracted parasitics, scan shift through every chain, the
   memory test of each lane with a fault planted in each of the 14 SRAMs,
   the configuration read back after each lane's memory test, the lockstep
-  comparison of every gated register with the ungated RTL, clock skew, and
-  sign-off's power table summed by unit (`make power-units`, after a whole
-  sign-off run of both levels). `make check-cases` shows each of them
+  comparison of every gated register with the ungated RTL, clock skew, the
+  spare cells, spare crossings and revision cells of both levels (`make
+  check-spares`, which also runs after every layout stage), and sign-off's
+  power table summed by unit (`make power-units`, after a whole sign-off
+  run of both levels). `make check-cases` shows each of them
   failing on its bad input in `tests/cases/`.
 * `make gate-duty`, then `make power-estimate-lane_b STAGE_DB=...` and
   `make power-estimate-top STAGE_DB=... PARTITION_ESTIMATE=...`, estimate a
@@ -183,6 +185,11 @@ sign-off of both levels.
   routed top; `make handoff` runs it.
 * `make frozen-pins` writes the top's pin table (`flow/oeta_rmx_pins.tcl`)
   from the last release's routed top again.
+* `make spare-tables` writes the hand-off tables of the spare and revision
+  cells; `make hold-causes` counts each routed level's hold buffers by
+  cause; `make metal-trial` makes a metal-only change on a copy of the
+  routed top (the revision byte set to 0x02 and a spare crossing wired into
+  a spare NAND2) and runs sign-off's frozen, routing and DRC checks on it.
 
 Stages redo their work only when the content of their inputs changes, and a
 rebuild at the pinned thread count gives the same files. Sign-off is the
