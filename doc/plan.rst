@@ -369,7 +369,7 @@ ingest. Positions are the lower-left corners in the routed layouts.
 
 .. figure:: pictures/rmx_lane_b_routed.png
 
-   ``rmx_lane_b`` routed (run 017): the buffer banks in two facing pairs
+   ``rmx_lane_b`` routed (run 028): the buffer banks in two facing pairs
    against the south edge, the clock model's and descriptor SRAMs west of
    them, the CAM's result SRAM in the north-west.
 

@@ -9,82 +9,90 @@ earliest deadline first, with each PCR restamped for its exact departure
 cycle. Link B's half of the slice (the partition `rmx_lane_b`) sits on a rail
 that the line card can switch off. The block is built in ASAP7 for 850 MHz at
 SS, 0.63 V, 100 C, with 14 SRAMs, in two levels: `oeta_rmx` and `rmx_lane_b`.
-Release 1.2 halves the slice's power with clock gates on every SRAM and on
-the register groups that load at most once a slot, a packet or an access,
-at release 1.1's clock, outline, ports, pin order, function and test
-structure, as a new build of both levels.
+Release 1.3 makes the block ready for fixes after its base layers are made:
+spare cell groups on both levels, four spare crossings out of and four into
+domain B, and a revision byte of ID that a metal change can set, at release
+1.2's clock, outline, ports, pin order, function and test structure, as a
+new build of both levels.
 
-![oeta_rmx routed, release 1.2, 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
+![oeta_rmx routed, release 1.3, 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
 
-The table gives release 1.2's figures, from the sign-off runs of both levels
-and the project's checks on the layouts of commit 74f3dc6 (run 026), which
-the release run 027 rebuilt byte for byte and passed again, with release
-1.1's (run 021) beside them.
+The table gives release 1.3's figures, from the sign-off runs of both levels
+and the project's checks on the layouts of commit 096341a (run 028), with
+release 1.2's (run 026) beside them.
 
-| target | required | release 1.2 | release 1.1 | run |
+| target | required | release 1.3 | release 1.2 | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.176 ns, every mode; goal +0.020 ns | +85.7 ps top, +56.3 ps partition | +57.5, +39.1 | 026 |
-| hold at SS, TT and FF | met, every mode; goal +0.005 ns at FF | +10.9 ps top, +8.7 ps partition, both at FF | +13.2, +11.7 | 026 |
-| flat timing across both levels | the same margins | +44.7 ps setup at SS, +9.6 ps hold at FF, every mode (`make check-flat-timing`) | +33.4, +11.6 | 026 |
-| power, peak workload | at least 10% below 1.1: goals 68.0 mW slice, 32.3 mW partition | 39.64 mW, of which 18.64 mW in the partition (estimate, see below) | 75.68, 35.91 | 026 |
-| cell area (sign-off) | goals 6,266.25 um2 top, 4,077.12 um2 partition | 6,085.9 and 4,016.2 um2 | 6,266, 4,077 | 026 |
-| throughput | 106 Gb/s, 12 cycles a packet | 106.6 Gb/s, 12.000 cycles a packet | the same | 026 |
-| decision to first beat | fixed, at most 9 cycles | 8 for each of 3,102 packets, on the RTL (`make check-latency`) | the same | 026 |
-| cells | about 52,000, about 20,000 in domain B | 49,011 by sign-off's count (27,842 top, 21,169 partition); synthesis gave 27,853 and 21,178 | 52,011 | 026 |
-| utilization | 54% | 53.7% flat at the frozen outline | 54.3% | 026 |
-| die area | 44,000 to 45,000 um2 | 44,748 um2, 298.62 x 149.85 um, frozen | the same | 026 |
-| SLVT share | at most 32% of cells | 6.3% of 65,942 routed cells over both levels | 5.7% | 026 |
-| unclamped nets out of domain B | 0 | 0 of 229 on the routed top (`make check-unclamped`) | 0 | 026 |
-| power-cycle simulation, 50,000 cycles at most | link A bit for bit, no always-on flop unknown | passes on the routed netlists in 41,113 cycles (`make check-acceptance`) | the same | 026 |
-| static IR drop | 0.4% partition, 2.0% top | 0.21% VDD_B, 0.21% VSS in the partition; 0.84% VDD, 0.48% VDD_B, 0.63% VSS at the top, fed at the bumps | 0.30, 0.24; 1.42, 0.93, 1.22 | 026 |
-| coverage | 90% of lines and branches | 99.8% and 99.8% top, 99.8% and 99.7% partition, with no exclusion | the same | 026 |
-| mutants | 85% | 93.3% top (control draw 85%), 93.3% partition (control 100%) | 96.7%, 93.3% | 026 |
-| clock skew, each level's registers (sign-off) | | 35.6 ps at 293.3 ps latency at the top, 22.3 ps at 210.6 ps in the partition, at SS | 18.8, 16.1 | 026 |
-| clock skew, both levels' registers together (`make check-skew-top`) | | 47.7 ps, 312.4 to 360.1 ps at SS; 33.1 ps at FF | 28.6, 25.6 | 026 |
-| memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the RTL and the routed netlists (`make check-mbist`) | the same | 026 |
+| core clock, setup at SS | 1.176 ns, every mode; goal +0.020 ns | +53.6 ps top, +61.9 ps partition | +85.7, +56.3 | 028 |
+| hold at SS, TT and FF | met, every mode; goal +0.005 ns at FF | +12.5 ps top, +8.1 ps partition, both at FF | +10.9, +8.7 | 028 |
+| flat timing across both levels | the same margins | +42.0 ps setup at SS, +11.7 ps hold at FF, every mode (`make check-flat-timing`) | +44.7, +9.6 | 028 |
+| power, peak workload | goals 40.0 mW slice, 18.9 mW partition | 39.73 mW, of which 18.76 mW in the partition (estimate, see below) | 39.64, 18.64 | 028 |
+| cell area (sign-off) | goals: release 1.2's plus the spares as built, at most 6,238 and 4,117 um2: 6,233.32 top, 4,093.61 partition | 6,212.0 and 4,069.3 um2 | 6,085.9, 4,016.2 | 028 |
+| spare groups | every standard cell within 30 um of a group of its domain; four groups within 30 um of each changeable unit | 53 at the top (one on `pclk`), 28 in the partition; 1,701 cells, 223.2 um2; largest distance 28.0 um top, 29.4 um partition (`make check-spares`) | none | 028 |
+| spare crossings of domain B | four each way, clamped | `spare_out[3:0]` tied low and clamped, `spare_in[3:0]` tied low at the top | none | 028 |
+| revision byte | metal-programmable, reads 0x01 | 8 tie-cell pairs, ID 0x524D5801; a metal-only trial set 0x02 and passed sign-off's frozen, routing and DRC checks (`make metal-trial`) | none | 028 |
+| throughput | 106 Gb/s, 12 cycles a packet | 106.6 Gb/s, 12.000 cycles a packet | the same | 028 |
+| decision to first beat | fixed, at most 9 cycles | 8 for each of 3,102 packets, on the RTL (`make check-latency`) | the same | 028 |
+| cells | about 52,000, about 20,000 in domain B | 48,993 by sign-off's count (27,855 top, 21,138 partition), buffers and ties aside | 49,011 | 028 |
+| utilization | 54% | 54.1% flat at the frozen outline | 53.7% | 028 |
+| die area | 44,000 to 45,000 um2 | 44,748 um2, 298.62 x 149.85 um, frozen | the same | 028 |
+| SLVT share | at most 32% of cells | 3.8% of 66,621 routed cells over both levels | 6.3% | 028 |
+| hold buffers | | 1,449 top, 567 partition (`make hold-causes`) | 2,094, 1,365 | 028 |
+| unclamped nets out of domain B | 0 | 0 of 233 on the routed top, the 4 spare outputs included (`make check-unclamped`) | 0 of 229 | 028 |
+| power-cycle simulation, 50,000 cycles at most | link A bit for bit, no always-on flop unknown | passes on the routed netlists with the spare flops in, in 41,113 cycles (`make check-acceptance`) | the same | 028 |
+| static IR drop | 0.4% partition, 2.0% top | 0.15% VDD_B, 0.15% VSS in the partition; 0.87% VDD, 0.49% VDD_B, 0.63% VSS at the top, fed at the bumps | 0.21, 0.21; 0.84, 0.48, 0.63 | 028 |
+| coverage | 90% of lines and branches | 99.8% and 99.8% top, 99.8% and 99.7% partition, with no exclusion | the same | 028 |
+| mutants | 85% | 96.7% top (control draw 85%), 93.3% partition (control 100%) | 93.3%, 93.3% | 028 |
+| clock skew, both levels' registers together (`make check-skew-top`) | | 69.4 ps, 371.6 to 441.0 ps at SS; 51.8 ps at FF | 47.7 ps at SS, 33.1 at FF | 028 |
+| memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the RTL and the routed netlists (`make check-mbist`) | the same | 028 |
 
 ## Status
 
-**Release 1.2 is commit 5132733.** `make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout of it, with an empty build folder, built both levels and
-every hand-off view and ended **SIGNOFF PASS** under the release bars at
-both levels: `rmx_lane_b` (29 checks passed) and `oeta_rmx` (31), the lock,
-record, goals, the frozen ports, pins, pin order and outline against release
-1.0's routed top, and the partition's run at the top included. Every
-project check passed on its layouts (run 027). `signoff/pending` is empty.
-Its layouts are byte for byte those of run 026 (RTL, flow and constraints of
-commit 74f3dc6), whose figures the table and `runs/signoff.csv` give.
+**Release 1.3 is commit b4ce4f0.** `make signoff SIGNOFF_FLAGS=--record`
+on its layouts ended **SIGNOFF PASS** at both levels: `rmx_lane_b` (28
+checks passed) and `oeta_rmx` (30), the goals, the frozen ports, pins, pin
+order and outline against release 1.0's routed top, and the partition's run
+at the top included, and every project check passed (run 028). Its layouts are those
+of commit 096341a (run 028), whose figures the table and `runs/signoff.csv`
+give; later commits add records and documents only. `signoff/pending` is
+empty.
 
-Release 1.2 against 1.1 (run 026 gives every figure):
+Release 1.3 against 1.2 (run 028 gives every figure):
 
-* Each SRAM wrapper clocks its macro through a clock gate enabled by the
-  chip enable, so a macro sees a clock edge only when it reads or writes:
-  15.05 mW saved at the top and 14.78 mW in the partition, by the SRAM
-  views. The SRAM views state the same clock energy whether the macro is
-  enabled or not, so this saving is an estimate; a macro that draws little
-  on its clock while deselected would make it smaller on silicon. Without
-  it, the other means saved 6.2 mW, 8.2% of release 1.1's figure, short of
-  the 7.7 mW that the goals need.
-* 94 register gates in each lane and 20 in the top's own units, each open
-  whenever its registers load or any synchronous reset of them is asserted
-  (the memory test included), with `scan_en` as test enable: 3.54 mW at
-  the top and 2.50 mW in the partition, registers and tree together. Every
-  gated register matches the ungated RTL in every cycle of the bench's
-  twelve runs (`make check-lockstep`, on the RTL), and the configuration
-  reads back after each lane's memory test (`make check-config-reset`).
-* Scan chains stitched in narrow columns cut the hold buffers on scan paths
-  (run 025); lane A's placement by data flow was tried and not taken,
-  because the timing-driven placement already follows the data flow.
-* The flow keeps the top's 617 signal pins exactly where release 1.0's
-  routed top has them, repairs slew with `scan_en` and `test_mode` freed
-  from their case analysis, and repairs the partition's setup to 30 ps at
-  global route so that flat timing keeps its margin.
-* Cost: the tree is 32 ps longer and skew rose (35.6 ps at the top), and
-  the top has 2,094 hold buffers (1,272 in 1.0), which draw 0.02 mW.
+* Spare groups of 21 cells (inverters, buffers, NAND2, NOR2, AOI21, OAI21,
+  NAND3, NOR3, XOR2, AO22, a delay cell, two scan flops behind their own
+  clock gate, one tie cell) on a diamond lattice 52 by 26 um, with fill where
+  macros and edges break it and four groups within 30 um of the register
+  block, each lane's configuration window and memory test, the scheduler
+  and the output stage; a `pclk` group beside the APB unit. Every spare
+  input is tied low and every output open; each group's gate opens only in
+  reset and shift, so the spare flops clear at reset, shift in their
+  domain's chains and draw no clock power in function. `make
+  spare-tables` lists them for a fix; `doc/integration.rst` says how a
+  metal-only fix uses them.
+* Four spare outputs of `rmx_lane_b`, tied low inside and clamped at the
+  top, and four spare inputs, tied low at the top, reserved for a fix that
+  must cross domain B's edge.
+* The revision byte of ID drawn from kept tie-cell pairs beside the
+  register block, so that a metal change sets it. A trial on a copy of the
+  routed top set it to 0x02 and wired a spare crossing into a spare NAND2,
+  six nets rerouted in 4 s, and passed sign-off's frozen check with the base
+  layers kept, its routing and its DRC (`make metal-trial`).
+* The scan chains are stitched by clock gate, which took the hold buffers
+  from 2,094 to 1,449 at the top and from 1,365 to 567 in the partition:
+  most of 1.2's sat on scan hops between gates' branches, not on late gated
+  leaves or early SRAM clocks (`make hold-causes`).
+* Cost: 223.2 um2 of spares and 2.6 um2 of crossings, revision cells and
+  enables; power rose by 0.09 mW at the slice and 0.12 mW in the partition;
+  setup at the top fell from +85.7 to +53.6 ps, above its 20 ps goal, as the
+  top's cells on paths with more than 35 ps of slack were sized down to
+  recover area.
 
-**Release 1.1 is commit 9bd097b** (run 023): release 1.0's layouts with an
+**Release 1.2 is commit 5132733** (run 027): clock gates on every SRAM and
+on the register groups that load at most once a slot, a packet or an
+access, for 39.64 mW against 1.1's 75.68 mW. **Release 1.1 is commit 9bd097b** (run 023): release 1.0's layouts with an
 ECO that adds MEMORY FAILS. **Release 1.0 is commit 1565f4a** (run 019).
-Both were signed off under the release bars. Neither is built from this
+All three were signed off under the release bars. None is built from this
 checkout; each is rebuilt from its own commit, in a folder of its own:
 
     git worktree add ../oeta-rmx-1.0 1565f4a
@@ -93,8 +101,11 @@ checkout; each is rebuilt from its own commit, in a folder of its own:
     git worktree add ../oeta-rmx-1.1 9bd097b
     cd ../oeta-rmx-1.1 && make && make signoff SIGNOFF_FLAGS=--release
 
-At 1565f4a, `make` builds release 1.0's layouts and views under
-`build/flow/`. At 9bd097b, `make` builds 1.0's layouts and then the ECO of
+    git worktree add ../oeta-rmx-1.2 5132733
+    cd ../oeta-rmx-1.2 && make && make signoff SIGNOFF_FLAGS=--release
+
+At 1565f4a and 5132733, `make` builds release 1.0's or 1.2's layouts and
+views under `build/flow/`. At 9bd097b, `make` builds 1.0's layouts and then the ECO of
 both levels with release 1.1's views under `build/eco/` (`make eco` builds
 the ECO alone), and its `make signoff` signs off all four configurations.
 `make last-release` here exports 1565f4a with `git archive` into
@@ -103,12 +114,22 @@ check reads.
 
 Open items and known weaknesses:
 
-* Mutant survivors: in the partition the error gate's reset term (7), which
-  changes no output, and one address bit of the memory test (9); in the top
-  a read that clears counter 7 (9), the clamp on bit 19 of lane B's
-  configuration read data (13), lane A's refusal term when an access is issued (93),
-  bit 23 of counter 5 (94) and the reset value of lane A's write flag
-  (100). No port shows any of them in the bench; run 026 gives each reason.
+* Mutant survivors of run 028: in the partition the error gate's reset
+  term (7), which changes no output, and one address bit of the memory test
+  (9); in the top a read that clears counter 7 (10), lane A's refusal term
+  when an access is issued (93), bit 23 of counter 5 (94) and the reset
+  value of lane A's write flag (100). Each is one of release 1.2's, whose
+  reasons run 026 gives; none is in the spare crossings or revision cells.
+* No fix with a spare flop has been made or simulated: the metal-only trial
+  used a spare gate, a spare crossing and the revision byte. The recipe for
+  a flop (its load enable ORed into the gate's enable, D gated low by the
+  reset) rests on reasoning, and no replay of release 1.1's change on the
+  spares was made; its fit rests on the count of groups along each lane.
+* The spare check reads connections from the netlist alone, not from the
+  DEF's nets, and does not see dont_touch or each cell's supply.
+* The top's 697 hold buffers on input ports (449 in release 1.2) come from
+  pin registers that the tree clocks about 39 ps after the registers' mean,
+  from which the ports' hold budgets count; the tree was left as built.
 * The power saving rests on the SRAM views' clock energy, as above. The
   workload's average duty includes configuration; in the measurement
   window, with both links at line rate, the SRAM gates save about 13 mW a
