@@ -370,8 +370,15 @@ The frozen check kept base layers, ports, pins, pin order and outline
 against the routed top. Those lines are from the first trial, on the top
 with 48 groups; the trial on the final layouts (53 groups) moved the same
 pins, wired ``spare_top_12_nand2_0`` 18.7 um from the clamp, rerouted six
-nets in 3 s, and its sign-off checks ran again on it (their lines follow
-below once the run ends). Its layout is not released.
+nets in 3 s in a layout stage of about 15 s, and sign-off passed it again:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 246 s
+   PASS  routing      6 of 6 items passed, 908 s
+   PASS  drc          3 of 3 items passed, 1534 s
+
+Its layout is not released.
 
 Checks
 ------
@@ -410,3 +417,11 @@ Not run or open
   the count of groups along each lane.
 * The spare check reads connections from the netlist alone, not the DEF's
   nets, and does not see dont_touch or each cell's supply.
+* The spare check's committed bad inputs are the three above. A wrong scan
+  enable, a shared tie on ``spare_in``, a loaded clamp output, an enable
+  driven from ``rst_n``, a revision pair 1 um apart and an expected byte of
+  0x02 each failed it when tried by hand, but are not committed cases; a
+  spare input on a foreign net, a group missing a cell, a spare flop in
+  another clock's chain and a missing DEF were not tried.
+* ``make hold-causes`` was seen to fail on the placed top (no hold buffers)
+  and on a partition with its hold paths cut; neither is a committed case.
