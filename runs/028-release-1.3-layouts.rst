@@ -400,6 +400,13 @@ to their RTL with the spares in (the project's equivalence jobs, with
 ``scan_en`` held at 0 and registers free), and sign-off's equiv and rtl
 checks passed at both levels.
 
+Mutants: 96.7% at the top (control draw 85%) and 93.3% in the partition
+(control 100%). Every survivor is one of release 1.2's, whose reasons run 026
+gives: at the top 10 (1.2's 9, a read that clears counter 7), 93, 94 and
+100; in the partition 7 and 9. None lies in the revision cells, the spare
+crossings or the enable buffers. Coverage 99.8% of lines and 99.8% of
+branches at the top, 99.8% and 99.7% in the partition.
+
 Skew of both levels' registers together at SS (``make check-skew-top``) is
 69.4 ps, 371.6 to 441.0 ps (release 1.2: 47.7 ps, 312.4 to 360.1 ps): the
 top's registers arrive about 32 ps after the partition's, which the 111

@@ -56,3 +56,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 028,oeta_rmx,sign-off,+56.1,0,+10.4,0,0,6182,"top with 48 groups and its cells sized down above 35 ps: every check passed but record (figures moved); 39.66 mW; the spare check then failed on reach (32.0 um), so the fill was widened"
 028,rmx_lane_b,sign-off,+61.9,0,+8.1,0,0,4069,"fill to 27 um from cells and 29 um from places near them, 28 groups (096341a): SIGNOFF PASS with --record, 28 passed; 18.76 mW; ir 0.15%; mutants 93.3%"
 028,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"53 groups (096341a): SIGNOFF PASS with --record, 30 passed, frozen, levels and goals included; 39.73 mW; ir VDD 0.87%; mutants 96.7%"
+029,rmx_lane_b,sign-off,+61.9,0,+8.1,0,0,4069,"release 1.3: make signoff --release on a clean checkout of b4ce4f0: SIGNOFF PASS, 29 passed, lock, record and goals included; layout equal to run 028"
+029,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"the same run: SIGNOFF PASS, 31 passed, lock, record, frozen, levels and goals included; 39.73 mW; every project check passed"

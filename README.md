@@ -48,11 +48,13 @@ release 1.2's (run 026) beside them.
 
 ## Status
 
-**Release 1.3 is commit b4ce4f0.** `make signoff SIGNOFF_FLAGS=--record`
-on its layouts ended **SIGNOFF PASS** at both levels: `rmx_lane_b` (28
-checks passed) and `oeta_rmx` (30), the goals, the frozen ports, pins, pin
-order and outline against release 1.0's routed top, and the partition's run
-at the top included, and every project check passed (run 028). Its layouts are those
+**Release 1.3 is commit b4ce4f0.** `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of it, with an empty build folder, built both levels and
+every hand-off view and ended **SIGNOFF PASS** under the release bars at
+both levels: `rmx_lane_b` (29 checks passed) and `oeta_rmx` (31), the lock,
+record, goals, the frozen ports, pins, pin order and outline against release
+1.0's routed top, and the partition's run at the top included. Every
+project check passed on its layouts (run 029). Its layouts are byte for byte those
 of commit 096341a (run 028), whose figures the table and `runs/signoff.csv`
 give; later commits add records and documents only. `signoff/pending` is
 empty.
