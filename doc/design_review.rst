@@ -7,7 +7,9 @@ R1 to R4. Release 1.2's power plan was reviewed once more, before its RTL,
 against the requirements and the plan alone: findings 14 to 17 and cases R5
 to R16. Release 1.3's spare-cell plan had findings 18 to 22 before it was
 written out, and the written plan was reviewed once, before its RTL,
-against the requirements and the plan alone: cases R17 to R33. Each row gives the failing case, its severity, the fix, and the test
+against the requirements and the plan alone: cases R17 to R33. Release 1.4's
+metal-only change had findings 23 to 28 before the plan's section was
+written. Each row gives the failing case, its severity, the fix, and the test
 or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -454,3 +456,59 @@ or run that covers it. Bench runs are named by their plusargs.
      - minor
      - ``<group>_<kind>_<i>``; domain and clock come from connections.
      - spare check
+   * - 23
+     - The testbench builds header byte 1 with three random upper bits, so
+       half its packets carry the error indicator; with the drop the
+       workload sends about one packet a slot against one a slot received,
+       shows null slots and about 103 Gb/s, and directed runs lose packets
+       at random.
+     - serious
+     - The testbench patch clears bit 7 in every built packet with the same
+       random draw, and adds indicator packets on both links to the framing
+       run, the first packet after a reset and a PCR packet among them.
+     - patched testbench's workload (no null slot, 12.000 cycles a packet)
+       and ``+test=framing`` on the patched RTL and both ECO netlists
+   * - 24
+     - The STATUS select alone is true for every address ending in 0x0C, so
+       an OR there returns lane words 0x100C and 0x200C with bit 1 set and
+       OKAY, and loads bit 1 during reset; a clear without the top space
+       lets a write to 0x2008 clear the bit.
+     - serious
+     - The bit joins the read path inside the top-space, read and reset
+       terms; the clear is issue, write, top space, word 2 and data bit 2.
+     - equivalence of each ECO netlist with the patched RTL; bench reads of
+       both lanes' words at offset 0x0C and of STATUS with the bit set
+   * - 25
+     - The rerun checks compile the locked testbench and model and expect
+       ID 0x524D5801, so every check fails on the ECO's layouts for the
+       wrong reason.
+     - serious
+     - Testbench, model and expected revision are parameters of the checks:
+       the locked ones and 0x01 for release 1.3, the patched ones and 0x02
+       for the ECO.
+     - the project's checks on both builds in ``make signoff``
+   * - 26
+     - The pclk group beside the APB unit can lie within 30 um of the
+       register block, and a sticky flop taken from it would capture clk
+       terms with no synchronizer.
+     - serious
+     - The flop comes from a clk group.
+     - sign-off's crossing check on the ECO top; the spare check lists the
+       used flop's clock
+   * - 27
+     - No slack condition was set for the indicator's insertion point; the
+       spare gates and 30 um of wire cost about 60 ps at SS.
+     - moderate
+     - About 80 ps of base slack at the top and 95 ps in the partition,
+       else a registered indicator one stage later; the framing registers
+       have 414 ps or more.
+     - base and ECO slack at the points in the ECO's run record; sign-off
+       timing and flat timing of both ECO levels
+   * - 28
+     - A STATUS[1] defined by the lane's reset, which lags the registered
+       isolation by two cycles, lets a clear just after isolation succeed
+       while the lane is still in reset.
+     - moderate
+     - The bit is set and its clear refused by the registered isolation.
+     - bench case that clears the bit in the cycles around the end of
+       isolation

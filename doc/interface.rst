@@ -135,8 +135,11 @@ Input link
 A packet is the run of accepted beats from the first beat after the previous
 ``tlast`` (or after the lane leaves reset) up to and including the next beat
 with ``tlast``. A packet is well framed when it has exactly 12 beats, byte 0
-of its first beat is 0x47, ``tkeep`` is 0xFFFF on beats 0 to 10 and 0x0FFF on
-beat 11. ``tid`` is read on the first beat only. ``tkeep`` bytes that are 0
+of its first beat is 0x47, bit 7 of byte 1 (the transport error indicator,
+``tdata[15]`` of the first beat) is 0, ``tkeep`` is 0xFFFF on beats 0 to 10
+and 0x0FFF on beat 11. A packet with the indicator set is dropped exactly as
+one with a wrong sync byte is, and counted once under framing error, on both
+links. Release 1.3 and earlier forward such a packet. ``tid`` is read on the first beat only. ``tkeep`` bytes that are 0
 carry no data and are sent as 0.
 
 ``rx*_tready`` is 0 while the lane behind it is in reset, in memory test, or
@@ -246,7 +249,8 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x524D5801: [31:8] 0x524D58, [7:0] revision (0x01)
+     - 0x524D5802: [31:8] 0x524D58, [7:0] revision (0x02; 0x01 in release
+       1.3 and earlier)
    * - 0x0004
      - BUILD
      - RO
@@ -254,12 +258,14 @@ Register map
    * - 0x0008
      - CTRL
      - WO
-     - write 1 to [0] starts link A's memory test, to [1] link B's; reads 0
+     - write 1 to [0] starts link A's memory test, to [1] link B's, to [2]
+       clears STATUS[1]; bits act together; reads 0
    * - 0x000C
      - STATUS
      - RO
-     - [0] isolation (registered copy), [4] A test busy, [5] A test done,
-       [6] A test failed, [8] B test busy, [9] B test done, [10] B test failed
+     - [0] isolation (registered copy), [1] link B power lost, [4] A test
+       busy, [5] A test done, [6] A test failed, [8] B test busy, [9] B test
+       done, [10] B test failed; reset 0x00000003
    * - 0x0010 to 0x0028
      - counters A
      - RC
@@ -306,6 +312,31 @@ Counters are 32 bits, wrap, and are cleared by any write. A packet dropped by
 ingest counts once, under the first reason that applies in the order framing
 error, buffer full, unknown PID, unconfigured program. "Accepted" counts
 packets that join a queue; "sent" counts granted packets.
+
+Link B power lost
+-----------------
+
+STATUS[1] tells software that link B's lane has been held in reset by
+isolation since the bit was last cleared, so that link B's CAM and programs
+must be loaded again. It is defined by the registered isolation (STATUS[0]),
+not by the lane's reset, which follows it two cycles later.
+
+* The bit is set in every cycle in which the registered isolation is 1. The
+  registered isolation is 1 during ``rst_n``, so the bit reads 1 after reset.
+* A write with CTRL[2] set clears it in the cycle in which the write is
+  issued to the top registers, unless the registered isolation is 1 in that
+  cycle, when the bit stays 1. Such a write may carry CTRL[0] and CTRL[1],
+  which act as they do alone.
+* It is on ``clk`` in the always-on domain and is not changed by ``presetn``.
+  A short isolation pulse, which a poll of STATUS[0] can miss, still sets it.
+
+After domain B has been switched off and on, or whenever STATUS[1] reads 1,
+software reads STATUS[1], loads link B's CAM keys, CAM results and programs
+again, and then writes CTRL[2] = 1. An isolation that starts during the
+reload and ends before that write is cleared by it with the rest; software
+that must see such a pulse writes CTRL[2] = 1 first, reloads, and reads
+STATUS[1] again, reloading once more while it reads 1. Release 1.3 and
+earlier have no STATUS[1] and ignore CTRL[2].
 
 Memory test results
 -------------------
@@ -382,6 +413,8 @@ Requests that meet
        new value; for earlier ones either value may be used
    * - a counter write in the cycle of an event
      - the counter is cleared and the event is lost
+   * - a write of CTRL[2] issued while the registered isolation is 1
+     - STATUS[1] stays 1 (Link B power lost)
 
 Partition ``rmx_lane_b``
 ------------------------
@@ -473,7 +506,8 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
 Revision byte and spare crossings
 ---------------------------------
 
-The low byte of ID is the revision, which reads 0x01. Each bit is taken
+The low byte of ID is the revision, which reads 0x02 (0x01 in release 1.3
+and earlier). Each bit is taken
 from one of a pair of tie cells beside the register block
 (``u_regs.g_revision[i].u_high`` and ``.u_low``), so a later release can set
 the revision by a change in metal alone: the bit's load moves from one cell

@@ -1363,3 +1363,88 @@ partition, the SRAM gates hang two levels above their leaf, as at the top,
 since one level left the SRAMs about 8 ps behind the registers that write
 them (381 hold buffers at the tree, against 261). Run 028 gives the counts
 by cause before and after.
+
+Release 1.4: a metal-only functional change
+-------------------------------------------
+
+Release 1.4 changes the function of release 1.3's layouts in metal only. The
+base layers of both levels, their cells and their placement stay those of
+release 1.3 (commit b4ce4f0), and the change rewires spare cells and
+revision cells that release 1.3 placed. Its RTL is release 1.3's with a
+patch in ``eco/``, its layouts are release 1.3's routed databases with one
+ECO stage a level, and ports, pins, pin order, outline, clock tree, scan
+chains and modes are unchanged.
+
+Function
+~~~~~~~~
+
+* Transport error indicator. Ingest drops a packet whose first beat has
+  bit 7 of header byte 1 set (``rx_data[15]``) exactly as it drops one with
+  a wrong sync byte, and counts it once under framing error. The term joins
+  the first beat's sync check, so the drop, the counter and the freed slot
+  follow the existing path. ``rmx_lane`` is one module, so lane A at the top
+  and lane B in ``rmx_lane_b`` both change.
+* STATUS[1], link B power lost. A register in ``rmx_regs``, on ``clk`` and
+  always on, takes the registered isolation ORed with its own value, and a
+  write with CTRL[2] set clears it unless the registered isolation is 1 in
+  the issue cycle. Its clear is decoded like the memory test's start, from
+  the access issue, the write, the top register space, word 2 and write
+  data bit 2. Its read joins bit 1 of the top read data, inside the top
+  space, read and reset terms that load the read data register, so that
+  lane words at offset 0x0C read as before.
+* Revision 0x02: bits 0 and 1 move within their pairs.
+
+Interface, section Link B power lost, gives the register and the software
+sequence. No part of the change crosses domain B's edge, so the spare
+crossings stay unused.
+
+ECO
+~~~
+
+Each level's ECO stage reads release 1.3's routed database as ``make``
+builds it, finds the nets that the change joins in the netlist, and
+connects spare cells of the nearest groups of the right domain. It reroutes
+only the changed nets, every other wire held, and writes the netlist, DEF,
+GDS and views. No cell is added, removed, moved or resized. A term that
+synthesis merged away is rebuilt from spares.
+
+The indicator's term costs about 60 ps at SS in spare gates and up to
+30 um of wire, so its insertion point needs about 80 ps of slack at the top
+and 95 ps in the partition, whose paths read up to 15 ps slower in flat
+timing. Release 1.3's framing-error registers (``u_ingest.packet_bad`` and
+``u_ingest.error_1``) have 442.6 and 491.1 ps in lane A and 413.8 and
+450.5 ps in lane B at SS on sign-off's parasitics (run 028), so the term is
+combinational and the indicator needs no register of its own.
+
+The sticky bit is one spare flop from a ``clk`` group within 30 um of the
+register block, never the ``pclk`` group. Its group's gate enable becomes
+the OR of the domain reset, the registered isolation and the clear, and its
+D takes the set, clear and hold terms. Its scan connections and clock stay
+as built, so the chains and the scan description are unchanged. The other
+flop of the group shares the wider enable and still loads its tied-low D.
+
+A spare whose drive is too weak for its wire is helped by a spare buffer,
+and hold is fixed from spare delay cells and buffers. The top's ECO is timed
+with the partition's ECO views, and the partition's pins and abstract stay
+those of release 1.3.
+
+Checks and targets
+~~~~~~~~~~~~~~~~~~
+
+Both levels keep release 1.3's margins: setup slack at SS at least 20 ps
+and hold slack at FF at least 5 ps in every mode, at each level and flat,
+power at most 40.0 and 18.9 mW on the patched testbench's workload, and
+cell area at most release 1.3's (6,212.0 and 4,069.3 um2), since no cell is
+added. Sign-off has an ECO configuration for each level whose frozen start
+is release 1.3's routed DEF, keeping the base layers, ports, pins, pin order
+and outline.
+
+The testbench patch clears bit 7 of byte 1 in every packet it builds, with
+the same random draw, so that the workload and its activity stay as they
+are, and adds indicator packets on both links, STATUS[1] and CTRL[2] cases
+and ID 0x524D5802. The project's checks take the testbench, the model and
+the expected revision as parameters: release 1.3's layouts run with the
+locked ones and 0x01, the ECO's with the patched ones and 0x02. Each ECO
+netlist is proved equal to the patched RTL. A GDS comparison of each level
+with release 1.3, layer by layer, lists the layers that change and fails on
+any base layer.
