@@ -5,11 +5,23 @@ SPARE_CASES := $(CHECKS)/spares_cases
 SPARE_PARTITION_LEF ?= $(LANE)/views/rmx_lane_b.lef
 SPARE_REVISION ?= 0x01
 
+# a metal change's table of used spares and the layout it started from, per
+# level; empty for a base build
+SPARE_USED_LANE ?=
+SPARE_USED_TOP ?=
+SPARE_START_LANE ?=
+SPARE_START_TOP ?=
+spare_level = $(if $(filter oeta_rmx,$(1)),$(2),$(3))
+spare_used = $(call spare_level,$(1),$(SPARE_USED_TOP),$(SPARE_USED_LANE))
+spare_start = $(call spare_level,$(1),$(SPARE_START_TOP),$(SPARE_START_LANE))
+
 # one level's netlist and def: level, netlist, def
 spare_check = python3 checks/spares.py --level $(1) --netlist $(2) --def $(3) --revision $(SPARE_REVISION) \
-  $(if $(filter oeta_rmx,$(1)),--partition-lef $(SPARE_PARTITION_LEF))
+  $(if $(filter oeta_rmx,$(1)),--partition-lef $(SPARE_PARTITION_LEF)) \
+  $(if $(call spare_used,$(1)),--used $(call spare_used,$(1))) \
+  $(if $(and $(call spare_used,$(1)),$(call spare_start,$(1))),--start-def $(call spare_start,$(1)))
 
-.PHONY: check-spares check-spares-cases
+.PHONY: check-spares check-spares-cases check-spares-used-cases
 
 checks: check-spares
 check-cases: check-spares-cases
@@ -46,3 +58,16 @@ check-spares-cases:
 	@$(call spare_case,area_removed,unit scheduler)
 	@$(call spare_case,output_loaded,unloaded outputs)
 	@$(call spare_case,revision_folded,revision cells)
+
+# the ECO's routed top with the reset cut from the enable of its used spare
+# clock gate. The cut pin moves to the group's tie, so it stays driven and the
+# enable keeps its other terms
+check-spares-used-cases:
+	@test -n "$(SPARE_USED_TOP)" || { echo "FAIL  spare case used_enable_cut: SPARE_USED_TOP names no table of used spares"; exit 1; }
+	@mkdir -p $(SPARE_CASES)
+	python3 tests/cases/spares_used_enable_cut.py --netlist $(TOP)/final/final.v --used $(SPARE_USED_TOP) \
+	  --out-netlist $(SPARE_CASES)/used_enable_cut.v
+	cp $(TOP)/final/final.def $(SPARE_CASES)/used_enable_cut.def
+	@$(call spare_case,used_enable_cut,used gate enables)
+	@grep -q 'the reset is not in its fan-in' $(SPARE_CASES)/used_enable_cut.txt || \
+	  { echo "FAIL  spare case used_enable_cut: the reset was still found in the enable's fan-in"; exit 1; }

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Checks a level's spare groups, revision cells and spare crossings on its netlist and DEF."""
 import argparse
+import csv
 import fnmatch
 import glob
+import gzip
 import os
 import re
 import sys
-from collections import Counter
+from collections import Counter, deque
 
 import netlist
 
@@ -81,6 +83,13 @@ TIE_LOW = re.compile(r"^TIELO\w*_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 READ_DATA = re.compile(r"^u_regs\.read_data\[(\d+)\](\$\S*)?$")
 CHAIN_BUFFER = re.compile(r"^scan_out_\d+_buffer$")
+TIE_HIGH = re.compile(r"^TIEHI\w*_ASAP7_75t_(R|L|SL)$")
+FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+USED_COLUMNS = ["instance", "kind", "group", "role", "distance_um"]
+TABLE_KINDS = {"gate": "icg"}
+CONE_INPUTS = 18
+CONE_DEPTH = 64
+CONE_NETS = 20000
 
 
 class CheckError(Exception):
@@ -333,7 +342,7 @@ def group_positions(groups, layout):
     return positions
 
 
-def check_ties(groups, graph):
+def check_ties(groups, graph, used=frozenset()):
     problems = []
     for group, cells in sorted(groups.items()):
         tie = graph.instances.get(cells.get("tie"))
@@ -349,7 +358,7 @@ def check_ties(groups, graph):
         for member, name in cells.items():
             kind = MEMBERS[member][0]
             instance = graph.instances.get(name)
-            if instance is None or kind not in COMBINATIONAL_KINDS | {"flop"}:
+            if instance is None or kind not in COMBINATIONAL_KINDS | {"flop"} or name in used:
                 continue
             pins = ["D"] if kind == "flop" else [p for p, d in graph.directions[instance.cell].items() if d == "input"]
             for pin in pins:
@@ -358,18 +367,18 @@ def check_ties(groups, graph):
     return problems
 
 
-def check_outputs(groups, graph):
+def check_outputs(groups, graph, used=frozenset()):
     problems = []
     for group, cells in sorted(groups.items()):
         tie = graph.instances.get(cells.get("tie"))
         low = graph.net(tie, "L") if tie else None
-        for instance, pin in graph.loads.get(low, []) if low else []:
+        for instance, pin in graph.loads.get(low, []) if low and cells.get("tie") not in used else []:
             if instance is None or not instance.name.startswith(group + "_"):
                 problems.append(f"{low} loads {describe((instance, pin)) if instance else 'port ' + pin}")
         for member, name in sorted(cells.items()):
             kind = MEMBERS[member][0]
             instance = graph.instances.get(name)
-            if instance is None:
+            if instance is None or name in used:
                 continue
             if kind in COMBINATIONAL_KINDS:
                 net = graph.net(instance, "Y")
@@ -458,7 +467,7 @@ def check_clocks(groups, clocks, graph):
     return problems
 
 
-def check_enables(settings, groups, clocks, graph):
+def check_enables(settings, groups, clocks, graph, used=frozenset()):
     problems, sources = [], {}
     for clock, cell_name in settings["enables"].items():
         cell = graph.instances.get(cell_name)
@@ -483,7 +492,7 @@ def check_enables(settings, groups, clocks, graph):
     for group, cells in sorted(groups.items()):
         gate = graph.instances.get(cells.get("gate"))
         cell_name = settings["enables"].get(clocks[group])
-        if gate is None or cell_name is None:
+        if gate is None or cell_name is None or gate.name in used:
             continue
         source, inversions, _ = graph.trace_back(graph.net(gate, "ENA"), stop=(cell_name,))
         instance, pin = source
@@ -491,6 +500,445 @@ def check_enables(settings, groups, clocks, graph):
             problems.append(f"{gate.name}/ENA comes from {describe(source)} through {inversions} inversions, "
                             f"not from {cell_name}/Y")
     return problems, sources
+
+
+# used spares
+
+def read_used(path):
+    """Rows of the ECO's table of used spares, by instance."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing used-spare table {path}")
+    rows, duplicates = {}, []
+    with open(path, newline="") as handle:
+        lines = list(csv.reader(handle))
+    if not lines or lines[0] != USED_COLUMNS:
+        raise CheckError(f"{path}: header is not {','.join(USED_COLUMNS)}")
+    for number, fields in enumerate(lines[1:], start=2):
+        if not fields:
+            continue
+        if len(fields) != len(USED_COLUMNS):
+            raise CheckError(f"{path} line {number}: {len(fields)} fields, not {len(USED_COLUMNS)}")
+        row = dict(zip(USED_COLUMNS, (field.strip() for field in fields)))
+        if not row["instance"] or not row["kind"] or not row["group"]:
+            raise CheckError(f"{path} line {number}: empty instance, kind or group")
+        row["distance_um"] = float(row["distance_um"])
+        if row["instance"] in rows:
+            duplicates.append(row["instance"])
+        rows[row["instance"]] = row
+    return rows, duplicates
+
+
+def spare_members(groups):
+    return {name: (group, member) for group, cells in groups.items() for member, name in cells.items()}
+
+
+def table_kind(member):
+    kind = MEMBERS[member][0]
+    return TABLE_KINDS.get(kind, kind)
+
+
+def check_used_cells(used, duplicates, groups, graph, layout, start):
+    members = spare_members(groups)
+    problems = [f"{name} listed twice" for name in duplicates]
+    for name, row in sorted(used.items()):
+        if name not in members:
+            problems.append(f"{name} is not a spare cell of {graph.module.name}")
+            continue
+        group, member = members[name]
+        if row["group"] != group:
+            problems.append(f"{name} is listed in group {row['group']}, not {group}")
+        if row["kind"] != table_kind(member):
+            problems.append(f"{name} is listed as {row['kind']}, not {table_kind(member)}")
+        if name not in graph.instances:
+            problems.append(f"{name} not in the netlist")
+        component = layout.components.get(name)
+        if component is None or component[1] == "UNPLACED":
+            problems.append(f"{name} not placed in the DEF")
+            continue
+        if start is None:
+            continue
+        before = start.components.get(name)
+        if before is None:
+            problems.append(f"{name} not in the start DEF")
+        elif before[0] != component[0] or abs(before[2] - component[2]) > 1e-6 \
+                or abs(before[3] - component[3]) > 1e-6 or before[4] != component[4]:
+            problems.append(f"{name} is {component[0]} at {component[2]:.3f} {component[3]:.3f} {component[4]}, "
+                            f"started as {before[0]} at {before[2]:.3f} {before[3]:.3f} {before[4]}")
+    return problems
+
+
+def check_used_pins(used, groups, graph):
+    members = spare_members(groups)
+    problems = []
+    for name in sorted(used):
+        instance = graph.instances.get(name)
+        if instance is None or name not in members:
+            continue
+        directions = graph.directions[instance.cell]
+        for pin in sorted(p for p, d in directions.items() if d == "input"):
+            bits = instance.pins.get(pin)
+            if not bits:
+                problems.append(f"{name}/{pin} is open")
+            elif bits[0].startswith("1'b"):
+                problems.append(f"{name}/{pin} is on the constant {bits[0]}, not on a cell")
+            else:
+                sources = graph.drivers.get(graph.nets.find(bits[0]), [])
+                if len(sources) != 1:
+                    problems.append(f"{name}/{pin} is on {graph.nets.find(bits[0])} with {len(sources)} drivers")
+        kind = MEMBERS[members[name][1]][0]
+        for pin in (p for p, d in directions.items() if d == "output"):
+            net = graph.net(instance, pin)
+            if net is None:
+                problems.append(f"{name}/{pin} is open")
+            elif len(graph.drivers.get(net, [])) != 1:
+                problems.append(f"{name}/{pin} shares {net} with {len(graph.drivers.get(net, [])) - 1} other drivers")
+            elif kind != "flop" and not graph.loads.get(net):
+                problems.append(f"{name}/{pin} drives {net}, which loads nothing")
+    return problems
+
+
+def chain_and_loads(graph, net, depth=0):
+    """Scan successors (flop SI or scan-out port) and other loads of a flop output, through buffers."""
+    following, others = [], []
+    if net is None or depth > 32:
+        return following, others
+    for instance, pin in graph.loads.get(net, []):
+        if instance is None:
+            (following if pin.startswith("scan_out") else others).append(f"port {pin}")
+        elif REGISTER.match(instance.cell) and pin == "SI":
+            following.append(f"{instance.name}/SI")
+        elif (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)) and pin == "A":
+            more, rest = chain_and_loads(graph, graph.net(instance, "Y"), depth + 1)
+            following += more
+            others += rest
+        else:
+            others.append(describe((instance, pin)))
+    return following, others
+
+
+def check_used_flops(used, groups, graph):
+    problems, lines = [], []
+    for group, cells in sorted(groups.items(), key=lambda item: group_number(item[0])):
+        for member in ("flop_0", "flop_1"):
+            name = cells.get(member)
+            flop = graph.instances.get(name)
+            if name not in used or flop is None:
+                continue
+            if cells.get("gate") not in used:
+                problems.append(f"{name} is used behind {cells.get('gate')}, which is not, so it loads only at reset")
+            source, _, _ = graph.trace_back(graph.net(flop, "SI"))
+            instance, pin = source
+            from_flop = isinstance(instance, netlist.Instance) and REGISTER.match(instance.cell) and pin in ("Q", "QN")
+            from_chain = from_flop or (instance == "port" and pin.startswith("scan_in"))
+            if not from_chain:
+                problems.append(f"{name}/SI comes from {describe(source)}, not from a scan flop or scan input")
+            following, others = chain_and_loads(graph, graph.net(flop, "QN"))
+            if not following:
+                problems.append(f"{name}/QN reaches no scan input or scan output")
+            if not others:
+                problems.append(f"{name}/QN loads only the chain")
+            lines.append(f"{name} shifts from {describe(source)} into {', '.join(following) or 'nothing'}")
+    return problems, lines
+
+
+class Functions:
+    """Output functions of the kit's cells, read from its slow libraries when first needed."""
+
+    def __init__(self):
+        self.text = {}
+        self.flavors = set()
+        self.compiled = {}
+
+    def load(self, flavor):
+        folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+        paths = sorted(glob.glob(os.path.join(folder, f"asap7sc7p5t_*_{flavor}VT_SS_nldm_*.lib*")))
+        if not paths:
+            raise CheckError(f"no {flavor}VT libraries under {folder}")
+        for path in paths:
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as handle:
+                library = handle.read()
+            starts = list(re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", library))
+            for index, cell in enumerate(starts):
+                body = library[cell.end():starts[index + 1].start() if index + 1 < len(starts) else len(library)]
+                pins = list(re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)", body))
+                for number, pin in enumerate(pins):
+                    chunk = body[pin.end():pins[number + 1].start() if number + 1 < len(pins) else len(body)]
+                    function = re.search(r"\bfunction\s*:\s*\"([^\"]+)\"", chunk)
+                    if re.search(r"\bdirection\s*:\s*output", chunk) and function:
+                        self.text[(cell.group(1), pin.group(1))] = function.group(1)
+        self.flavors.add(flavor)
+
+    def get(self, cell, pin):
+        key = (cell, pin)
+        if key not in self.compiled:
+            flavor = FLAVOR.search(cell)
+            if flavor is None:
+                raise CheckError(f"no library flavor for {cell}")
+            if flavor.group(1) not in self.flavors:
+                self.load(flavor.group(1))
+            text = self.text.get(key)
+            if text is None or not re.fullmatch(r"[\w\s()!*+^&|]+", text) or re.search(r"(?<![\w])\d", text):
+                raise CheckError(f"no usable function for {cell}/{pin} in the kit's libraries")
+            expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+            expression = re.sub(r"[A-Za-z_]\w*", lambda found: f"v[{found.group(0)!r}]", expression)
+            self.compiled[key] = compile(expression.strip(), f"{cell}/{pin}", "eval")
+        return self.compiled[key]
+
+
+def reset_values(settings, graph, clock):
+    """Nets that carry a clock domain's reset, with their value while it is asserted."""
+    values = {}
+    cell = graph.instances.get(settings["enables"][clock])
+    if cell is None:
+        return values
+    for net, inversions in graph.forward(graph.net(cell, "Y")).items() if graph.net(cell, "Y") else []:
+        values[net] = 1 - inversions % 2
+    (instance, pin), _, _ = graph.trace_back(graph.net(cell, "A"))
+    reset = settings["resets"][clock]
+    if isinstance(reset, str):
+        if instance == "port" and pin == reset:
+            start = graph.port_net(pin)
+            for net, steps in graph.forward(start).items():
+                values.setdefault(net, 1 - steps % 2)
+    elif isinstance(instance, netlist.Instance) and reset[1].match(instance.name):
+        start = graph.net(instance, pin)
+        asserted = 0 if pin == "QN" else 1
+        for net, steps in graph.forward(start).items() if start else []:
+            values.setdefault(net, asserted ^ steps % 2)
+    return values
+
+
+class Cone:
+    """The logic in front of a net, cut at registers, ports, macros and the reset."""
+
+    def __init__(self, graph, functions, root, resets):
+        self.graph = graph
+        self.functions = functions
+        self.root = root
+        self.resets = resets
+        self.levels = {root: 0}
+        self.parents = {}
+        self.complete = True
+        queue = deque([root])
+        while queue:
+            net = queue.popleft()
+            node = self.node(net)
+            if node[0] != "cell":
+                continue
+            if self.levels[net] >= CONE_DEPTH or len(self.levels) > CONE_NETS:
+                self.complete = False
+                continue
+            for pin, source in self.inputs(node[1]):
+                if source[0] == "net" and source[1] not in self.levels:
+                    self.levels[source[1]] = self.levels[net] + 1
+                    self.parents[source[1]] = (net, node[1], pin)
+                    queue.append(source[1])
+
+    def node(self, net):
+        if net in self.resets:
+            return ("reset", self.resets[net])
+        sources = self.graph.drivers.get(net, [])
+        if len(sources) != 1 or sources[0][0] is None:
+            return ("free",)
+        instance, pin = sources[0]
+        if TIE_LOW.match(instance.cell):
+            return ("constant", 0)
+        if TIE_HIGH.match(instance.cell):
+            return ("constant", 1)
+        if SEQUENTIAL.match(instance.cell) or self.graph.classes.get(instance.cell) != "CORE":
+            return ("free",)
+        return ("cell", instance, pin)
+
+    def inputs(self, instance):
+        found = []
+        for pin, direction in sorted(self.graph.directions[instance.cell].items()):
+            if direction != "input":
+                continue
+            bits = instance.pins.get(pin)
+            if not bits:
+                found.append((pin, ("open", f"{instance.name}/{pin}")))
+            elif bits[0].startswith("1'b"):
+                found.append((pin, ("constant", int(bits[0][-1] == "1"))))
+            else:
+                found.append((pin, ("net", self.graph.nets.find(bits[0]))))
+        return found
+
+    def resets_reached(self):
+        return sorted((self.levels[net], net) for net in self.levels if net in self.resets)
+
+    def evaluate(self, depth):
+        """The root's function with the reset asserted, cells up to depth expanded, and every other input free.
+        Returns the value, the mask, the free inputs, and whether any cell was left unexpanded."""
+        free, cut = [], [False]
+
+        def leaf(key):
+            if key not in free:
+                free.append(key)
+            return ("free", free.index(key))
+
+        plan, visiting = {}, set()
+
+        def walk(net):
+            if net in plan:
+                return
+            node = self.node(net)
+            if node[0] == "cell" and self.levels.get(net, depth) >= depth:
+                cut[0] = True
+                plan[net] = leaf(net)
+                return
+            if node[0] != "cell":
+                plan[net] = ("value", node[1]) if node[0] in ("reset", "constant") else leaf(net)
+                return
+            if net in visiting:
+                raise CheckError(f"combinational loop through {net}")
+            visiting.add(net)
+            pins = []
+            for pin, source in self.inputs(node[1]):
+                if source[0] == "net":
+                    walk(source[1])
+                    pins.append((pin, source[1]))
+                elif source[0] == "constant":
+                    pins.append((pin, ("value", source[1])))
+                else:
+                    pins.append((pin, leaf(source[1])))
+            visiting.discard(net)
+            plan[net] = ("cell", node[1], node[2], pins)
+
+        walk(self.root)
+        if len(free) > CONE_INPUTS:
+            return None, None, free, cut[0]
+        width = 1 << len(free)
+        mask = (1 << width) - 1
+        tables = []
+        for index in range(len(free)):
+            table = 0
+            for row in range(width):
+                if (row >> index) & 1:
+                    table |= 1 << row
+            tables.append(table)
+        values = {}
+
+        def value(item):
+            if isinstance(item, tuple):
+                if item[0] == "free":
+                    return tables[item[1]]
+                return mask if item[1] else 0
+            if item not in values:
+                entry = plan[item]
+                if entry[0] != "cell":
+                    values[item] = value(entry)
+                else:
+                    _, instance, pin, pins = entry
+                    code = self.functions.get(instance.cell, pin)
+                    values[item] = eval(code, {}, {"v": {name: value(source) for name, source in pins}}) & mask
+            return values[item]
+
+        return value(self.root), mask, free, cut[0]
+
+    def forced(self):
+        """Walks the shortest path from the reset to the root, each cell with its other inputs free."""
+        reached = self.resets_reached()
+        net = reached[0][1]
+        level = self.resets[net]
+        steps = [net]
+        while net != self.root:
+            parent, instance, pin = self.parents[net]
+            others = self.inputs(instance)
+            free = [name for name, source in others if source != ("net", net)]
+            width = 1 << len(free)
+            mask = (1 << width) - 1
+            inputs = {}
+            for name, source in others:
+                if name in free:
+                    index = free.index(name)
+                    inputs[name] = sum(1 << row for row in range(width) if (row >> index) & 1)
+                else:
+                    inputs[name] = mask if level else 0
+            output = eval(self.functions.get(instance.cell, self.node(parent)[2]), {}, {"v": inputs}) & mask
+            steps.append(f"{instance.name}/{pin}")
+            if output not in (0, mask):
+                return None, " > ".join(steps) + " (not forced there)"
+            level = int(output == mask)
+            net = parent
+        return level, " > ".join(steps)
+
+
+def check_used_gates(settings, used, groups, clocks, graph):
+    problems, lines, count = [], [], 0
+    functions = Functions()
+    for group, cells in sorted(groups.items(), key=lambda item: group_number(item[0])):
+        gate = graph.instances.get(cells.get("gate"))
+        if gate is None or gate.name not in used:
+            continue
+        count += 1
+        resets = reset_values(settings, graph, clocks[group])
+        enable = graph.net(gate, "ENA")
+        unused = [cells[m] for m in ("flop_0", "flop_1") if cells.get(m) and cells[m] not in used]
+        behind = f"; gates the unused {', '.join(unused)}" if unused else ""
+        if not resets:
+            problems.append(f"{gate.name}: no reset net found from {settings['enables'][clocks[group]]}")
+            continue
+        if enable is None:
+            problems.append(f"{gate.name}/ENA is open")
+            continue
+        cone = Cone(graph, functions, enable, resets)
+        reached = cone.resets_reached()
+        if not reached:
+            extent = f"{len(cone.levels)} nets" + ("" if cone.complete else ", cut at the search limit")
+            problems.append(f"{gate.name}/ENA: the reset is not in its fan-in ({extent})")
+            continue
+        _, instance, pin = cone.parents.get(reached[0][1], (None, None, None))
+        entry = f"{instance.name}/{pin}" if instance else "its pin"
+        proof, example = None, None
+        for depth in range(1, CONE_DEPTH + 1):
+            value, mask, free, cut = cone.evaluate(depth)
+            if value is None:
+                break
+            if value == mask:
+                proof = f"evaluated over {len(free)} inputs, {depth} cells deep"
+                break
+            row = next(r for r in range(mask.bit_length()) if not (value >> r) & 1)
+            values = [f"{net}={(row >> i) & 1}" for i, net in enumerate(free)]
+            shown = ", ".join(values[:8]) + (f" and {len(values) - 8} more" if len(values) > 8 else "")
+            example = (f" when {shown}" if values else "", depth, cut)
+            if not cut:
+                break
+        if proof:
+            lines.append(f"{gate.name}/ENA is 1 whenever the reset is ({proof}), reset at {entry}{behind}")
+            continue
+        if example and not example[2]:
+            problems.append(f"{gate.name}/ENA is 0 with the reset asserted{example[0]}, over its whole cone "
+                            "to registers and ports")
+            continue
+
+        # too wide to evaluate: the reset must force the enable along one path
+        level, path = cone.forced()
+        if level == 1:
+            lines.append(f"{gate.name}/ENA is forced to 1 by the reset along {path}, shown structurally because "
+                         f"its cone has more than {CONE_INPUTS} inputs{behind}")
+            continue
+        cut_text = f", cut {example[1]} cells deep it is 0{example[0]}" if example else ""
+        along = f"the reset forces it to 0 along {path}" if level == 0 else f"the reset does not force it along {path}"
+        problems.append(f"{gate.name}/ENA is not shown to be 1 whenever the reset is: its cone has more than "
+                        f"{CONE_INPUTS} inputs{cut_text}, and {along}")
+    return problems, lines, count
+
+
+def plural(count, noun):
+    return f"{count} {noun}{'' if count == 1 else 's'}"
+
+
+def used_listing(used, groups):
+    members = spare_members(groups)
+    order = {kind: index for index, (kind, _, _) in enumerate(GROUP_CELLS)}
+    rows = []
+    for name, row in used.items():
+        group, member = members.get(name, (row["group"], None))
+        kind = MEMBERS[member][0] if member else row["kind"]
+        number = group_number(group) if re.search(r"_\d+$", group) else -1
+        rows.append((number, group, order.get(kind, len(order)), name, row))
+    return [(group, row["kind"], name, row["role"]) for _, group, _, name, row in sorted(rows)]
 
 
 # units and reach
@@ -686,9 +1134,11 @@ def check_crossings_top(graph):
 
 def run(args):
     settings = LEVELS[args.level]
-    for path in [args.netlist, args.def_file] + ([args.partition_lef] if args.partition_lef else []):
+    for path in [args.netlist, args.def_file] + ([args.partition_lef] if args.partition_lef else []) \
+            + ([args.start_def] if args.start_def else []):
         if not os.path.isfile(path):
             raise CheckError(f"missing input {path}")
+    used, duplicates = read_used(args.used) if args.used else ({}, [])
     lefs = kit_lefs()
     if args.level == "oeta_rmx":
         if not args.partition_lef:
@@ -710,10 +1160,18 @@ def run(args):
     if unknown_masters:
         raise CheckError(f"cells without a LEF in the DEF: {', '.join(unknown_masters[:5])}")
 
+    start = None
+    if args.start_def:
+        start = Layout(args.start_def)
+        if start.design != args.level:
+            raise CheckError(f"{args.start_def} is a layout of {start.design}, not {args.level}")
+
     groups, unknown, clocks = find_groups(settings, graph, layout)
     if not groups:
         raise CheckError("no spare group in the netlist or the DEF")
     results = []
+    exempt = frozenset(used)
+    aside = f", the {len(used)} used spares aside" if args.used else ""
 
     # groups and their cells
     cell_problems = check_cells(groups, unknown, graph, layout)
@@ -761,17 +1219,41 @@ def run(args):
         unit_lines.append((unit, x, y, near))
 
     # connections
-    results.append(("tied inputs", None, "every combinational input and flop D on its group's tie net alone",
-                    check_ties(groups, graph)))
-    results.append(("unloaded outputs", None, "combinational outputs open, tie nets on their own group alone, flop outputs only on scan inputs",
-                    check_outputs(groups, graph)))
+    results.append(("tied inputs", None, "every combinational input and flop D on its group's tie net alone" + aside,
+                    check_ties(groups, graph, exempt)))
+    results.append(("unloaded outputs", None, "combinational outputs open, tie nets on their own group alone, flop outputs only on scan inputs"
+                    + aside, check_outputs(groups, graph, exempt)))
     results.append(("scan enables", None, "every spare gate and flop SE on the scan_en tree",
                     check_scan_enable(groups, graph)))
     results.append(("clocks", None, "every spare flop on its gate and in a chain of its clock, every gate on its clock port",
                     check_clocks(groups, clocks, graph)))
-    enable_problems, enable_sources = check_enables(settings, groups, clocks, graph)
-    results.append(("gate enables", None, "every gate enabled by its domain's reset; " + "; ".join(
-        enable_sources[c] for c in sorted(enable_sources)), enable_problems))
+    enable_problems, enable_sources = check_enables(settings, groups, clocks, graph, exempt)
+    results.append(("gate enables", None, f"every {'unused ' if args.used else ''}gate enabled by its domain's reset; "
+                    + "; ".join(enable_sources[c] for c in sorted(enable_sources)), enable_problems))
+
+    # used spares
+    if args.used:
+        members = spare_members(groups)
+        touched = {members[name][0] for name in used if name in members}
+        placed = f", each where {args.start_def} placed it" if start else ", each placed"
+        results.append(("used spares", None, f"{len(used)} listed in {args.used}, in {plural(len(touched), 'group')}"
+                        f"{placed}", check_used_cells(used, duplicates, groups, graph, layout, start)))
+        results.append(("used connections", None, "every input of a used spare driven by one cell or port, "
+                        "every used gate's output loaded", check_used_pins(used, groups, graph)))
+
+        flop_problems, flop_lines = check_used_flops(used, groups, graph)
+        figure = "no used flop"
+        if flop_lines:
+            figure = "; ".join([f"{plural(len(flop_lines), 'used flop')}, each behind its group's used gate, "
+                                "SI from the chain, QN on to the chain and to a load of its own"] + flop_lines)
+        results.append(("used flops", None, figure, flop_problems))
+
+        gate_problems, gate_lines, gate_count = check_used_gates(settings, used, groups, clocks, graph)
+        figure = "no used clock gate"
+        if gate_count:
+            figure = "; ".join([f"{plural(gate_count, 'used clock gate')}, each enabled whenever its domain's "
+                                "reset is asserted"] + gate_lines)
+        results.append(("used gate enables", None, figure, gate_problems))
 
     # revision and crossings
     value = None
@@ -798,11 +1280,23 @@ def run(args):
             width, height = sizes.get(master, (0.0, 0.0))
             area += width * height
     cells_total = sum(counts.values())
+    members = spare_members(groups)
+    used_kinds = Counter(MEMBERS[members[n][1]][0] for n in used if n in members)
+    used_groups = {members[n][0] for n in used if n in members}
+    extra = (lambda used_count, total: f"{used_count:>8}{total - used_count:>8}") if args.used else (lambda *_: "")
     print(f"spares {args.level}: {len(groups)} groups, {cells_total} cells, {area:.1f} um2")
-    print("spares " + f"{'kind':<7}{'master':<22}" + "".join(f"{domain + ' ' + c:>16}" for c in columns))
+    print("spares " + f"{'kind':<7}{'master':<22}" + "".join(f"{domain + ' ' + c:>16}" for c in columns)
+          + (f"{'used':>8}{'left':>8}" if args.used else ""))
     for kind, master, _ in GROUP_CELLS:
-        print("spares " + f"{kind:<7}{master + RVT:<22}" + "".join(f"{counts[(kind, c)]:>16}" for c in columns))
-    print("spares " + f"{'groups':<29}" + "".join(f"{by_clock[c]:>16}" for c in columns))
+        print("spares " + f"{kind:<7}{master + RVT:<22}" + "".join(f"{counts[(kind, c)]:>16}" for c in columns)
+              + extra(used_kinds[kind], sum(counts[(kind, c)] for c in columns)))
+    print("spares " + f"{'groups':<29}" + "".join(f"{by_clock[c]:>16}" for c in columns)
+          + extra(len(used_groups), len(groups)))
+    if args.used:
+        for group, kind, name, role in used_listing(used, groups):
+            print(f"spares used {group:<16} {kind:<6} {name:<26} {role}")
+        print(f"spares used {sum(used_kinds.values())} of {cells_total} cells in {len(used_groups)} of {len(groups)} "
+              f"groups, {cells_total - sum(used_kinds.values())} left")
     for unit, x, y, near in unit_lines:
         print(f"spares unit {unit:<14} {x:7.1f} {y:7.1f}  {len(near)} groups")
     if value is not None:
@@ -830,13 +1324,19 @@ def parse_arguments(argv=None):
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--partition-lef", help="abstract of rmx_lane_b, needed at the top")
     parser.add_argument("--revision", type=lambda text: int(text, 0), default=0x01)
-    return parser.parse_args(argv)
+    parser.add_argument("--used", help="table of the spares that a metal change used")
+    parser.add_argument("--start-def", help="layout that the change started from, for the used spares' places")
+    arguments = parser.parse_args(argv)
+    if arguments.start_def and not arguments.used:
+        parser.error("--start-def needs --used")
+    return arguments
 
 
 def main():
     try:
         return run(parse_arguments())
-    except (CheckError, netlist.NetlistError, OSError, ValueError, KeyError, IndexError, AttributeError) as error:
+    except (CheckError, netlist.NetlistError, csv.Error, OSError, ValueError, KeyError, IndexError,
+            AttributeError) as error:
         print(f"spares FAIL  the check could not run: {error}")
         print("spares 0 passed, 1 failed")
         return 2
