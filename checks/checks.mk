@@ -25,11 +25,19 @@ GATE_LANE ?= $(LANE)/synth/synth.v
 SKEW_LANE_DB ?= $(LANE)/cts/6_cts.odb
 SKEW_TOP_DB ?= $(TOP)/cts/6_cts.odb
 
-# sources of the simulations
-SRAM_MODELS := sim/models/fakeram7_64x21.sv sim/models/fakeram7_128x64.sv sim/models/fakeram_256x64.sv \
-  sim/models/fakeram_256x128.sv
-CHECK_RTL := rtl/rmx_pkg.sv $(SRAM_MODELS) $(filter-out rtl/rmx_pkg.sv,$(RTL_FILES))
-BENCH_FILES := tb/rmx_model.sv tb/oeta_rmx_tb.sv
+# sources of the simulations, all taken from the tree under CHECK_SOURCE
+# (rtl, tb, tests and sim/models), and the revision byte at the end of ID.
+# An ECO passes its patched copy and its own revision
+CHECK_SOURCE ?= .
+CHECK_REVISION ?= 0x01
+source_files = $(patsubst ./%,%,$(addprefix $(CHECK_SOURCE)/,$(1)))
+SRAM_MODELS := $(call source_files,sim/models/fakeram7_64x21.sv sim/models/fakeram7_128x64.sv \
+  sim/models/fakeram_256x64.sv sim/models/fakeram_256x128.sv)
+CHECK_PACKAGE := $(call source_files,rtl/rmx_pkg.sv)
+CHECK_RTL := $(CHECK_PACKAGE) $(SRAM_MODELS) $(filter-out $(CHECK_PACKAGE),$(call source_files,$(RTL_FILES)))
+BENCH_FILES := $(call source_files,tb/rmx_model.sv tb/oeta_rmx_tb.sv)
+CHECK_TESTS := $(call source_files,tests)
+REVISION_PACKAGE := $(CHECK_TESTS)/rmx_revision_pkg.sv
 KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 GATE_MODELS := $(foreach model,$(KIT_MODELS),$(CHECKS)/cells/$(basename $(notdir $(model)))_R.v \
   $(CHECKS)/cells/$(basename $(notdir $(model)))_L.v $(CHECKS)/cells/$(basename $(notdir $(model)))_SL.v) \
@@ -85,7 +93,7 @@ check-utilization:
 
 # decision to first beat, under the testbench's workload
 check-latency:
-	$(call check_simulation,$(CHECKS)/latency,$(CHECK_RTL) $(BENCH_FILES) tests/rmx_latency_tb.sv,$(LATENCY_TOP),$(KIT_MODELS),,+test=workload,decision slot cycle$(comma)latency$(comma)packet kinds,simulate)
+	$(call check_simulation,$(CHECKS)/latency,$(CHECK_RTL) $(BENCH_FILES) $(CHECK_TESTS)/rmx_latency_tb.sv,$(LATENCY_TOP),$(KIT_MODELS),,+test=workload,decision slot cycle$(comma)latency$(comma)packet kinds,simulate)
 
 # throughput of the testbench's workload run
 check-throughput:
@@ -96,33 +104,35 @@ check-throughput:
 check-four-state: check-four-state-rtl check-four-state-gates
 
 check-four-state-rtl:
-	$(call check_simulation,$(CHECKS)/four_state_rtl,$(CHECK_RTL) tests/rmx_reset_tb.sv,rmx_reset_tb,$(KIT_MODELS),,,control outputs known$(comma)traffic after reset,simulate)
+	$(call check_simulation,$(CHECKS)/four_state_rtl,$(CHECK_RTL) $(CHECK_TESTS)/rmx_reset_tb.sv,rmx_reset_tb,$(KIT_MODELS),,,control outputs known$(comma)traffic after reset,simulate)
 
 check-four-state-gates: $(GATE_MODELS)
-	$(call check_simulation,$(CHECKS)/four_state_gates,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) tests/rmx_reset_tb.sv,rmx_reset_tb,$(GATE_MODELS),,,control outputs known$(comma)traffic after reset,simulate_gates)
+	$(call check_simulation,$(CHECKS)/four_state_gates,$(CHECK_PACKAGE) $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(CHECK_TESTS)/rmx_reset_tb.sv,rmx_reset_tb,$(GATE_MODELS),,,control outputs known$(comma)traffic after reset,simulate_gates)
 
 # domain b off and on in mid-traffic, on the rtl and on netlists: 26 times
 # in the testbench's isolation test, and once in its workload with every
 # program of both links active, two of link a's programs restamped with a
 # drift of each sign and link b configured again after power returns; the rtl
-# runs walk the registers that the top's synthesized flops are named after
+# runs walk the registers that the top's synthesized flops are named after.
+# The workload run also reads ID while domain b is off, since the testbench's
+# own test leaves the registers alone then
 ACCEPTANCE_RESULTS := cycles,power cycles,power off reaches the clamps,power sequence,reference model,outputs known,always-on flops settle,always-on flops known,link b after power returns
-ACCEPTANCE_DRIFT := positive drift restamps,negative drift restamps
+ACCEPTANCE_WORKLOAD_RESULTS := $(ACCEPTANCE_RESULTS),positive drift restamps,negative drift restamps,ID
 ACCEPTANCE_ISOLATE := +test=isolate
-ACCEPTANCE_WORKLOAD := +test=workload +power_after=100 +power_cycles=900 +drift +configure_b
+ACCEPTANCE_WORKLOAD := +test=workload +power_after=100 +power_cycles=900 +drift +configure_b +revision=$(CHECK_REVISION)
 
 check-acceptance: check-acceptance-rtl check-acceptance-gates check-acceptance-routed
 
 check-acceptance-rtl:
-	python3 checks/power_hooks.py --partition rtl/rmx_lane_b.sv --flops $(TOP)/synth/synth.v --rtl \
+	python3 checks/power_hooks.py --partition $(call source_files,rtl/rmx_lane_b.sv) --flops $(TOP)/synth/synth.v --rtl \
 	  --out $(CHECKS)/acceptance_rtl/rmx_power_hooks.svh
-	$(call check_simulation,$(CHECKS)/acceptance_rtl/isolate,$(CHECK_RTL) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate)
-	$(call check_simulation,$(CHECKS)/acceptance_rtl/workload,$(CHECK_RTL) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_RESULTS)$(comma)$(ACCEPTANCE_DRIFT),simulate)
+	$(call check_simulation,$(CHECKS)/acceptance_rtl/isolate,$(CHECK_RTL) $(BENCH_FILES) $(REVISION_PACKAGE) $(CHECK_TESTS)/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate)
+	$(call check_simulation,$(CHECKS)/acceptance_rtl/workload,$(CHECK_RTL) $(BENCH_FILES) $(REVISION_PACKAGE) $(CHECK_TESTS)/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_WORKLOAD_RESULTS),simulate)
 
 check-acceptance-gates: $(GATE_MODELS)
 	python3 checks/power_hooks.py --partition $(GATE_LANE) --flops $(GATE_TOP) --out $(CHECKS)/acceptance_gates/rmx_power_hooks.svh
-	$(call check_simulation,$(CHECKS)/acceptance_gates/isolate,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate_gates)
-	$(call check_simulation,$(CHECKS)/acceptance_gates/workload,rtl/rmx_pkg.sv $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) tests/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_RESULTS)$(comma)$(ACCEPTANCE_DRIFT),simulate_gates)
+	$(call check_simulation,$(CHECKS)/acceptance_gates/isolate,$(CHECK_PACKAGE) $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) $(REVISION_PACKAGE) $(CHECK_TESTS)/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate_gates)
+	$(call check_simulation,$(CHECKS)/acceptance_gates/workload,$(CHECK_PACKAGE) $(SRAM_MODELS) $(GATE_LANE) $(GATE_TOP) $(BENCH_FILES) $(REVISION_PACKAGE) $(CHECK_TESTS)/rmx_power_tb.sv,rmx_power_tb,$(GATE_MODELS),$(CHECKS)/acceptance_gates,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_WORKLOAD_RESULTS),simulate_gates)
 
 # the same on the routed netlists of both levels
 check-acceptance-routed:
@@ -195,17 +205,17 @@ check-cases:
 	! python3 checks/throughput.py tests/cases/workload_slow.log
 	! python3 checks/throughput.py tests/cases/workload_cut.log
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-four-state-rtl CHECKS=$(CHECKS)/cases \
-	  CHECK_RTL="$(filter-out rtl/rmx_reset_sync.sv,$(CHECK_RTL)) tests/cases/rmx_reset_sync_stuck.sv"
+	  CHECK_RTL="$(filter-out $(call source_files,rtl/rmx_reset_sync.sv),$(CHECK_RTL)) tests/cases/rmx_reset_sync_stuck.sv"
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-rtl CHECKS=$(CHECKS)/cases \
-	  CHECK_RTL="$(filter-out rtl/rmx_clamp.sv,$(CHECK_RTL)) tests/cases/rmx_clamp_open.sv"
+	  CHECK_RTL="$(filter-out $(call source_files,rtl/rmx_clamp.sv),$(CHECK_RTL)) tests/cases/rmx_clamp_open.sv"
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-rtl CHECKS=$(CHECKS)/cases/drift_sign \
-	  CHECK_RTL="$(filter-out rtl/rmx_lane_select.sv,$(CHECK_RTL)) tests/cases/rmx_lane_select_drift_sign.sv"
+	  CHECK_RTL="$(filter-out $(call source_files,rtl/rmx_lane_select.sv),$(CHECK_RTL)) tests/cases/rmx_lane_select_drift_sign.sv"
 	grep -q '^FAIL  positive drift restamps' $(CHECKS)/cases/drift_sign/acceptance_rtl/workload/sim.log
 	grep -q '^FAIL  negative drift restamps' $(CHECKS)/cases/drift_sign/acceptance_rtl/workload/sim.log
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-latency CHECKS=$(CHECKS)/cases \
 	  BENCH_FILES="$(BENCH_FILES) tests/cases/latency_late_beat.sv" LATENCY_TOP=latency_late_beat
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-throughput CHECKS=$(CHECKS)/cases/sram_gate_open \
-	  CHECK_RTL="$(filter-out rtl/rmx_sram_256x64.sv,$(CHECK_RTL)) tests/cases/rmx_sram_256x64_gate_open.sv"
+	  CHECK_RTL="$(filter-out $(call source_files,rtl/rmx_sram_256x64.sv),$(CHECK_RTL)) tests/cases/rmx_sram_256x64_gate_open.sv"
 	grep -q 'u_descriptor.u_macro: clock edge with the chip enable low' $(CHECKS)/cases/sram_gate_open/workload/sim.log
 
 # the twenty worst setup paths at SS and hold paths at FF of each level in

@@ -8,7 +8,7 @@ CONFIG_RESET_MK := 1
 CONFIG_RESET_RTL ?= $(CHECK_RTL)
 CONFIG_RESET_TOP ?= $(TOP)/final/final.v
 CONFIG_RESET_LANE ?= $(LANE)/final/final.v
-CONFIG_RESET_BENCH := tests/rmx_config_reset_tb.sv
+CONFIG_RESET_BENCH := $(CHECK_TESTS)/rmx_config_reset_tb.sv
 CONFIG_RESET_SEED ?= 1
 CONFIG_RESET_RESULTS := register access,key reset values,configure,lane A test readback,lane B test readback,memory test status
 
@@ -20,10 +20,10 @@ check-cases: check-config-reset-cases
 check-config-reset: check-config-reset-rtl check-config-reset-routed
 
 check-config-reset-rtl:
-	$(call check_simulation,$(CHECKS)/config_reset/rtl,$(CONFIG_RESET_RTL) $(CONFIG_RESET_BENCH),rmx_config_reset_tb,$(KIT_MODELS),,+seed=$(CONFIG_RESET_SEED),$(CONFIG_RESET_RESULTS),simulate)
+	$(call check_simulation,$(CHECKS)/config_reset/rtl,$(CONFIG_RESET_RTL) $(REVISION_PACKAGE) $(CONFIG_RESET_BENCH),rmx_config_reset_tb,$(KIT_MODELS),,+seed=$(CONFIG_RESET_SEED) +revision=$(CHECK_REVISION),$(CONFIG_RESET_RESULTS),simulate)
 
 check-config-reset-routed: $(GATE_MODELS)
-	$(call check_simulation,$(CHECKS)/config_reset/routed,rtl/rmx_pkg.sv $(SRAM_MODELS) $(CONFIG_RESET_LANE) $(CONFIG_RESET_TOP) $(CONFIG_RESET_BENCH),rmx_config_reset_tb,$(GATE_MODELS),,+seed=$(CONFIG_RESET_SEED),$(CONFIG_RESET_RESULTS),simulate_gates)
+	$(call check_simulation,$(CHECKS)/config_reset/routed,$(CHECK_PACKAGE) $(SRAM_MODELS) $(CONFIG_RESET_LANE) $(CONFIG_RESET_TOP) $(REVISION_PACKAGE) $(CONFIG_RESET_BENCH),rmx_config_reset_tb,$(GATE_MODELS),,+seed=$(CONFIG_RESET_SEED) +revision=$(CHECK_REVISION),$(CONFIG_RESET_RESULTS),simulate_gates)
 
 # bad inputs that keep the lane's configuration through a memory test: the
 # CAM and clock model reset by the domain reset alone, and the clock model's
@@ -37,7 +37,7 @@ CONFIG_RESET_CASES := $(CHECKS)/config_reset_cases
 define config_reset_case
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/config_reset.mk --no-print-directory check-config-reset-rtl \
 	  CHECKS=$(CONFIG_RESET_CASES)/$(1) \
-	  CONFIG_RESET_RTL="$(filter-out $(word 1,$(CONFIG_RESET_CASE_$(1))),$(CONFIG_RESET_RTL)) $(word 2,$(CONFIG_RESET_CASE_$(1)))" \
+	  CONFIG_RESET_RTL="$(filter-out $(call source_files,$(word 1,$(CONFIG_RESET_CASE_$(1)))),$(CONFIG_RESET_RTL)) $(word 2,$(CONFIG_RESET_CASE_$(1)))" \
 	  > $(CONFIG_RESET_CASES)/$(1).log 2>&1
 	grep -q '^FAIL  lane A test readback: ' $(CONFIG_RESET_CASES)/$(1).log
 	grep -q '^FAIL  lane B test readback: ' $(CONFIG_RESET_CASES)/$(1).log

@@ -6,7 +6,7 @@ LOCKSTEP_MK := 1
 
 LOCKSTEP_BASE ?= a244947
 LOCKSTEP_RTL ?= $(CHECK_RTL)
-LOCKSTEP_BENCH := tests/rmx_lockstep_tb.sv
+LOCKSTEP_BENCH := $(CHECK_TESTS)/rmx_lockstep_tb.sv
 LOCKSTEP_OLD := $(CHECKS)/lockstep/base
 LOCKSTEP_RUNS := workload remap framing overload join pcr reset_core reset_apb isolate isolate_apb registers memory_fails
 LOCKSTEP_TARGETS := $(addprefix lockstep-,$(LOCKSTEP_RUNS))
@@ -36,7 +36,7 @@ lockstep-base:
 
 # one bench run with both designs
 $(LOCKSTEP_TARGETS): lockstep-%: lockstep-base
-	$(call check_simulation,$(CHECKS)/lockstep/$*,$(LOCKSTEP_RTL) $(BENCH_FILES) $$(cat $(LOCKSTEP_OLD)/files.txt) $(LOCKSTEP_BENCH),oeta_rmx_tb,$(KIT_MODELS),tests,+test=$*,lockstep $*,simulate)
+	$(call check_simulation,$(CHECKS)/lockstep/$*,$(LOCKSTEP_RTL) $(BENCH_FILES) $$(cat $(LOCKSTEP_OLD)/files.txt) $(LOCKSTEP_BENCH),oeta_rmx_tb,$(KIT_MODELS),$(CHECK_TESTS),+test=$*,lockstep $*,simulate)
 
 # the slot sample's gate without its reset term: the testbench passes, since
 # the sample is loaded before it is used, but the register keeps its value
@@ -48,7 +48,7 @@ check-lockstep-cases:
 	@mkdir -p $(LOCKSTEP_CASES)
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/lockstep.mk --no-print-directory lockstep-reset_core \
 	  CHECKS=$(LOCKSTEP_CASES)/sample_gate_no_reset \
-	  LOCKSTEP_RTL="$(filter-out rtl/rmx_time.sv,$(LOCKSTEP_RTL)) tests/cases/rmx_time_sample_gate_no_reset.sv" \
+	  LOCKSTEP_RTL="$(filter-out $(call source_files,rtl/rmx_time.sv),$(LOCKSTEP_RTL)) tests/cases/rmx_time_sample_gate_no_reset.sv" \
 	  > $(LOCKSTEP_CASES)/sample_gate_no_reset.log 2>&1
 	grep -q '^FAIL  lockstep reset_core: first difference at cycle [0-9]*: u_time.slot_sample new ' \
 	  $(LOCKSTEP_CASES)/sample_gate_no_reset.log

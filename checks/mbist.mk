@@ -8,7 +8,7 @@ MBIST_MK := 1
 MBIST_RTL ?= $(CHECK_RTL)
 MBIST_TOP ?= $(TOP)/final/final.v
 MBIST_LANE ?= $(LANE)/final/final.v
-MBIST_BENCH := tests/rmx_mbist_tb.sv
+MBIST_BENCH := $(CHECK_TESTS)/rmx_mbist_tb.sv
 MBIST_RESULTS := register access,lane A memory test,lane B memory test,status at the end
 
 # planted faults, one macro of each kind in each lane: part of the instance
@@ -51,7 +51,7 @@ MBIST_RESULTS := $(MBIST_RESULTS),$(MBIST_MAP_RESULTS)
 # the lane whose test must fail follows from the run's name, unless
 # MBIST_EXPECT gives it
 mbist_expect = $(or $(MBIST_EXPECT),$(if $(MBIST_FAULT_$(1)),$(firstword $(subst _, ,$(1))),none))
-mbist_plusargs = +expect_fail=$(call mbist_expect,$(1)) $(if $(MBIST_FAULT_$(1)),+define+RMX_STUCK_BIT \
+mbist_plusargs = +revision=$(CHECK_REVISION) +expect_fail=$(call mbist_expect,$(1)) $(if $(MBIST_FAULT_$(1)),+define+RMX_STUCK_BIT \
   '+stuck_macro=$(word 1,$(MBIST_FAULT_$(1)))' +stuck_address=$(word 2,$(MBIST_FAULT_$(1))) \
   +stuck_bit=$(word 3,$(MBIST_FAULT_$(1))) +stuck_value=$(word 4,$(MBIST_FAULT_$(1)))) \
   $(if $(MBIST_BIT_$(1)),+fail_bit=$(MBIST_BIT_$(1))) $(if $(MBIST_FAULT_$(1)),+retest)
@@ -71,10 +71,10 @@ check-mbist-rtl: $(MBIST_RTL_RUNS)
 check-mbist-routed: $(MBIST_ROUTED_RUNS)
 
 $(MBIST_RTL_RUNS): mbist-rtl-%:
-	$(call check_simulation,$(CHECKS)/mbist/rtl/$*,$(MBIST_RTL) $(MBIST_BENCH),rmx_mbist_tb,$(KIT_MODELS),,$(call mbist_plusargs,$*),$(call mbist_results,$*),simulate)
+	$(call check_simulation,$(CHECKS)/mbist/rtl/$*,$(MBIST_RTL) $(REVISION_PACKAGE) $(MBIST_BENCH),rmx_mbist_tb,$(KIT_MODELS),,$(call mbist_plusargs,$*),$(call mbist_results,$*),simulate)
 
 $(MBIST_ROUTED_RUNS): mbist-routed-%: $(GATE_MODELS)
-	$(call check_simulation,$(CHECKS)/mbist/routed/$*,rtl/rmx_pkg.sv $(SRAM_MODELS) $(MBIST_LANE) $(MBIST_TOP) $(MBIST_BENCH),rmx_mbist_tb,$(GATE_MODELS),,$(call mbist_plusargs,$*),$(call mbist_results,$*),simulate_gates)
+	$(call check_simulation,$(CHECKS)/mbist/routed/$*,$(CHECK_PACKAGE) $(SRAM_MODELS) $(MBIST_LANE) $(MBIST_TOP) $(REVISION_PACKAGE) $(MBIST_BENCH),rmx_mbist_tb,$(GATE_MODELS),,$(call mbist_plusargs,$*),$(call mbist_results,$*),simulate_gates)
 
 # each case must fail, and with the result line that its fault demands: a
 # planted fault where a pass is expected, a fault whose path names no macro,

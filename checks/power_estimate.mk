@@ -12,7 +12,7 @@ POWER_ESTIMATE := $(CHECKS)/power_estimate
 # their names only after it passed
 gate-duty:
 	rm -f $(GATE_DUTY_TOP) $(GATE_DUTY_LANE)
-	$(call check_simulation,$(GATE_DUTY),$(CHECK_RTL) $(BENCH_FILES) tests/rmx_gate_duty.sv,oeta_rmx_tb,$(KIT_MODELS),,\
+	$(call check_simulation,$(GATE_DUTY),$(CHECK_RTL) $(BENCH_FILES) $(CHECK_TESTS)/rmx_gate_duty.sv,oeta_rmx_tb,$(KIT_MODELS),,\
 	  +test=workload +gate_duty_top=$(abspath $(GATE_DUTY_TOP)).new +gate_duty_lane_b=$(abspath $(GATE_DUTY_LANE)).new,gate duty,simulate)
 	mv $(GATE_DUTY_TOP).new $(GATE_DUTY_TOP)
 	mv $(GATE_DUTY_LANE).new $(GATE_DUTY_LANE)

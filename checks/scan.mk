@@ -23,7 +23,7 @@ check-scan-shift: $(GATE_MODELS)
 	python3 checks/scan_chains.py --top-chains $(SCAN_TOP_CHAINS) --lane-chains $(SCAN_LANE_CHAINS) \
 	  --top-netlist $(SCAN_TOP) --lane-netlist $(SCAN_LANE) --out $(CHECKS)/scan_shift/rmx_scan_chains.svh; \
 	  echo $$? > $(CHECKS)/scan_shift/chain_lists.status
-	$(call check_simulation,$(CHECKS)/scan_shift/run,rtl/rmx_pkg.sv $(SRAM_MODELS) $(SCAN_LANE) $(SCAN_TOP) tests/rmx_scan_tb.sv,rmx_scan_tb,$(GATE_MODELS),$(CHECKS)/scan_shift,+define+RMX_SRAM_IDLE_CLOCK,$(SCAN_RESULTS),simulate_gates)
+	$(call check_simulation,$(CHECKS)/scan_shift/run,$(CHECK_PACKAGE) $(SRAM_MODELS) $(SCAN_LANE) $(SCAN_TOP) $(CHECK_TESTS)/rmx_scan_tb.sv,rmx_scan_tb,$(GATE_MODELS),$(CHECKS)/scan_shift,+define+RMX_SRAM_IDLE_CLOCK,$(SCAN_RESULTS),simulate_gates)
 	@test "$$(cat $(CHECKS)/scan_shift/chain_lists.status)" = 0 || { echo "FAIL  chain lists: see above"; exit 1; }
 
 # each fault of tests/cases/scan_faults.txt is seeded into a copy of a chain

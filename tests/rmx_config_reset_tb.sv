@@ -307,7 +307,7 @@ module rmx_config_reset_tb;
     if (programs > ENTRIES)
       programs = 0;
     top_words(top_addresses);
-    expected[ID] = 32'h524D_5801;
+    expected[ID] = rmx_revision_pkg::expected_id();
     expected[BUILD] = build_word;
     expected[CTRL] = 32'h0;
     for (int lane = 0; lane < 2; lane++) begin
@@ -373,9 +373,11 @@ module rmx_config_reset_tb;
 
   final begin
     automatic string key_words = "";
-    result("register access", finished && apb_timeouts == 0 && apb_errors == 0 && programs > 0 && build_word[15:8] === 8'd8,
-           $sformatf("%0d accesses, %0d timed out, %0d with PSLVERR%s; ID 0x%08h, BUILD 0x%08h, %0d programs per link",
-                     accesses, apb_timeouts, apb_errors, apb_errors ? {", first ", first_error} : "", id_word, build_word, programs));
+    result("register access", finished && apb_timeouts == 0 && apb_errors == 0 && programs > 0 && build_word[15:8] === 8'd8 &&
+           rmx_revision_pkg::revision_problem() == "",
+           $sformatf("%0d accesses, %0d timed out, %0d with PSLVERR%s; ID 0x%08h, BUILD 0x%08h, %0d programs per link%s",
+                     accesses, apb_timeouts, apb_errors, apb_errors ? {", first ", first_error} : "", id_word, build_word, programs,
+                     rmx_revision_pkg::revision_problem()));
     for (int lane = 0; lane < 2; lane++) begin
       automatic bit same = 1'b1;
       for (int entry = 1; entry < ENTRIES; entry++)

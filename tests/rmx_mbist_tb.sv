@@ -5,7 +5,8 @@
 // every other lane must pass. MEMORY FAILS of both lanes is read after each
 // test, and must hold bit +fail_bit in the failing lane's word alone. With
 // +retest the failing lane is tested once more with its fault taken away,
-// and the start of that test must clear its word.
+// and the start of that test must clear its word. ID must end in the byte
+// of +revision.
 module rmx_mbist_tb;
 
   localparam int RESET_CYCLES = 40;
@@ -284,8 +285,8 @@ module rmx_mbist_tb;
   localparam string LANES [2] = '{"a", "b"};
 
   final begin
-    result("register access", finished && apb_timeouts == 0 && id_word === 32'h524D5801,
-           $sformatf("ID 0x%08h, %0d accesses timed out", id_word, apb_timeouts));
+    result("register access", finished && apb_timeouts == 0 && rmx_revision_pkg::id_problem(id_word) == "",
+           $sformatf("ID 0x%08h, %0d accesses timed out%s", id_word, apb_timeouts, rmx_revision_pkg::id_problem(id_word)));
     for (int lane = 0; lane < 2; lane++) begin
       automatic bit fail_expected = expect_fail == LANES[lane];
       result($sformatf("lane %s memory test", NAMES[lane]),

@@ -159,6 +159,25 @@ module rmx_power_tb;
     end
   end
 
+  // ID, read once while this bench holds domain b off, when the testbench's
+  // own test leaves the registers alone
+  bit id_read;
+  bit id_error;
+  bit id_clash;
+  bit [31:0] id_word;
+
+  initial begin
+    if ($test$plusargs("power_after")) begin
+      int issued;
+      while (state != OFF)
+        @(negedge bench.clk);
+      issued = bench.requests;
+      bench.apb_access(1'b0, 16'h0000, 32'h0, id_word, id_error);
+      id_clash = bench.requests != issued + 1;
+      id_read = 1'b1;
+    end
+  end
+
   // register writes of this bench, through the testbench's requester; the
   // testbench's own test must not access the registers meanwhile, which the
   // request count shows
@@ -240,6 +259,8 @@ module rmx_power_tb;
 
   task automatic send_clock_pcr(int j, longint error);
     bench.stim.build_packet(clock_pid[j], 4'($urandom));
+    // no transport error indicator, which would drop the packet
+    bench.stim.build[1][7] = 1'b0;
     bench.stim.add_pcr(bench.stim.ticks + pcr_origin[j] + error, 1'b0);
     bench.stim.push_built(0, clock_stream[j], 0);
   endtask
@@ -523,6 +544,11 @@ module rmx_power_tb;
                      : configure_end < 0 ? "configuration never finished"
                      : $sformatf("%0d programs and %0d cam entries written again in cycles %0d to %0d, link b's stream turned on %0d times",
                                  programs_written, entries_written, configure_start, configure_end, held_stream)));
+    if (power_after >= 0)
+      result("ID", id_read && !id_error && !id_clash && rmx_revision_pkg::id_problem(id_word) == "",
+             !id_read ? "not read while domain b was off"
+                      : $sformatf("0x%08h with %s while domain b was off%s%s", id_word, id_error ? "PSLVERR" : "OKAY",
+                                  id_clash ? ", and a testbench access met the read" : "", rmx_revision_pkg::id_problem(id_word)));
     if (writes > 0)
       $display("note  power bench: %0d register writes, %0d met a testbench access, %0d refused", writes, write_clashes, writes_refused);
     $display("note  testbench's own checks: %0d errors", bench.bench_errors);
