@@ -13,8 +13,13 @@ LOCKSTEP_TARGETS := $(addprefix lockstep-,$(LOCKSTEP_RUNS))
 
 .PHONY: check-lockstep check-lockstep-cases lockstep-base $(LOCKSTEP_TARGETS)
 
+# the check judges release 1.2's clock gates against the ungated rtl before
+# them; a patched copy of the rtl, such as release 1.4's, keeps those gates,
+# so its checks leave it out
+ifeq ($(CHECK_SOURCE),.)
 checks: check-lockstep
 check-cases: check-lockstep-cases
+endif
 
 check-lockstep: $(LOCKSTEP_TARGETS)
 

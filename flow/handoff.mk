@@ -116,12 +116,16 @@ $(HANDOFF_COMPARE) &: $(HANDOFF_LIBS) $(HANDOFF)/oeta_rmx.lef flow/port_timing.t
 .PHONY: spare-tables
 spare-tables: $(SPARE_TABLES)
 
+# the spares that a metal-only fix used, marked in each level's table
+SPARE_USED_TOP ?=
+SPARE_USED_LANE ?=
+
 $(SPARE_TABLES) &: $(TOP)/final/final.def $(LANE)/final/final.def $(LANE_ROUTED_VIEWS) flow/spare_tables.py checks/spares.py
 	@mkdir -p $(HANDOFF)
 	python3 flow/spare_tables.py --level oeta_rmx --netlist $(TOP)/final/final.v --def $(TOP)/final/final.def \
-	  --partition-lef $(LANE)/final/views/rmx_lane_b.lef --out-dir $(HANDOFF)
+	  --partition-lef $(LANE)/final/views/rmx_lane_b.lef $(if $(SPARE_USED_TOP),--used $(SPARE_USED_TOP)) --out-dir $(HANDOFF)
 	python3 flow/spare_tables.py --level rmx_lane_b --netlist $(LANE)/final/final.v --def $(LANE)/final/final.def \
-	  --out-dir $(HANDOFF)
+	  $(if $(SPARE_USED_LANE),--used $(SPARE_USED_LANE)) --out-dir $(HANDOFF)
 
 HANDOFF_LISTING := \
   "gds|$(TOP)/final/oeta_rmx.gds|gds-top" \

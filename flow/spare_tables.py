@@ -54,6 +54,19 @@ def revision_rows(graph, layout):
     return rows
 
 
+def read_used(path, rows):
+    """Names of the spares that a metal-only fix connected: a CSV with a header, the instance first."""
+    with open(path, newline="") as handle:
+        lines = [line for line in csv.reader(handle) if line and line[0].strip()]
+    if not lines:
+        raise spares.CheckError(f"{path} has no header")
+    used = {line[0].strip() for line in lines[1:]}
+    unknown = sorted(used - {row[0] for row in rows})
+    if unknown:
+        raise spares.CheckError(f"{path} names {len(unknown)} cells that are no spare of this level, such as {unknown[0]}")
+    return used
+
+
 def write(path, header, rows):
     with open(path + ".new", "w", newline="") as handle:
         writer = csv.writer(handle)
@@ -68,6 +81,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--partition-lef", help="abstract of rmx_lane_b, needed at the top")
+    parser.add_argument("--used", help="spares that a metal-only fix used, marked in a column of their own")
     parser.add_argument("--out-dir", required=True)
     args = parser.parse_args()
 
@@ -90,11 +104,16 @@ def main():
 
     settings = spares.LEVELS[args.level]
     rows = spare_rows(settings, graph, layout)
+    header = ["instance", "kind", "master", "domain", "clock", "x (um)", "y (um)", "group"]
+    if args.used:
+        used = read_used(args.used, rows)
+        header.append("used")
+        rows = [row + ["yes" if row[0] in used else "no"] for row in rows]
     revisions = revision_rows(graph, layout) if args.level == "oeta_rmx" else None
     os.makedirs(args.out_dir, exist_ok=True)
-    write(os.path.join(args.out_dir, f"{args.level}_spares.csv"),
-          ["instance", "kind", "master", "domain", "clock", "x (um)", "y (um)", "group"], rows)
-    print(f"wrote {len(rows)} spare cells to {args.out_dir}/{args.level}_spares.csv")
+    write(os.path.join(args.out_dir, f"{args.level}_spares.csv"), header, rows)
+    print(f"wrote {len(rows)} spare cells to {args.out_dir}/{args.level}_spares.csv"
+          + (f", {len(used)} of them used" if args.used else ""))
     if revisions is not None:
         write(os.path.join(args.out_dir, "oeta_rmx_revision.csv"),
               ["bit", "instance", "cell", "x (um)", "y (um)", "drives the bit", "net"], revisions)
