@@ -282,7 +282,7 @@ class Builder:
             return net
         other = self.complement(net)
         if other is None:
-            other = self.gate("inv", {"A": net}, anchor, role + ", inverted")
+            other = self.gate("inv", {"A": net}, anchor, role)
             self.complements[net] = other
         return other
 
@@ -331,11 +331,11 @@ def plan_indicator(design, builder, lane):
         # D = framing error and not reset: OR in the indicator and not reset
         not_reset, not_reset_inverted = pick(design.find([error_d], [reset], lambda t: t[0]), f"{lane} not reset")
         indicator_n = builder.gate("nand3", {
-            "A": builder.literal(first, first_inverted, anchor, f"{lane} first beat"),
-            "B": builder.literal(indicator, True, anchor, f"{lane} indicator"),
-            "C": builder.literal(not_reset, not_reset_inverted, anchor, f"{lane} not reset")},
-            anchor, f"{lane} indicator on the first beat out of reset, inverted")
-        framing_n = builder.literal(framing, True, anchor, f"{lane} framing error")
+            "A": builder.literal(first, first_inverted, anchor, f"{lane} first beat from its complement"),
+            "B": builder.literal(indicator, True, anchor, f"{lane} indicator from its register's QN"),
+            "C": builder.literal(not_reset, not_reset_inverted, anchor, f"{lane} not reset from the reset")},
+            anchor, f"{lane} no indicator on the first beat out of reset")
+        framing_n = builder.literal(framing, True, anchor, f"{lane} framing error inverted")
         joined = builder.gate("nand2", {"A": framing_n, "B": indicator_n}, anchor,
                               f"{lane} framing error or indicator")
         kind = "framing error gated by the lane reset"
@@ -356,16 +356,16 @@ def plan_indicator(design, builder, lane):
             raise PlanError(f"{lane}: error_1's D does not follow {framing}")
         complemented = follows == [1, 0]
         indicator_n = builder.gate("nand2", {
-            "A": builder.literal(first, first_inverted, anchor, f"{lane} first beat"),
-            "B": builder.literal(indicator, True, anchor, f"{lane} indicator")},
-            anchor, f"{lane} indicator on the first beat, inverted")
+            "A": builder.literal(first, first_inverted, anchor, f"{lane} first beat from its complement"),
+            "B": builder.literal(indicator, True, anchor, f"{lane} indicator from its register's QN")},
+            anchor, f"{lane} no indicator on the first beat")
         if complemented:
             joined_n = builder.gate("nand2", {"A": framing, "B": indicator_n}, anchor,
                                     f"{lane} framing error or indicator")
             joined = builder.gate("inv", {"A": joined_n}, anchor, f"{lane} neither framing error nor indicator")
             kind = "complement of the framing error"
         else:
-            framing_n = builder.literal(framing, True, anchor, f"{lane} framing error")
+            framing_n = builder.literal(framing, True, anchor, f"{lane} framing error inverted")
             joined = builder.gate("nand2", {"A": framing_n, "B": indicator_n}, anchor,
                                   f"{lane} framing error or indicator")
             kind = "framing error"
@@ -418,7 +418,7 @@ def plan_power_lost(design, builder):
         raise PlanError("memory test start is not a conjunction of its inputs")
     wdata_2 = design.register_output("u_apb.command_wdata[2]")
     decode_n = builder.gate("nand3" if len(common) == 3 else "nand2",
-                            dict(zip("ABC", common)), flop_anchor, "CTRL write decode, inverted")
+                            dict(zip("ABC", common)), flop_anchor, "no CTRL write")
     clear = builder.gate("nor2", {"A": decode_n, "B": wdata_2}, flop_anchor, "CTRL[2] clear")
 
     # gate enable: reset, isolation or clear
@@ -453,10 +453,10 @@ def plan_power_lost(design, builder):
     read_scope, read_scope_inverted = pick(design.find([read_0, read_1_d], scope_leaves, scope),
                                            "top space, read and not reset")
     term_n = builder.gate("nand3", {
-        "A": builder.literal(read_scope, read_scope_inverted, anchor, "top space read"),
-        "B": builder.literal(word_3, word_3_inverted, anchor, "word 3"),
-        "C": builder.literal(lost_n, True, anchor, "STATUS[1]")}, anchor, "STATUS[1] read term, inverted")
-    old_n = builder.literal(read_1_d, True, anchor, "read data bit 1")
+        "A": builder.literal(read_scope, read_scope_inverted, anchor, "top space read from its complement"),
+        "B": builder.literal(word_3, word_3_inverted, anchor, "word 3 from its complement"),
+        "C": builder.literal(lost_n, True, anchor, "STATUS[1] from the register's QN")}, anchor, "no STATUS[1] read")
+    old_n = builder.literal(read_1_d, True, anchor, "read data bit 1 inverted")
     read_new = builder.gate("nand2", {"A": old_n, "B": term_n}, anchor, "read data bit 1 with STATUS[1]")
     builder.move_load(read_1, "D", read_new)
     return [f"STATUS[1]: register {flop} behind {gate} (group {group}, "
