@@ -56,10 +56,9 @@ early-top: synth-top
 
 # every check of every level, release 1.3 and then its ECO, each partition
 # before its top, since the top reads its run, then the project's own checks
-# on both builds and the proofs of the ECO's netlists against the patched
-# rtl; each runs whatever the one before it gave, and the target fails if
-# any of them failed. The base top's frozen check reads the last release's
-# routed top. SIGNOFF_FLAGS takes --record or --release
+# on both builds; each runs whatever the one before it gave, and the target
+# fails if any of them failed. The base top's frozen check reads the last
+# release's routed top. SIGNOFF_FLAGS takes --record or --release
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 10
 
@@ -71,7 +70,6 @@ signoff: gds-top routed-views-lane_b extract handoff scan-description last-relea
 	signoff run signoff/oeta_rmx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks check-mbist-cases || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory -k eco-equiv-lane_b eco-equiv-top || status=1; \
 	exit $$status
 
 clean:

@@ -139,7 +139,11 @@ eco-top: eco-lane_b $(ECO_TOP)/final/final.def $(ECO_TOP)/place/scan_chains.txt
 eco-handoff: eco-top $(BASE_LANE)/final/rmx_lane_b.gds $(BASE_TOP)/final/oeta_rmx.gds
 	$(ECO_MAKE) extract handoff scan-description
 
-# each ECO netlist against the synthesis of the patched rtl
+# each ECO netlist against the synthesis of the patched rtl. On a routed
+# netlist the job ends with no answer, the base's too: the clock tree's
+# cloned gates have no partner in the synthesis, and the search runs out of
+# time (run 030). Sign-off's equivalence and rtl checks of the ECO
+# configurations prove these netlists, so make signoff leaves the job out
 $(ECO_LANE)/equiv.stamp: eco-lane_b $(ECO_LANE)/synth/synth.v FORCE
 	$(call stamp,$(ECO_LANE)/synth/synth.v $(ECO_LANE)/final/final.v,)
 

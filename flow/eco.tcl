@@ -118,11 +118,47 @@ foreach changed_net $changed {
 }
 
 # routing of the changed nets alone
+# the router also rips up and moves the wires of neighbouring nets, so every
+# other routed net is held: its wire is detached and its shapes stand in as
+# special wires, which the router never changes, until the changed nets are
+# routed, and then the wire is attached again
 foreach changed_net $changed {
   if {[$changed_net getWire] ne "NULL"} { odb::dbWire_destroy [$changed_net getWire] }
 }
+set changed_names {}
+foreach changed_net $changed { dict set changed_names [$changed_net getName] 1 }
+set held {}
+set held_started [clock seconds]
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+foreach held_net [$block getNets] {
+  if {[$held_net isSpecial] || [dict exists $changed_names [$held_net getName]]} continue
+  set wire [$held_net getWire]
+  if {$wire eq "NULL"} continue
+  set swire [odb::dbSWire_create $held_net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] via_x via_y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      odb::dbSBox_create $swire $via $via_x $via_y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $held_net setSpecial
+  lappend held $held_net $wire
+}
+puts "eco: [expr {[llength $held] / 2}] nets held in [expr {[clock seconds] - $held_started}] s"
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
+foreach {held_net wire} $held {
+  $held_net destroySWires
+  $held_net clearSpecial
+  $wire attach $held_net
+}
 puts "eco: [llength $changed] nets rerouted in [expr {[clock seconds] - $started}] s"
 
 # the changed nets and their routed length
