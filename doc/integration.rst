@@ -175,6 +175,43 @@ flop must also keep the scan chain and the four-state reset behaviour, and
 a fix inside the partition changes its abstract's timing, so both levels'
 sign-off runs again.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is release 1.3's layouts with a change in metal only, so the
+chip team replaces only what the wiring gives: each level's GDS, routed
+database, DEF, netlist, SPEF, timing models, SDC files and spare tables,
+from ``make eco`` under ``build/eco/`` (the same paths as above, with
+``build/eco`` for ``build/flow``). The base layers, every cell and its place,
+the ports, pins, pin order, outline, abstract, UPF and scan description are
+those of release 1.3, and the partition's LEF is byte for byte release
+1.3's. Its function adds the transport error indicator drop on both links,
+STATUS[1] with its clear by CTRL[2], and ID 0x524D5802 (interface
+document, sections Input link and Link B power lost).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - file under ``build/eco/``
+     - contents
+   * - ``oeta_rmx/plan/used_spares.csv``, ``rmx_lane_b/plan/used_spares.csv``
+     - each spare used: instance, kind, group, the signal it gives, distance
+       in um from the logic it joins
+   * - ``oeta_rmx/final/changed_nets.txt``, ``rmx_lane_b/final/changed_nets.txt``
+     - each net whose connections changed, its routed length in um and its
+       pin count; no other net's wiring changed
+   * - ``oeta_rmx/handoff/oeta_rmx_changed_layers.tsv`` and
+       ``rmx_lane_b_changed_layers.tsv``
+     - each layer that differs from release 1.3's GDS, with the shapes only
+       in one of them and the area of their difference
+   * - ``oeta_rmx/handoff/*_spares.csv``
+     - the spare tables with a column that marks the used spares
+
+The masks that change are the metal and via layers that the tables list
+(run 030). A later metal fix starts from these databases; the spares
+already used are marked in the tables.
+
 The abstract blocks every routing layer over the whole die, M9 aside. Its
 supply pins are the M9 straps under the package's bumps: 8 shapes of VDD, 8
 of VDD_B and 20 of VSS, each 1.8 um wide and up to 16 um long. The three

@@ -139,6 +139,26 @@ eco-top: eco-lane_b $(ECO_TOP)/final/final.def $(ECO_TOP)/place/scan_chains.txt
 eco-handoff: eco-top $(BASE_LANE)/final/rmx_lane_b.gds $(BASE_TOP)/final/oeta_rmx.gds
 	$(ECO_MAKE) extract handoff scan-description
 
+# the used spares and the changed nets' wires over each level, and the
+# committed copies
+ECO_PICTURE_LEFS := $(filter-out %tech_1x_201209.lef,$(KIT_LEFS))
+
+.PHONY: eco-pictures eco-doc-pictures
+eco-pictures: $(ECO_LANE)/final/eco_changes.png $(ECO_TOP)/final/eco_changes.png
+
+$(ECO_LANE)/final/eco_changes.png: $(ECO_LANE)/final/final.def $(ECO_LANE)/plan/used_spares.csv flow/eco_picture.py
+	python3 flow/eco_picture.py --start $(BASE_LANE)/final/final.def --eco $< --used $(ECO_LANE)/plan/used_spares.csv \
+	  --changed $(@D)/changed_nets.txt --lef $(ECO_PICTURE_LEFS) --image $@ --list $(@D)/eco_changes.txt
+
+$(ECO_TOP)/final/eco_changes.png: $(ECO_TOP)/final/final.def $(ECO_TOP)/plan/used_spares.csv flow/eco_picture.py
+	python3 flow/eco_picture.py --start $(BASE_TOP)/final/final.def --eco $< --used $(ECO_TOP)/plan/used_spares.csv \
+	  --changed $(@D)/changed_nets.txt --lef $(ECO_PICTURE_LEFS) --block-lef $(ECO_LANE)/final/views/rmx_lane_b.lef \
+	  --image $@ --list $(@D)/eco_changes.txt
+
+eco-doc-pictures: eco-pictures
+	convert $(ECO_TOP)/final/eco_changes.png -resize 600x -colors 64 -strip doc/pictures/oeta_rmx_eco_changes.png
+	convert $(ECO_LANE)/final/eco_changes.png -resize 600x -colors 64 -strip doc/pictures/rmx_lane_b_eco_changes.png
+
 # each ECO netlist against the synthesis of the patched rtl. On a routed
 # netlist the job ends with no answer, the base's too: the clock tree's
 # cloned gates have no partner in the synthesis, and the search runs out of
