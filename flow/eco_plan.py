@@ -328,17 +328,39 @@ def plan_indicator(design, builder, lane):
                                              lambda t: t[0] & t[1] & t[2] & t[3]), f"{lane} first beat")
 
     if framing == error_d:
-        # D = framing error and not reset: OR in the indicator and not reset
-        not_reset, not_reset_inverted = pick(design.find([error_d], [reset], lambda t: t[0]), f"{lane} not reset")
+        # D = framing error and not reset: OR in the indicator and not reset.
+        # The reset term is the driver's input that reads no packet data;
+        # ingest is also held in reset through the lane's memory test, so the
+        # lane reset register alone is not the term
+        data = set(beats) | {indicator, reset}
+        terms = {pin: net for pin, net in design.inputs(error_d).items()
+                 if not (design.support(net, 3000) & (data - {reset}))
+                 and not any(name.startswith(f"{lane}.rx_") for name in
+                             (design.driver(leaf)[0].name for leaf in design.support(net, 3000)
+                              if design.driver(leaf)[0] is not None))}
+        if len(terms) != 1:
+            raise PlanError(f"{lane}: no single reset term at error_1's driver")
+        (term_pin, not_reset), = terms.items()
+        tables, mask = truth_tables(len(design.inputs(error_d)))
+        order = sorted(design.inputs(error_d).items())
+        values = {net: table for (pin, net), table in zip(order, tables)}
+        value = design.evaluate(error_d, values, {}) & mask
+        term_table = values[not_reset]
+        if value & ~term_table & mask == 0:
+            not_reset_inverted = False
+        elif value & term_table & mask == 0:
+            not_reset_inverted = True
+        else:
+            raise PlanError(f"{lane}: {not_reset} does not hold error_1's D at 0")
         indicator_n = builder.gate("nand3", {
             "A": builder.literal(first, first_inverted, anchor, f"{lane} first beat from its complement"),
             "B": builder.literal(indicator, True, anchor, f"{lane} indicator from its register's QN"),
-            "C": builder.literal(not_reset, not_reset_inverted, anchor, f"{lane} not reset from the reset")},
+            "C": builder.literal(not_reset, not_reset_inverted, anchor, f"{lane} not in reset from the reset")},
             anchor, f"{lane} no indicator on the first beat out of reset")
         framing_n = builder.literal(framing, True, anchor, f"{lane} framing error inverted")
         joined = builder.gate("nand2", {"A": framing_n, "B": indicator_n}, anchor,
                               f"{lane} framing error or indicator")
-        kind = "framing error gated by the lane reset"
+        kind = f"framing error gated by the reset term {not_reset}"
     else:
         others = [net for net in design.inputs(error_d).values() if net != framing]
         if len(others) != 1:
