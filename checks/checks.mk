@@ -11,10 +11,11 @@ comma := ,
 
 .PHONY: power-units checks check-unclamped check-vt check-utilization check-latency check-throughput \
   check-four-state check-four-state-rtl check-four-state-gates \
-  check-acceptance check-acceptance-rtl check-acceptance-gates check-acceptance-routed check-skew-lane_b check-skew-top check-cases
+  check-acceptance check-acceptance-rtl check-acceptance-gates check-acceptance-routed check-skew-lane_b check-skew-top check-cases \
+  check-bench-routed check-bench-routed-cases
 
 checks: check-unclamped check-vt check-utilization check-latency check-throughput check-four-state check-acceptance \
-  check-skew-lane_b check-skew-top power-units
+  check-bench-routed check-skew-lane_b check-skew-top power-units
 
 # netlists and layouts under check: the routed ones
 UNCLAMPED_NETLIST ?= $(TOP)/final/final.v
@@ -138,6 +139,43 @@ check-acceptance-gates: $(GATE_MODELS)
 check-acceptance-routed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-gates CHECKS=$(CHECKS)/routed \
 	  GATE_TOP=$(TOP)/final/final.v GATE_LANE=$(LANE)/final/final.v
+
+# every run of the testbench on the routed netlists of both levels, with the
+# plusargs and clock period that sign-off gives it on the rtl. The design
+# file must name the bench files that are compiled, so an ECO passes its own
+BENCH_DESIGN ?= design.json
+BENCH_ROUTED_JOBS ?= 3
+
+check-bench-routed: $(GATE_MODELS)
+	@mkdir -p $(CHECKS)/bench_routed
+	printf '%s\n' $(CHECK_PACKAGE) $(SRAM_MODELS) $(LANE)/final/final.v $(TOP)/final/final.v $(BENCH_FILES) \
+	  > $(CHECKS)/bench_routed/files.f
+	python3 checks/bench_verdicts.py --design $(BENCH_DESIGN) --top oeta_rmx_tb --bench $(BENCH_FILES) --out $(CHECKS)/bench_routed \
+	  --jobs $(BENCH_ROUTED_JOBS) --timeout $(CHECK_TIMEOUT) -- \
+	  $(call simulate_gates,oeta_rmx_tb,$(CHECKS)/bench_routed/files.f,$(GATE_MODELS),,)
+
+# release 1.4's testbench on release 1.3's routed netlists must fail: they
+# forward a packet whose header has the error indicator set, read ID
+# 0x524D5801 and have no STATUS[1]. The workload run must still pass, so the
+# failures are the bench's own and not a broken build
+BENCH_CASE_SOURCE ?= $(ECO_SOURCE)
+BENCH_CASE_DESIGN ?= designs/oeta_rmx_eco.json
+BENCH_CASES := $(CHECKS)/bench_routed_cases
+
+check-cases: check-bench-routed-cases
+
+check-bench-routed-cases:
+	@mkdir -p $(BENCH_CASES)
+	@test -f $(BENCH_CASE_SOURCE)/applied || { echo "FAIL  bench cases: no patched source in '$(BENCH_CASE_SOURCE)'"; exit 1; }
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bench-routed CHECKS=$(BENCH_CASES) \
+	  CHECK_SOURCE=$(BENCH_CASE_SOURCE) BENCH_DESIGN=$(BENCH_CASE_DESIGN) > $(BENCH_CASES)/log.txt 2>&1
+	grep -q '^PASS  test=workload: BENCH PASS' $(BENCH_CASES)/log.txt
+	grep -q '^FAIL  test=framing: BENCH FAIL model: cycle [0-9]* slot [0-9]* beat 0 ' $(BENCH_CASES)/log.txt
+	grep -q 'beat 0 .* seen valid 1 .* data [0-9a-f]*[89a-f][0-9a-f]47$$' $(BENCH_CASES)/bench_routed/test_framing/sim.log
+	grep -q '^FAIL  test=registers: BENCH FAIL model: read 0000 data 524d5801 .*expected 524d5802' $(BENCH_CASES)/log.txt
+	! grep -q -e 'timed out after' -e 'could not start' $(BENCH_CASES)/log.txt
+	@grep '^FAIL  ' $(BENCH_CASES)/log.txt | cut -c 1-150
+	@echo "PASS  bench cases: release 1.4's testbench fails on release 1.3's routed netlists as it must"
 
 # skew and insertion delay after the clock tree, one session a corner. the
 # top's tree was built against the routed partition's views, so those stand

@@ -188,7 +188,7 @@ ECO_CHECKS := build/checks_eco
 ECO_POWER_SIGNOFF := $(ECO)/signoff
 ECO_CHECK_VARIABLES := CHECKS=$(ECO_CHECKS) CHECK_SOURCE=$(ECO_SOURCE) CHECK_REVISION=$(ECO_REVISION) \
   SPARE_REVISION=$(ECO_REVISION) SPARE_PARTITION_LEF=$(ECO_LANE)/final/views/rmx_lane_b.lef \
-  SKEW_LANE_DB=$(ECO_LANE)/final/final.odb SKEW_TOP_DB=$(ECO_TOP)/final/final.odb POWER_SIGNOFF=$(ECO_POWER_SIGNOFF)
+  SKEW_LANE_DB=$(ECO_LANE)/final/final.odb SKEW_TOP_DB=$(ECO_TOP)/final/final.odb POWER_SIGNOFF=$(ECO_POWER_SIGNOFF) BENCH_DESIGN=designs/oeta_rmx_eco.json
 
 eco-checks: $(ECO_SOURCE)/applied $(ECO_LANE)/synth/synth.v $(ECO_TOP)/synth/synth.v
 	@mkdir -p $(ECO_POWER_SIGNOFF)
@@ -198,6 +198,7 @@ eco-checks: $(ECO_SOURCE)/applied $(ECO_LANE)/synth/synth.v $(ECO_TOP)/synth/syn
 	$(ECO_MAKE) -k checks check-mbist-cases $(ECO_CHECK_VARIABLES) || status=1; \
 	$(MAKE) --no-print-directory check-gds-layers CHECKS=$(ECO_CHECKS) GDS_ECO_LANE=$(ECO_LANE)/final/rmx_lane_b.gds \
 	  GDS_ECO_TOP=$(ECO_TOP)/final/oeta_rmx.gds || status=1; \
+	$(MAKE) --no-print-directory check-eco-faults CHECKS=$(ECO_CHECKS) || status=1; \
 	exit $$status
 
 else

@@ -1,0 +1,106 @@
+# release 1.4's changed logic with one planted fault at a time: each fault
+# must fail a run of the patched testbench, and the patched source itself
+# must pass every run. checks.mk gives CHECKS and KIT_MODELS, eco.mk the
+# patched source
+ECO_FAULTS_SOURCE ?= $(ECO_SOURCE)
+ECO_FAULTS_DESIGN ?= designs/oeta_rmx_eco.json
+ECO_FAULTS_CASES ?= tests/cases/eco_faults
+ECO_FAULTS = $(sort $(basename $(notdir $(wildcard $(ECO_FAULTS_CASES)/*.sed))))
+ECO_FAULTS_OUT = $(CHECKS)/eco_faults
+ECO_FAULT_TARGETS = $(addprefix eco-fault-,$(ECO_FAULTS))
+
+.PHONY: check-eco-faults eco-fault-control $(ECO_FAULT_TARGETS)
+
+# a fault's name starts with the module that it changes
+eco_fault_file = rtl/rmx_$(firstword $(subst _, ,$(1))).sv
+eco_fault_label = $$(sed -n 's/^\# *//p' $(ECO_FAULTS_CASES)/$(1).sed | head -n 1)
+
+# top, run time, files and runs of the bench, from the design file
+$(ECO_FAULTS_OUT)/bench.txt: $(ECO_FAULTS_DESIGN) checks/bench_runs.py
+	@python3 checks/bench_runs.py $(ECO_FAULTS_DESIGN) --source $(ECO_FAULTS_SOURCE) --out $(@D)
+
+eco_fault_copy = test -f $(ECO_FAULTS_SOURCE)/applied || \
+  { echo "FAIL  $(1): no patched source in $(ECO_FAULTS_SOURCE)"; exit 1; }; \
+  rm -rf $(ECO_FAULTS_OUT)/$(1); mkdir -p $(ECO_FAULTS_OUT)/$(1); cp -r $(ECO_FAULTS_SOURCE) $(ECO_FAULTS_OUT)/$(1)/source
+
+# the bench as sign-off builds it, with the kit's cell models and the sram
+# models of the copy. The compiler runs outside make's job server, so that
+# its two jobs are the only ones that each build takes
+define eco_fault_build
+	@dir=$(ECO_FAULTS_OUT)/$(1); read top seconds < $(ECO_FAULTS_OUT)/bench.txt; \
+	sed "s|^|$$dir/source/|" $(ECO_FAULTS_OUT)/files.f > $$dir/files.f; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --top-module $$top --Mdir $$dir/obj -o bench \
+	  $(addprefix -v ,$(KIT_MODELS)) $$dir/source/sim/models/*.sv -f $$dir/files.f > $$dir/build.log 2>&1 || \
+	  { echo "FAIL  $(1): the bench does not build: $$(grep -m 1 '%Error' $$dir/build.log)" | tee $$dir/verdict.txt; exit 1; }; \
+	mv $$dir/obj/bench $$dir/bench; rm -rf $$dir/obj
+endef
+
+# one run, from the project's root; the bench reads none of the loop's input
+eco_fault_run = timeout $$seconds $$dir/bench $$plusargs < /dev/null > $$dir/$$name.log 2>&1; code=$$?
+
+# why the run failed, or nothing when it passed. Its last line before the
+# simulator's closing lines (which start with "- ") must be BENCH PASS, with
+# no BENCH FAIL, error or failed assertion. Each run is given the time that
+# the design file allows all runs together, so only a hang times out
+eco_run_failure = log=$$dir/$$name.log; \
+  if [ $$code = 124 ]; then echo "timed out after $$seconds s"; \
+  elif grep -q -E '^BENCH FAIL|%Error|[Aa]ssertion failed' $$log; then \
+    grep -m 1 -E '^BENCH FAIL|%Error|[Aa]ssertion failed' $$log | cut -c 1-140; \
+  elif [ $$code != 0 ]; then echo "exit code $$code"; \
+  elif [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then echo "no BENCH PASS at its end"; fi
+
+# the unmodified patched source, through every run
+eco-fault-control: $(ECO_FAULTS_OUT)/bench.txt
+	@$(call eco_fault_copy,control)
+	$(call eco_fault_build,control)
+	@dir=$(ECO_FAULTS_OUT)/control; read top seconds < $(ECO_FAULTS_OUT)/bench.txt; runs=0; failed=0; \
+	while IFS='|' read -r name plusargs; do \
+	  runs=$$((runs + 1)); \
+	  $(eco_fault_run); \
+	  failure=$$($(eco_run_failure)); \
+	  if [ -n "$$failure" ]; then failed=$$((failed + 1)); echo "FAIL  control: $$name: $$failure"; fi; \
+	done < $(ECO_FAULTS_OUT)/runs.txt; \
+	if [ $$failed = 0 ]; then echo "PASS  control: the patched source passes all $$runs runs" | tee $$dir/verdict.txt; \
+	else echo "FAIL  control: $$failed of $$runs runs fail on the patched source" | tee $$dir/verdict.txt; exit 1; fi
+
+# one fault on the copy, which it must change, then the runs in order up to
+# the first that fails
+$(ECO_FAULT_TARGETS): eco-fault-%: $(ECO_FAULTS_OUT)/bench.txt
+	@$(call eco_fault_copy,$*)
+	@dir=$(ECO_FAULTS_OUT)/$*; file=$$dir/source/$(call eco_fault_file,$*); \
+	sed -f $(ECO_FAULTS_CASES)/$*.sed $$file > $$file.fault || \
+	  { echo "FAIL  $*: the fault cannot be applied to $(call eco_fault_file,$*)" | tee $$dir/verdict.txt; exit 1; }; \
+	diff -u $$file $$file.fault > $$dir/fault.diff; \
+	test $$? = 1 || { echo "FAIL  $*: the fault changes nothing in $(call eco_fault_file,$*)" | tee $$dir/verdict.txt; exit 1; }; \
+	mv $$file.fault $$file
+	$(call eco_fault_build,$*)
+	@dir=$(ECO_FAULTS_OUT)/$*; read top seconds < $(ECO_FAULTS_OUT)/bench.txt; runs=0; \
+	while IFS='|' read -r name plusargs; do \
+	  runs=$$((runs + 1)); \
+	  $(eco_fault_run); \
+	  failure=$$($(eco_run_failure)); \
+	  if [ -n "$$failure" ]; then \
+	    echo "PASS  $* ($(call eco_fault_label,$*)): caught by $$name: $$failure" | tee $$dir/verdict.txt; exit 0; \
+	  fi; \
+	done < $(ECO_FAULTS_OUT)/runs.txt; \
+	echo "FAIL  $* ($(call eco_fault_label,$*)): survives all $$runs runs" | tee $$dir/verdict.txt; exit 1
+
+# the control and the faults, three builds at a time, then the summary; a
+# fault with no verdict counts as missed
+check-eco-faults:
+	@test -n "$(ECO_FAULTS)" || { echo "FAIL  eco faults: no fault in $(ECO_FAULTS_CASES)"; exit 1; }
+	@rm -rf $(ECO_FAULTS_OUT)
+	@start=$$(date +%s); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 3 eco-fault-control $(ECO_FAULT_TARGETS); \
+	caught=0; missed=; \
+	for name in $(ECO_FAULTS); do \
+	  if grep -q '^PASS' $(ECO_FAULTS_OUT)/$$name/verdict.txt 2>/dev/null; then caught=$$((caught + 1)); \
+	  else missed="$$missed $$name"; fi; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if ! grep -q '^PASS' $(ECO_FAULTS_OUT)/control/verdict.txt 2>/dev/null; then \
+	  echo "FAIL  eco faults: the control does not pass, $$caught of $(words $(ECO_FAULTS)) faults caught, $$seconds s"; exit 1; \
+	elif [ -n "$$missed" ]; then \
+	  echo "FAIL  eco faults: $$caught of $(words $(ECO_FAULTS)) faults caught, not caught:$$missed, $$seconds s"; exit 1; \
+	else echo "PASS  eco faults: $$caught of $(words $(ECO_FAULTS)) faults caught, the control passes, $$seconds s"; fi

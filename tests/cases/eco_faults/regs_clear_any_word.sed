@@ -1,0 +1,2 @@
+# clear on any top word
+/^  assign power_lost_clear = /s/ & (word == WORD_CTRL)//

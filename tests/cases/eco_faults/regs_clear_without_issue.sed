@@ -1,0 +1,2 @@
+# clear without the issue cycle
+/^  assign power_lost_clear = /s/= issue & /= /

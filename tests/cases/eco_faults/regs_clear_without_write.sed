@@ -1,0 +1,2 @@
+# clear on reads too
+/^  assign power_lost_clear = /s/ & command_write//

@@ -1,0 +1,2 @@
+# set by reset, never by isolation
+s/^    if (isolated) begin$/    if (reset) begin/
