@@ -1,6 +1,7 @@
 # release 1.4's changed logic with one planted fault at a time: each fault
-# must fail a run of the patched testbench, and the patched source itself
-# must pass every run. checks.mk gives CHECKS and KIT_MODELS, eco.mk the
+# must fail a run of the patched testbench, or else the unit bench of
+# STATUS[1], and the patched source itself must pass every run and the unit
+# bench. checks.mk gives CHECKS, KIT_MODELS and check_simulation, eco.mk the
 # patched source
 ECO_FAULTS_SOURCE ?= $(ECO_SOURCE)
 ECO_FAULTS_DESIGN ?= designs/oeta_rmx_eco.json
@@ -9,7 +10,7 @@ ECO_FAULTS = $(sort $(basename $(notdir $(wildcard $(ECO_FAULTS_CASES)/*.sed))))
 ECO_FAULTS_OUT = $(CHECKS)/eco_faults
 ECO_FAULT_TARGETS = $(addprefix eco-fault-,$(ECO_FAULTS))
 
-.PHONY: check-eco-faults eco-fault-control $(ECO_FAULT_TARGETS)
+.PHONY: check-eco-faults eco-fault-control $(ECO_FAULT_TARGETS) check-power-lost
 
 # a fault's name starts with the module that it changes
 eco_fault_file = rtl/rmx_$(firstword $(subst _, ,$(1))).sv
@@ -50,7 +51,27 @@ eco_run_failure = log=$$dir/$$name.log; \
   elif [ $$code != 0 ]; then echo "exit code $$code"; \
   elif [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then echo "no BENCH PASS at its end"; fi
 
-# the unmodified patched source, through every run
+# the unit bench of STATUS[1] on a copy's own register block, which drives
+# the isolation and the issue cycle directly, so it reaches cases that the
+# top's ports cannot tell apart
+POWER_LOST_TOP := rmx_regs_power_lost_tb
+POWER_LOST_RESULT := link B power lost
+POWER_LOST_TIMEOUT := 300
+POWER_LOST_SOURCE ?= $(ECO_FAULTS_SOURCE)
+power_lost_files = $(addprefix $(1)/,rtl/rmx_pkg.sv rtl/rmx_icg.sv rtl/rmx_regs.sv tests/rmx_regs_power_lost_tb.sv)
+
+# the unit bench on the copy in $dir; unit becomes passed, caught or broken,
+# and why its first failure. Only the bench's own failing result line counts
+# as caught, since a copy that does not build or run tells nothing
+eco_power_lost = printf '%s\n' $(call power_lost_files,$$dir/source) > $$dir/power_lost.f; \
+  python3 checks/simulation.py --log $$dir/power_lost.log --timeout $(POWER_LOST_TIMEOUT) --expect "$(POWER_LOST_RESULT)" -- \
+    $(call simulate,$(POWER_LOST_TOP),$$dir/power_lost.f,$(KIT_MODELS)) > $$dir/power_lost.txt; \
+  if [ $$? = 0 ]; then unit=passed; why=; \
+  elif grep -q '^FAIL  simulation: ' $$dir/power_lost.txt || ! grep -q '^FAIL  $(POWER_LOST_RESULT): ' $$dir/power_lost.txt; then \
+    unit=broken; why=$$(grep -m 1 '^FAIL' $$dir/power_lost.txt | cut -c 1-140); \
+  else unit=caught; why=$$(grep -m 1 '^BENCH FAIL' $$dir/power_lost.log | cut -c 1-140); fi
+
+# the unmodified patched source, through every run and the unit bench
 eco-fault-control: $(ECO_FAULTS_OUT)/bench.txt
 	@$(call eco_fault_copy,control)
 	$(call eco_fault_build,control)
@@ -61,11 +82,13 @@ eco-fault-control: $(ECO_FAULTS_OUT)/bench.txt
 	  failure=$$($(eco_run_failure)); \
 	  if [ -n "$$failure" ]; then failed=$$((failed + 1)); echo "FAIL  control: $$name: $$failure"; fi; \
 	done < $(ECO_FAULTS_OUT)/runs.txt; \
-	if [ $$failed = 0 ]; then echo "PASS  control: the patched source passes all $$runs runs" | tee $$dir/verdict.txt; \
-	else echo "FAIL  control: $$failed of $$runs runs fail on the patched source" | tee $$dir/verdict.txt; exit 1; fi
+	$(eco_power_lost); \
+	if [ $$unit != passed ]; then failed=$$((failed + 1)); echo "FAIL  control: the unit bench $(POWER_LOST_TOP): $$why"; fi; \
+	if [ $$failed = 0 ]; then echo "PASS  control: the patched source passes all $$runs runs and the unit bench" | tee $$dir/verdict.txt; \
+	else echo "FAIL  control: $$failed of $$runs runs and the unit bench fail on the patched source" | tee $$dir/verdict.txt; exit 1; fi
 
 # one fault on the copy, which it must change, then the runs in order up to
-# the first that fails
+# the first that fails, and the unit bench when none does
 $(ECO_FAULT_TARGETS): eco-fault-%: $(ECO_FAULTS_OUT)/bench.txt
 	@$(call eco_fault_copy,$*)
 	@dir=$(ECO_FAULTS_OUT)/$*; file=$$dir/source/$(call eco_fault_file,$*); \
@@ -84,7 +107,12 @@ $(ECO_FAULT_TARGETS): eco-fault-%: $(ECO_FAULTS_OUT)/bench.txt
 	    echo "PASS  $* ($(call eco_fault_label,$*)): caught by $$name: $$failure" | tee $$dir/verdict.txt; exit 0; \
 	  fi; \
 	done < $(ECO_FAULTS_OUT)/runs.txt; \
-	echo "FAIL  $* ($(call eco_fault_label,$*)): survives all $$runs runs" | tee $$dir/verdict.txt; exit 1
+	$(eco_power_lost); \
+	case $$unit in \
+	  caught) echo "PASS  $* ($(call eco_fault_label,$*)): survives all $$runs runs, caught by the unit bench $(POWER_LOST_TOP): $$why" | tee $$dir/verdict.txt; exit 0;; \
+	  passed) echo "FAIL  $* ($(call eco_fault_label,$*)): survives all $$runs runs and the unit bench $(POWER_LOST_TOP)" | tee $$dir/verdict.txt; exit 1;; \
+	  *) echo "FAIL  $* ($(call eco_fault_label,$*)): survives all $$runs runs, and the unit bench $(POWER_LOST_TOP) did not finish: $$why" | tee $$dir/verdict.txt; exit 1;; \
+	esac
 
 # the control and the faults, three builds at a time, then the summary; a
 # fault with no verdict counts as missed
@@ -104,3 +132,9 @@ check-eco-faults:
 	elif [ -n "$$missed" ]; then \
 	  echo "FAIL  eco faults: $$caught of $(words $(ECO_FAULTS)) faults caught, not caught:$$missed, $$seconds s"; exit 1; \
 	else echo "PASS  eco faults: $$caught of $(words $(ECO_FAULTS)) faults caught, the control passes, $$seconds s"; fi
+
+# STATUS[1] of the patched register block alone
+check-power-lost:
+	@test -f $(POWER_LOST_SOURCE)/applied || \
+	  { echo "FAIL  $(POWER_LOST_RESULT): no patched source in $(POWER_LOST_SOURCE)"; exit 1; }
+	$(call check_simulation,$(CHECKS)/power_lost,$(call power_lost_files,$(POWER_LOST_SOURCE)),$(POWER_LOST_TOP),$(KIT_MODELS),,,$(POWER_LOST_RESULT),simulate)

@@ -199,6 +199,7 @@ eco-checks: $(ECO_SOURCE)/applied $(ECO_LANE)/synth/synth.v $(ECO_TOP)/synth/syn
 	$(MAKE) --no-print-directory check-gds-layers CHECKS=$(ECO_CHECKS) GDS_ECO_LANE=$(ECO_LANE)/final/rmx_lane_b.gds \
 	  GDS_ECO_TOP=$(ECO_TOP)/final/oeta_rmx.gds || status=1; \
 	$(MAKE) --no-print-directory check-eco-faults CHECKS=$(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-power-lost CHECKS=$(ECO_CHECKS) || status=1; \
 	exit $$status
 
 else
