@@ -466,8 +466,10 @@ or run that covers it. Bench runs are named by their plusargs.
      - The testbench patch clears bit 7 in every built packet with the same
        random draw, and adds indicator packets on both links to the framing
        run, the first packet after a reset and a PCR packet among them.
-     - patched testbench's workload (no null slot, 12.000 cycles a packet)
-       and ``+test=framing`` on the patched RTL and both ECO netlists
+     - the patched testbench's workload (no null slot, 12.000 cycles a
+       packet) and ``+test=framing`` on the patched RTL (sign-off's bench of
+       the ECO configurations) and on both routed ECO netlists together
+       (``make check-bench-routed``), run 030
    * - 24
      - The STATUS select alone is true for every address ending in 0x0C, so
        an OR there returns lane words 0x100C and 0x200C with bit 1 set and
@@ -476,8 +478,11 @@ or run that covers it. Bench runs are named by their plusargs.
      - serious
      - The bit joins the read path inside the top-space, read and reset
        terms; the clear is issue, write, top space, word 2 and data bit 2.
-     - equivalence of each ECO netlist with the patched RTL; bench reads of
-       both lanes' words at offset 0x0C and of STATUS with the bit set
+     - sign-off's equivalence and rtl checks of both ECO configurations;
+       ``+test=registers`` reads 0x000C, 0x100C, 0x200C and other words
+       ending in 0x0C with the bit set and clear, and writes with bit 2 to
+       0x1008, 0x2008 and other words that must not clear it; the unit
+       testbench of STATUS[1] (``make check-power-lost``)
    * - 25
      - The rerun checks compile the locked testbench and model and expect
        ID 0x524D5801, so every check fails on the ECO's layouts for the
@@ -487,14 +492,18 @@ or run that covers it. Bench runs are named by their plusargs.
        the locked ones and 0x01 for release 1.3, the patched ones and 0x02
        for the ECO.
      - the project's checks on both builds in ``make signoff``
+       (``CHECK_SOURCE``, ``CHECK_REVISION``); with 0x02 on release 1.3's
+       source the memory-test, configuration and acceptance benches fail
+       on the ID
    * - 26
      - The pclk group beside the APB unit can lie within 30 um of the
        register block, and a sticky flop taken from it would capture clk
        terms with no synchronizer.
      - serious
      - The flop comes from a clk group.
-     - sign-off's crossing check on the ECO top; the spare check lists the
-       used flop's clock
+     - sign-off's crossing check on the ECO top; the spare check holds the
+       used flop to a ``clk`` group's gate (``spare_top_44``, 5.0 um from
+       ``u_regs.read_data[1]``)
    * - 27
      - No slack condition was set for the indicator's insertion point; the
        spare gates and 30 um of wire cost about 60 ps at SS.
@@ -502,13 +511,16 @@ or run that covers it. Bench runs are named by their plusargs.
      - About 80 ps of base slack at the top and 95 ps in the partition,
        else a registered indicator one stage later; the framing registers
        have 414 ps or more.
-     - base and ECO slack at the points in the ECO's run record; sign-off
-       timing and flat timing of both ECO levels
+     - base and ECO slack at the points in run 030; sign-off timing and
+       flat timing of both ECO levels
    * - 28
      - A STATUS[1] defined by the lane's reset, which lags the registered
        isolation by two cycles, lets a clear just after isolation succeed
        while the lane is still in reset.
      - moderate
      - The bit is set and its clear refused by the registered isolation.
-     - bench case that clears the bit in the cycles around the end of
-       isolation
+     - ``+test=isolate_apb`` sweeps the clear across the end of isolation
+       in 85 steps: 22 must leave the bit set, 23 must clear it, and 40 near
+       the edge may do either; the unit testbench of STATUS[1] issues the
+       clear in each cycle from 3 before to 3 after the registered
+       isolation falls and checks each exactly

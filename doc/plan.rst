@@ -1444,7 +1444,11 @@ the same random draw, so that the workload and its activity stay as they
 are, and adds indicator packets on both links, STATUS[1] and CTRL[2] cases
 and ID 0x524D5802. The project's checks take the testbench, the model and
 the expected revision as parameters: release 1.3's layouts run with the
-locked ones and 0x01, the ECO's with the patched ones and 0x02. Each ECO
+locked ones and 0x01, the ECO's with the patched ones and 0x02. The
+top-level testbench sees the issue cycle of a CTRL write only within the
+APB crossing's window, so a unit testbench of the register block drives it
+and checks STATUS[1] cycle by cycle around the end of isolation. Faults
+planted in the changed RTL must each fail one of the two. Each ECO
 netlist is proved equal to the patched RTL. A GDS comparison of each level
 with release 1.3, layer by layer, lists the layers that change and fails on
 any base layer.

@@ -58,3 +58,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 028,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"53 groups (096341a): SIGNOFF PASS with --record, 30 passed, frozen, levels and goals included; 39.73 mW; ir VDD 0.87%; mutants 96.7%"
 029,rmx_lane_b,sign-off,+61.9,0,+8.1,0,0,4069,"release 1.3: make signoff --release on a clean checkout of b4ce4f0: SIGNOFF PASS, 29 passed, lock, record and goals included; layout equal to run 028"
 029,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"the same run: SIGNOFF PASS, 31 passed, lock, record, frozen, levels and goals included; 39.73 mW; every project check passed"
+030,rmx_lane_b,sign-off,+61.9,0,+8.1,0,0,4069,"release 1.4's ECO, changed nets routed as in the metal-only trial: SIGNOFF PASS rmx_lane_b_eco but for record; the router had rerouted 35 nets for 8 changed"
+030,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"ECO with lane A's indicator gated by the lane reset register: 28 passed; equiv and rtl failed on u_lane_a.u_ingest.error_1 and packet_bad"
+030,rmx_lane_b,sign-off,+61.9,0,+8.1,0,0,4069,"ECO with every other wire held (04b7d02): SIGNOFF PASS with --record, 29 passed; 4 spares used, 8 nets rerouted; 18.76 mW"
+030,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"ECO with ingest's own reset term (04b7d02): SIGNOFF PASS with --record, 30 passed, frozen base layers, levels and goals included; 14 spares used, 34 nets rerouted; 39.73 mW"

@@ -9,93 +9,93 @@ earliest deadline first, with each PCR restamped for its exact departure
 cycle. Link B's half of the slice (the partition `rmx_lane_b`) sits on a rail
 that the line card can switch off. The block is built in ASAP7 for 850 MHz at
 SS, 0.63 V, 100 C, with 14 SRAMs, in two levels: `oeta_rmx` and `rmx_lane_b`.
-Release 1.3 makes the block ready for fixes after its base layers are made:
-spare cell groups on both levels, four spare crossings out of and four into
-domain B, and a revision byte of ID that a metal change can set, at release
-1.2's clock, outline, ports, pin order, function and test structure, as a
-new build of both levels.
+Release 1.3 made the block ready for fixes after its base layers are made,
+with spare cell groups on both levels, spare crossings of domain B and a
+revision byte of ID that a metal change can set. Release 1.4 is the first
+such fix, made in metal only on release 1.3's layouts: ingest drops a packet
+that carries the transport error indicator as a framing error on both
+links, STATUS[1] tells software that link B's power was lost, and ID reads
+0x524D5802.
 
 ![oeta_rmx routed, release 1.3, 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
 
-The table gives release 1.3's figures, from the sign-off runs of both levels
-and the project's checks on the layouts of commit 096341a (run 028), with
-release 1.2's (run 026) beside them.
+![oeta_rmx, release 1.4's change: the spares used in red and the changed nets in blue over release 1.3's top](doc/pictures/oeta_rmx_eco_changes.png)
 
-| target | required | release 1.3 | release 1.2 | run |
+The table gives release 1.4's figures, from the sign-off runs of both ECO
+configurations and the project's checks on the ECO layouts of commit
+04b7d02 (run 030), with release 1.3's (run 028) beside them.
+
+| target | required | release 1.4 | release 1.3 | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.176 ns, every mode; goal +0.020 ns | +53.6 ps top, +61.9 ps partition | +85.7, +56.3 | 028 |
-| hold at SS, TT and FF | met, every mode; goal +0.005 ns at FF | +12.5 ps top, +8.1 ps partition, both at FF | +10.9, +8.7 | 028 |
-| flat timing across both levels | the same margins | +42.0 ps setup at SS, +11.7 ps hold at FF, every mode (`make check-flat-timing`) | +44.7, +9.6 | 028 |
-| power, peak workload | goals 40.0 mW slice, 18.9 mW partition | 39.73 mW, of which 18.76 mW in the partition (estimate, see below) | 39.64, 18.64 | 028 |
-| cell area (sign-off) | goals: release 1.2's plus the spares as built, at most 6,238 and 4,117 um2: 6,233.32 top, 4,093.61 partition | 6,212.0 and 4,069.3 um2 | 6,085.9, 4,016.2 | 028 |
-| spare groups | every standard cell within 30 um of a group of its domain; four groups within 30 um of each changeable unit | 53 at the top (one on `pclk`), 28 in the partition; 1,701 cells, 223.2 um2; largest distance 28.0 um top, 29.4 um partition (`make check-spares`) | none | 028 |
-| spare crossings of domain B | four each way, clamped | `spare_out[3:0]` tied low and clamped, `spare_in[3:0]` tied low at the top | none | 028 |
-| revision byte | metal-programmable, reads 0x01 | 8 tie-cell pairs, ID 0x524D5801; a metal-only trial set 0x02 and passed sign-off's frozen, routing and DRC checks (`make metal-trial`) | none | 028 |
-| throughput | 106 Gb/s, 12 cycles a packet | 106.6 Gb/s, 12.000 cycles a packet | the same | 028 |
-| decision to first beat | fixed, at most 9 cycles | 8 for each of 3,102 packets, on the RTL (`make check-latency`) | the same | 028 |
-| cells | about 52,000, about 20,000 in domain B | 48,993 by sign-off's count (27,855 top, 21,138 partition), buffers and ties aside | 49,011 | 028 |
-| utilization | 54% | 54.1% flat at the frozen outline | 53.7% | 028 |
-| die area | 44,000 to 45,000 um2 | 44,748 um2, 298.62 x 149.85 um, frozen | the same | 028 |
-| SLVT share | at most 32% of cells | 3.8% of 66,621 routed cells over both levels | 6.3% | 028 |
-| hold buffers | | 1,449 top, 567 partition (`make hold-causes`) | 2,094, 1,365 | 028 |
-| unclamped nets out of domain B | 0 | 0 of 233 on the routed top, the 4 spare outputs included (`make check-unclamped`) | 0 of 229 | 028 |
-| power-cycle simulation, 50,000 cycles at most | link A bit for bit, no always-on flop unknown | passes on the routed netlists with the spare flops in, in 41,113 cycles (`make check-acceptance`) | the same | 028 |
-| static IR drop | 0.4% partition, 2.0% top | 0.15% VDD_B, 0.15% VSS in the partition; 0.87% VDD, 0.49% VDD_B, 0.63% VSS at the top, fed at the bumps | 0.21, 0.21; 0.84, 0.48, 0.63 | 028 |
-| coverage | 90% of lines and branches | 99.8% and 99.8% top, 99.8% and 99.7% partition, with no exclusion | the same | 028 |
-| mutants | 85% | 96.7% top (control draw 85%), 93.3% partition (control 100%) | 93.3%, 93.3% | 028 |
-| clock skew, both levels' registers together (`make check-skew-top`) | | 69.4 ps, 371.6 to 441.0 ps at SS; 51.8 ps at FF | 47.7 ps at SS, 33.1 at FF | 028 |
-| memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the RTL and the routed netlists (`make check-mbist`) | the same | 028 |
+| core clock, setup at SS | 1.176 ns, every mode; goal +0.020 ns | +53.6 ps top, +61.9 ps partition | +53.6, +61.9 | 030 |
+| hold at SS, TT and FF | met, every mode; goal +0.005 ns at FF | +12.5 ps top, +8.1 ps partition, both at FF | +12.5, +8.1 | 030 |
+| flat timing across both levels | the same margins | +42.0 ps setup at SS, +11.7 ps hold at FF, every mode (`make check-flat-timing`) | +42.0, +11.7 | 030 |
+| power, peak workload | goals 40.0 mW slice, 18.9 mW partition | 39.73 mW, of which 18.76 mW in the partition (estimate, see below) | 39.73, 18.76 | 030 |
+| cell area (sign-off) | goals: release 1.3's, 6,212.03 and 4,069.3 um2 | 6,212.0 and 4,069.3 um2 | the same | 030 |
+| metal-only change | no cell added, removed, moved or resized; base layers kept | 0 cells added, removed, moved or resized at both levels; 8 nets rerouted in the partition and 34 at the top, every other wire as in release 1.3; masks M2 to M7 and V1 to V6 (`make check-gds-layers`) | | 030 |
+| spare groups | every standard cell within 30 um of a group of its domain | 4 spares used in the partition and 14 at the top, in 1 and 3 groups; 584 and 1,099 left; largest distance 29.4 and 28.0 um (`make check-spares`) | 53 and 28 groups, none used | 030 |
+| spare crossings of domain B | four each way, clamped | unused, tied low and clamped | the same | 030 |
+| revision byte | metal-programmable | ID 0x524D5802, bits 0 and 1 moved within their pairs | 0x524D5801 | 030 |
+| throughput | 106 Gb/s, 12 cycles a packet | 106.6 Gb/s, 12.000 cycles a packet, on the patched testbench | the same | 030 |
+| decision to first beat | fixed, at most 9 cycles | 8 for each of 3,102 packets, on the patched RTL (`make check-latency`) | 8 | 030 |
+| cells | about 52,000, about 20,000 in domain B | 48,993 by sign-off's count, as release 1.3 | 48,993 | 030 |
+| utilization, die area, SLVT, hold buffers | 54%, 44,000 to 45,000 um2, at most 32% | release 1.3's: 54.1%, 44,748 um2, 3.8%, 1,449 and 567 hold buffers | | 028 |
+| unclamped nets out of domain B | 0 | 0 of 233 on the routed ECO top (`make check-unclamped`) | 0 of 233 | 030 |
+| power-cycle simulation, 50,000 cycles at most | link A bit for bit, no always-on flop unknown | passes on the routed ECO netlists with the patched testbench and model, in 41,113 cycles (`make check-acceptance`) | passes | 030 |
+| testbench on the routed netlists of both levels | every run | all 12 runs pass on the ECO netlists with the patched testbench (`make check-bench-routed`) | all 12 with the locked one | 030 |
+| static IR drop | 0.4% partition, 2.0% top | 0.15% VDD_B, 0.15% VSS in the partition; 0.87% VDD, 0.49% VDD_B, 0.63% VSS at the top | the same | 030 |
+| coverage | 90% of lines and branches | 99.85% and 99.78% top, 99.8% and 99.7% partition, on the patched RTL | 99.8, 99.8; 99.8, 99.7 | 030 |
+| mutants | 85%; none surviving in the changed logic | 100% top (control 85%), 93.3% partition (control 100%); 24 faults planted in the changed logic all caught, 21 by the testbench and 3 by a unit testbench of STATUS[1] (`make check-eco-faults`) | 96.7%, 93.3% | 030 |
+| clock skew, both levels' registers together (`make check-skew-top`) | | 69.7 ps, 371.6 to 441.3 ps at SS; 51.9 ps at FF | 69.4 ps at SS, 51.8 at FF | 030 |
+| memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the patched RTL and the routed ECO netlists (`make check-mbist`) | the same | 030 |
 
 ## Status
 
-**Release 1.3 is commit b4ce4f0.** `make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout of it, with an empty build folder, built both levels and
-every hand-off view and ended **SIGNOFF PASS** under the release bars at
-both levels: `rmx_lane_b` (29 checks passed) and `oeta_rmx` (31), the lock,
-record, goals, the frozen ports, pins, pin order and outline against release
-1.0's routed top, and the partition's run at the top included. Every
-project check passed on its layouts (run 029). Its layouts are byte for byte those
-of commit 096341a (run 028), whose figures the table and `runs/signoff.csv`
-give; later commits add records and documents only. `signoff/pending` is
-empty.
+**Release 1.4 is built and signed off in the working folder, not yet
+released.** `make eco` on release 1.3's layouts gave `SIGNOFF PASS` with
+`--record` for both ECO configurations, `rmx_lane_b_eco` (29 checks passed)
+and `oeta_rmx_eco` (30), the frozen base layers, ports, pins, pin order and
+outline against release 1.3's routed DEF of each level and the goals
+included (run 030, commit 04b7d02). The release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout, which signs off the four
+configurations and runs every project check on both builds, has not been
+made, so release 1.4 has no release commit yet. `signoff/pending` is empty.
 
-Release 1.3 against 1.2 (run 028 gives every figure):
+Release 1.4 against 1.3 (run 030 gives every figure):
 
-* Spare groups of 21 cells (inverters, buffers, NAND2, NOR2, AOI21, OAI21,
-  NAND3, NOR3, XOR2, AO22, a delay cell, two scan flops behind their own
-  clock gate, one tie cell) on a diamond lattice 52 by 26 um, with fill where
-  macros and edges break it and four groups within 30 um of the register
-  block, each lane's configuration window and memory test, the scheduler
-  and the output stage; a `pclk` group beside the APB unit. Every spare
-  input is tied low and every output open; each group's gate opens only in
-  reset and shift, so the spare flops clear at reset, shift in their
-  domain's chains and draw no clock power in function. `make
-  spare-tables` lists them for a fix; `doc/integration.rst` says how a
-  metal-only fix uses them.
-* Four spare outputs of `rmx_lane_b`, tied low inside and clamped at the
-  top, and four spare inputs, tied low at the top, reserved for a fix that
-  must cross domain B's edge.
-* The revision byte of ID drawn from kept tie-cell pairs beside the
-  register block, so that a metal change sets it. A trial on a copy of the
-  routed top set it to 0x02 and wired a spare crossing into a spare NAND2,
-  six nets rerouted in 4 s, and passed sign-off's frozen check with the base
-  layers kept, its routing and its DRC (`make metal-trial`).
-* The scan chains are stitched by clock gate, which took the hold buffers
-  from 2,094 to 1,449 at the top and from 1,365 to 567 in the partition:
-  most of 1.2's sat on scan hops between gates' branches, not on late gated
-  leaves or early SRAM clocks (`make hold-causes`).
-* Cost: 223.2 um2 of spares and 2.6 um2 of crossings, revision cells and
-  enables; power rose by 0.09 mW at the slice and 0.12 mW in the partition;
-  setup at the top fell from +85.7 to +53.6 ps, above its 20 ps goal, as the
-  top's cells on paths with more than 35 ps of slack were sized down to
-  recover area.
+* Function: a packet whose first beat carries the transport error indicator
+  (bit 7 of header byte 1) is dropped as a framing error on both links;
+  STATUS[1] is set while the registered isolation is 1 and cleared by a
+  write of CTRL[2] (interface document, section Link B power lost); ID reads
+  0x524D5802. The change is a patch in `eco/` to release 1.3's RTL,
+  testbench and model, which `make` applies to a copy; `rtl/` and `tb/`
+  stay as locked.
+* Layout: `flow/eco_plan.py` finds the nets that the change joins in each
+  level's routed netlist by their function, and `flow/eco.tcl` connects
+  spares of the nearest `clk` groups on the routed database and routes the
+  changed nets alone, with every other wire held. The partition used 4
+  spare gates beside lane B's ingest, the top 14 cells: 4 gates beside lane
+  A's ingest, and a spare flop with its clock gate and 8 gates beside the
+  register block for STATUS[1]. No cell was added, removed, moved or
+  resized; 8 and 34 nets were rerouted, 202.7 and 375.6 um of wire.
+* Masks: the GDS of each level differs from release 1.3's on M2 to M7 and
+  V1 to V6 only; every layer below M1, every cell master and every placed
+  instance is the same (`make check-gds-layers`).
+* Cost: none that sign-off reads at its precision. Setup, cell area and
+  IR drop are release 1.3's; hold moved by 0.02 ps at most and power by
+0.001 mW.
+
+**Release 1.3 is commit b4ce4f0** (run 029): spare cell groups, spare
+crossings of domain B and a metal-programmable revision byte, a new layout
+of both levels; `make` at this checkout still builds its layouts and views
+under `build/flow/`, from which `make eco` starts.
 
 **Release 1.2 is commit 5132733** (run 027): clock gates on every SRAM and
 on the register groups that load at most once a slot, a packet or an
 access, for 39.64 mW against 1.1's 75.68 mW. **Release 1.1 is commit 9bd097b** (run 023): release 1.0's layouts with an
 ECO that adds MEMORY FAILS. **Release 1.0 is commit 1565f4a** (run 019).
-All three were signed off under the release bars. None is built from this
-checkout; each is rebuilt from its own commit, in a folder of its own:
+All four were signed off under the release bars. Each is rebuilt from its
+own commit, in a folder of its own:
 
     git worktree add ../oeta-rmx-1.0 1565f4a
     cd ../oeta-rmx-1.0 && make && make signoff SIGNOFF_FLAGS=--release
@@ -106,8 +106,11 @@ checkout; each is rebuilt from its own commit, in a folder of its own:
     git worktree add ../oeta-rmx-1.2 5132733
     cd ../oeta-rmx-1.2 && make && make signoff SIGNOFF_FLAGS=--release
 
-At 1565f4a and 5132733, `make` builds release 1.0's or 1.2's layouts and
-views under `build/flow/`. At 9bd097b, `make` builds 1.0's layouts and then the ECO of
+    git worktree add ../oeta-rmx-1.3 b4ce4f0
+    cd ../oeta-rmx-1.3 && make && make signoff SIGNOFF_FLAGS=--release
+
+At 1565f4a, 5132733 and b4ce4f0, `make` builds release 1.0's, 1.2's or
+1.3's layouts and views under `build/flow/`. At 9bd097b, `make` builds 1.0's layouts and then the ECO of
 both levels with release 1.1's views under `build/eco/` (`make eco` builds
 the ECO alone), and its `make signoff` signs off all four configurations.
 `make last-release` here exports 1565f4a with `git archive` into
@@ -116,17 +119,41 @@ check reads.
 
 Open items and known weaknesses:
 
-* Mutant survivors of run 028: in the partition the error gate's reset
-  term (7), which changes no output, and one address bit of the memory test
-  (9); in the top a read that clears counter 7 (10), lane A's refusal term
-  when an access is issued (93), bit 23 of counter 5 (94) and the reset
-  value of lane A's write flag (100). Each is one of release 1.2's, whose
-  reasons run 026 gives; none is in the spare crossings or revision cells.
-* No fix with a spare flop has been made or simulated: the metal-only trial
-  used a spare gate, a spare crossing and the revision byte. The recipe for
-  a flop (its load enable ORed into the gate's enable, D gated low by the
-  reset) rests on reasoning, and no replay of release 1.1's change on the
-  spares was made; its fit rests on the count of groups along each lane.
+* Release 1.4's release run has not been made (above).
+* The top-level testbench sweeps a CTRL[2] clear across the end of
+  isolation, but the interface gives no APB crossing latency, so the model
+  knows the write's issue cycle only within a window: 40 of the 85 reads
+  near the edge accept either value. Two faults of the changed logic pass
+  it, a clear that wins over isolation in its last cycle and a bit set for
+  two cycles after isolation ends; the unit testbench of STATUS[1], which
+  drives the issue cycle itself, catches both (`make check-power-lost`).
+* A fault that lets reset clear STATUS[1] changes no output at the top,
+  where the registered isolation is 1 through reset; only the unit
+  testbench catches it, with the registered isolation held at 0 through a
+  reset, which the chip never does.
+* The project's equivalence job gives no answer on routed netlists, the
+  base's included, since the tree's cloned clock gates have no partner; the
+  ECO's netlists rest on sign-off's equivalence and rtl checks
+  (`tools/README.rst`).
+* The lockstep check judges release 1.2's clock gates against the ungated
+  RTL and runs on the base's sources only; the ECO changes no gate.
+* The partition's change joins two long nets that run on M5 to M7, which
+  the router routes again whole, so 12 masks change; a change on fewer
+  masks would need the new pins joined to those nets' existing wires,
+  which the stage does not do.
+
+* Mutant survivors of run 030 on the patched RTL: in the partition the
+  error gate's reset term (7), which changes no output, and one address bit
+  of the memory test (9); in the top lane A's refusal term when an access
+  is issued (93), bit 23 of counter 5 (94) and the reset value of lane A's
+  write flag (100). Each is one of release 1.2's, whose reasons run 026
+  gives; the patched testbench now catches release 1.3's survivor 10 (a
+  read that clears counter 7). Sign-off's draw holds no mutant in the
+  changed logic, so `make check-eco-faults` plants 24 faults there.
+* No replay of release 1.1's change on the spares was made; its fit rests
+  on the count of groups along each lane. Release 1.4's STATUS[1] is the
+  first fix with a spare flop, simulated in the routed netlists and proved
+  by sign-off's equivalence check.
 * The spare check reads connections from the netlist alone, not from the
   DEF's nets, and does not see dont_touch or each cell's supply.
 * The top's 697 hold buffers on input ports (449 in release 1.2) come from
@@ -170,8 +197,9 @@ The test command, which `.ci/run` runs on every landing, is
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks at the top and the
-lock, design and bench checks of the partition; both levels' flows through
+It runs sign-off's lock, design, bench and mutant checks at the top, the
+lock, design and bench checks of the partition, and the design and bench
+checks of the top's ECO configuration with the patched testbench; both levels' flows through
 global placement with their equivalence proofs; the floorplan check of each
 level and the check of the bump map against the placed top; and the early
 sign-off of both levels.
@@ -179,18 +207,30 @@ sign-off of both levels.
 * `make` builds both levels to GDS and every hand-off view under
   `build/flow/` (`doc/integration.rst` lists them with their paths and
   targets).
+* `make eco` applies `eco/` to a copy of the sources under
+  `build/eco/source`, plans and makes release 1.4's metal-only change of
+  each level on release 1.3's routed database, and builds its GDS, views,
+  SPEF, hand-off and scan description under `build/eco/`.
 * `make signoff` rebuilds what changed, builds the last release's routed top
-  (`make last-release`), runs the sign-off command on the partition and then
-  on the top (`signoff/rmx_lane_b.toml`, `signoff/oeta_rmx.toml`), and then
-  `make checks` and the memory test's bad inputs. `SIGNOFF_FLAGS=--record`
-  or `--release` passes to both runs.
+  (`make last-release`) and the ECO, runs the sign-off command on release
+  1.3's partition and top and then on their ECO (`signoff/rmx_lane_b.toml`,
+  `signoff/oeta_rmx.toml`, `signoff/rmx_lane_b_eco.toml`,
+  `signoff/oeta_rmx_eco.toml`), and then `make checks` and the memory
+  test's bad inputs on release 1.3's layouts and `make eco-checks` on the
+  ECO's. `SIGNOFF_FLAGS=--record` or `--release` passes to every run.
+* `make eco-checks` runs the same checks on the ECO's layouts with the
+  patched sources and revision 0x02 (the lockstep check aside), the GDS
+  comparison with release 1.3 (`make check-gds-layers`) and the faults
+  planted in the changed logic (`make check-eco-faults`).
 * `make checks` runs the project's own checks (`checks/`): unclamped nets, Vt
   mix, utilization, latency, throughput, the four-state reset check, the
   power-cycle simulation on the RTL, synthesized and routed netlists, flat
   timing from extracted parasitics, scan shift through every chain, the
   memory test of each lane with a fault planted in each of the 14 SRAMs,
-  the configuration read back after each lane's memory test, the lockstep
-  comparison of every gated register with the ungated RTL, clock skew, the
+  the configuration read back after each lane's memory test, every run of
+  the testbench on the routed netlists of both levels (`make
+  check-bench-routed`), the lockstep comparison of every gated register
+  with the ungated RTL, clock skew, the
   spare cells, spare crossings and revision cells of both levels (`make
   check-spares`, which also runs after every layout stage), and sign-off's
   power table summed by unit (`make power-units`, after a whole sign-off
@@ -212,7 +252,8 @@ sign-off of both levels.
   cells; `make hold-causes` counts each routed level's hold buffers by
   cause; `make metal-trial` makes a metal-only change on a copy of the
   routed top (the revision byte set to 0x02 and a spare crossing wired into
-  a spare NAND2) and runs sign-off's frozen, routing and DRC checks on it.
+  a spare NAND2) and runs sign-off's frozen, routing and DRC checks on it;
+  `make eco-doc-pictures` draws the ECO's used spares and changed nets.
 
 Stages redo their work only when the content of their inputs changes, and a
 rebuild at the pinned thread count gives the same files. Sign-off is the
@@ -228,7 +269,8 @@ their versions and the step that each runs are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/models/` | simulation models of the SRAM macros |
 | `tb/` | the reference model and the self-checking testbench |
-| `designs/` | the partition's design description for sign-off |
+| `designs/` | the design descriptions of the partition and of the ECO configurations for sign-off |
+| `eco/` | release 1.4's patches to the RTL, the testbench and the model |
 | `tests/` | benches of the project's own checks; `tests/cases/` holds their bad inputs |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, extraction, GDS and hand-off stages, and the last release's export |
