@@ -19,8 +19,6 @@ links, STATUS[1] tells software that link B's power was lost, and ID reads
 
 ![oeta_rmx routed, release 1.3, 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
 
-![oeta_rmx, release 1.4's change: the spares used in red and the changed nets in blue over release 1.3's top](doc/pictures/oeta_rmx_eco_changes.png)
-
 The table gives release 1.4's figures, from the sign-off runs of both ECO
 configurations and the project's checks on the ECO layouts of commit
 04b7d02 (run 030), with release 1.3's (run 028) beside them.
@@ -83,7 +81,9 @@ Release 1.4 against 1.3 (run 030 gives every figure):
   instance is the same (`make check-gds-layers`).
 * Cost: none that sign-off reads at its precision. Setup, cell area and
   IR drop are release 1.3's; hold moved by 0.02 ps at most and power by
-0.001 mW.
+  0.001 mW.
+
+![oeta_rmx, release 1.4's change: the spares used in red and the changed nets in blue over release 1.3's top](doc/pictures/oeta_rmx_eco_changes.png)
 
 **Release 1.3 is commit b4ce4f0** (run 029): spare cell groups, spare
 crossings of domain B and a metal-programmable revision byte, a new layout
