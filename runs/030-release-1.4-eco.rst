@@ -472,14 +472,16 @@ The unit testbench fails on a copy that reads STATUS[1] as the bit and not
 isolation (95 errors). The third fault is caught only with the registered
 isolation held at 0 through a reset, which the chip never does.
 
+``make eco-checks`` was then run whole on the final layouts: it passed in
+30 minutes with no failure (the checks, the GDS comparison, ``make
+check-eco-faults`` with 24 of 24 faults caught, and ``make
+check-power-lost``).
+
 
 Not done
 --------
 
 * The release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean
   checkout) has not been made.
-* ``make eco-checks`` ran in parts on the final layouts (the checks, the GDS
-  comparison, then ``make check-eco-faults`` and ``make check-power-lost``),
-  not as one target.
 * The project's equivalence job gives no answer on routed netlists; the ECO
   netlists rest on sign-off's equivalence and rtl checks.
