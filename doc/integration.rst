@@ -209,7 +209,7 @@ document, sections Input link and Link B power lost).
      - the spare tables with a column that marks the used spares
 
 The masks that change are the metal and via layers that the tables list
-(run 030). A later metal fix starts from these databases; the spares
+(run 030; the release run 031 at commit 198357b built the same layouts). A later metal fix starts from these databases; the spares
 already used are marked in the tables.
 
 The abstract blocks every routing layer over the whole die, M9 aside. Its

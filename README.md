@@ -21,7 +21,9 @@ links, STATUS[1] tells software that link B's power was lost, and ID reads
 
 The table gives release 1.4's figures, from the sign-off runs of both ECO
 configurations and the project's checks on the ECO layouts of commit
-04b7d02 (run 030), with release 1.3's (run 028) beside them.
+04b7d02 (run 030), with release 1.3's (run 028) beside them. The release
+run on commit 198357b (run 031) built the same layouts byte for byte and
+gave the same figures.
 
 | target | required | release 1.4 | release 1.3 | run |
 |---|---|---|---|---|
@@ -49,15 +51,16 @@ configurations and the project's checks on the ECO layouts of commit
 
 ## Status
 
-**Release 1.4 is built and signed off in the working folder, not yet
-released.** `make eco` on release 1.3's layouts gave `SIGNOFF PASS` with
-`--record` for both ECO configurations, `rmx_lane_b_eco` (29 checks passed)
-and `oeta_rmx_eco` (30), the frozen base layers, ports, pins, pin order and
-outline against release 1.3's routed DEF of each level and the goals
-included (run 030, commit 04b7d02). The release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout, which signs off the four
-configurations and runs every project check on both builds, has not been
-made, so release 1.4 has no release commit yet. `signoff/pending` is empty.
+**Release 1.4 is commit 198357b** (run 031). `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of it gave `SIGNOFF PASS` for
+all four configurations under the release bars: `rmx_lane_b` (29 checks
+passed) and `oeta_rmx` (31), release 1.3's layouts, and `rmx_lane_b_eco`
+(30) and `oeta_rmx_eco` (31), the metal-only change, with the frozen base
+layers, ports, pins, pin order and outline against release 1.3's routed
+DEF of each level and the goals included. Every project check passed on
+both builds (474 and 497 result lines, none failing). The layouts are
+those of commit 04b7d02 (run 030), byte for byte; later commits change
+records and documents only. `signoff/pending` is empty.
 
 Release 1.4 against 1.3 (run 030 gives every figure):
 
@@ -109,7 +112,13 @@ own commit, in a folder of its own:
     git worktree add ../oeta-rmx-1.3 b4ce4f0
     cd ../oeta-rmx-1.3 && make && make signoff SIGNOFF_FLAGS=--release
 
-At 1565f4a, 5132733 and b4ce4f0, `make` builds release 1.0's, 1.2's or
+Release 1.4 is rebuilt from its commit the same way, or from this checkout:
+
+    git worktree add ../oeta-rmx-1.4 198357b
+    cd ../oeta-rmx-1.4 && make && make eco && make signoff SIGNOFF_FLAGS=--release
+
+At 198357b, `make` builds release 1.3's layouts under `build/flow/` and
+`make eco` release 1.4's under `build/eco/`. At 1565f4a, 5132733 and b4ce4f0, `make` builds release 1.0's, 1.2's or
 1.3's layouts and views under `build/flow/`. At 9bd097b, `make` builds 1.0's layouts and then the ECO of
 both levels with release 1.1's views under `build/eco/` (`make eco` builds
 the ECO alone), and its `make signoff` signs off all four configurations.
@@ -119,7 +128,6 @@ check reads.
 
 Open items and known weaknesses:
 
-* Release 1.4's release run has not been made (above).
 * The top-level testbench sweeps a CTRL[2] clear across the end of
   isolation, but the interface gives no APB crossing latency, so the model
   knows the write's issue cycle only within a window: 40 of the 85 reads
