@@ -130,6 +130,10 @@ module rmx_ingest
     if (first_beat && rx_data[7:0] != SYNC_BYTE) begin
       beat_bad = 1'b1;
     end
+    // transport error indicator, dropped as a wrong sync byte is
+    if (first_beat && rx_data[15]) begin
+      beat_bad = 1'b1;
+    end
     if (beat_index <= 4'd10 && rx_keep != 16'hFFFF) begin
       beat_bad = 1'b1;
     end
