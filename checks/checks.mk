@@ -30,7 +30,7 @@ SKEW_TOP_DB ?= $(TOP)/cts/6_cts.odb
 # (rtl, tb, tests and sim/models), and the revision byte at the end of ID.
 # An ECO passes its patched copy and its own revision
 CHECK_SOURCE ?= .
-CHECK_REVISION ?= 0x01
+CHECK_REVISION ?= 0x02
 source_files = $(patsubst ./%,%,$(addprefix $(CHECK_SOURCE)/,$(1)))
 SRAM_MODELS := $(call source_files,sim/models/fakeram7_64x21.sv sim/models/fakeram7_128x64.sv \
   sim/models/fakeram_256x64.sv sim/models/fakeram_256x128.sv)

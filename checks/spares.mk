@@ -3,7 +3,7 @@
 SPARES := $(CHECKS)/spares
 SPARE_CASES := $(CHECKS)/spares_cases
 SPARE_PARTITION_LEF ?= $(LANE)/views/rmx_lane_b.lef
-SPARE_REVISION ?= 0x01
+SPARE_REVISION ?= 0x02
 
 # a metal change's table of used spares and the layout it started from, per
 # level; empty for a base build

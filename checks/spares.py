@@ -1323,7 +1323,7 @@ def parse_arguments(argv=None):
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--partition-lef", help="abstract of rmx_lane_b, needed at the top")
-    parser.add_argument("--revision", type=lambda text: int(text, 0), default=0x01)
+    parser.add_argument("--revision", type=lambda text: int(text, 0), default=0x02)
     parser.add_argument("--used", help="table of the spares that a metal change used")
     parser.add_argument("--start-def", help="layout that the change started from, for the used spares' places")
     arguments = parser.parse_args(argv)

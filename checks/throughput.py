@@ -5,7 +5,7 @@ import re
 import sys
 
 PACKET_BITS = 1504
-PERIOD_NS = 1.176
+PERIOD_NS = 1.0
 MIN_GBPS = 106.0
 MAX_CYCLES = 12.0
 

@@ -1,7 +1,7 @@
 # every functional port is registered on both sides of the partition edge,
 # so each side has half the core period; the spare crossings take the same
 # budget, so that a fix across them is registered on both sides too
-set lane_budget 588
+set lane_budget [expr {$core_period / 2}]
 
 # inputs
 set lane_inputs [get_ports {rst rx_valid rx_data* rx_keep* rx_tid* rx_last arrival_ref* slot_cycle* slot_sample* grant cfg_req cfg_write cfg_addr* cfg_wdata* bist_start spare_in*}]

@@ -12,6 +12,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports b_isolate]
 
 # ports
+source $constraints/core_period.sdc
 source $constraints/port_drive.sdc
 source /opt/signoff/sdc.tcl
 set clk_registers [at_mean_arrival clk]

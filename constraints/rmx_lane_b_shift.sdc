@@ -9,6 +9,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # ports
+source $constraints/core_period.sdc
 source $constraints/port_drive.sdc
 source /opt/signoff/sdc.tcl
 set clk_registers [at_mean_arrival clk]

@@ -313,3 +313,18 @@ metal-trial: $(TOP)/final/final.def $(LANE)/final/rmx_lane_b.gds $(LANE_ROUTED_V
 	grep '^metal trial\|^revision bit\|^spare crossing' $(TRIAL)/log.txt
 	$(call stream,$(TRIAL)/trial.def,$(TRIAL)/oeta_rmx.gds,oeta_rmx,$(LANE)/final/views/rmx_lane_b.lef,$(abspath $(LANE)/final/rmx_lane_b.gds)) > $(TRIAL)/stream.log 2>&1
 	signoff run signoff/oeta_rmx_metal_trial.toml --only frozen,routing,drc --out build/signoff/metal_trial
+
+# setup endpoints of the placed levels under the sign-off margin, grouped by
+# unit and start register, which decide where the rtl is cut
+FAILING_MARGIN ?= 20
+.PHONY: failing-endpoints
+failing-endpoints: $(LANE)/place/placed.def $(TOP)/place/placed.def
+	@mkdir -p $(BUILD)/failing
+	LEVEL=rmx_lane_b OUT=$(BUILD)/failing STAGE_DB=$(LANE)/place/5_placed.odb SDC=constraints/rmx_lane_b_func.sdc \
+	  CORNER=SS VTS="$(VTS)" MARGIN=$(FAILING_MARGIN) BLOCK_LEFS= BLOCK_LIBS= \
+	  $(call layout,$(BUILD)/failing/run_lane_b.json,flow/failing_endpoints.tcl) > $(BUILD)/failing/log_lane_b.txt 2>&1
+	LEVEL=oeta_rmx OUT=$(BUILD)/failing STAGE_DB=$(TOP)/place/5_placed.odb SDC=constraints/oeta_rmx_func.sdc \
+	  CORNER=SS VTS="$(VTS)" MARGIN=$(FAILING_MARGIN) BLOCK_LEFS=$(LANE)/views/rmx_lane_b.lef BLOCK_LIBS=$(LANE)/views/rmx_lane_b_slow.lib \
+	  $(call layout,$(BUILD)/failing/run_top.json,flow/failing_endpoints.tcl) > $(BUILD)/failing/log_top.txt 2>&1
+	python3 flow/failing_endpoints.py $(BUILD)/failing/setup_rmx_lane_b.tsv $(BUILD)/failing/setup_oeta_rmx.tsv \
+	  | tee $(BUILD)/failing/table.txt

@@ -37,8 +37,8 @@ if {[info exists ::env(MODEL)]} {
 }
 
 # measurement constraints
-set period {clk 1176 pclk 10000}
-create_clock -name clk -period 1176 [get_ports clk]
+set period {clk 1000 pclk 10000}
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_groups -asynchronous -group clk -group pclk
 set_propagated_clock [all_clocks]

@@ -68,7 +68,7 @@ module rmx_config_reset_tb;
 
   oeta_rmx dut (.*);
 
-  always #0.588 clk = ~clk;
+  always #0.5 clk = ~clk;
 
   initial begin
     #3.37;
@@ -349,7 +349,7 @@ module rmx_config_reset_tb;
   end
 
   initial begin
-    #(1.176 * RUN_LIMIT);
+    #(1.0 * RUN_LIMIT);
     $display("config reset: watchdog after %0d cycles", RUN_LIMIT);
     $finish;
   end

@@ -59,7 +59,7 @@ module rmx_mbist_tb;
 
   oeta_rmx dut (.*);
 
-  always #0.588 clk = ~clk;
+  always #0.5 clk = ~clk;
 
   initial begin
     #3.37;
@@ -272,7 +272,7 @@ module rmx_mbist_tb;
   end
 
   initial begin
-    #(1.176 * (RESET_CYCLES + 3 * TEST_TIMEOUT));
+    #(1.0 * (RESET_CYCLES + 3 * TEST_TIMEOUT));
     $display("mbist: watchdog");
     $finish;
   end

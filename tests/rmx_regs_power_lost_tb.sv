@@ -4,7 +4,7 @@ module rmx_regs_power_lost_tb;
 
   import rmx_pkg::*;
 
-  localparam realtime PERIOD = 1.176;
+  localparam realtime PERIOD = 1.0;
   localparam int SLOT_CYCLES = 12;
   localparam int ISSUE_CYCLE = 4;
   localparam int RESPONSE_TIMEOUT = 40;

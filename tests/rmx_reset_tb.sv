@@ -46,7 +46,7 @@ module rmx_reset_tb;
 
   oeta_rmx dut (.*);
 
-  always #0.588 clk = ~clk;
+  always #0.5 clk = ~clk;
 
   initial begin
     #3.37;
@@ -204,7 +204,7 @@ module rmx_reset_tb;
   end
 
   initial begin
-    #(1.176 * (RESET_CYCLES + RUN_CYCLES + 4000));
+    #(1.0 * (RESET_CYCLES + RUN_CYCLES + 4000));
     $display("reset: watchdog");
     $finish;
   end

@@ -6,7 +6,7 @@ package rmx_revision_pkg;
 
   localparam bit [23:0] IDENTITY = 24'h524D58;
 
-  string revision_text = "0x01";
+  string revision_text = "0x02";
 
   // -1 when the plusarg is not a byte of that form
   function automatic int revision();
