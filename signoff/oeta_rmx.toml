@@ -12,16 +12,20 @@ gds = "build/flow/oeta_rmx/final/oeta_rmx.gds"
 start = "build/release/1565f4a/build/flow/oeta_rmx/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# release 1.3: power at the peak workload and cell area those of release 1.2
-# plus the spare groups, crossings and revision cells as built (21 cells and
-# 2.7556 um2 a group; 53 groups, 6,085.9 + 146.05 + 1.37 um2), and timing margins in every mode
+# release 1.5, the 1.0 GHz grade: release 1.4's power less the fixed SRAM
+# power (24.8 mW), scaled by 1.176 with 5% for added cells and leakage, plus
+# the SRAM power; cell area release 1.4's plus 3%; timing margins in every mode
+[[goal]]
+figure = "period_clk_ns"
+max = 1.000
+
 [[goal]]
 figure = "power_mw"
-max = 40.0
+max = 43.2
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6233.32
+max = 6398
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

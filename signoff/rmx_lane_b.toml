@@ -7,16 +7,20 @@ def = "build/flow/rmx_lane_b/final/final.def"
 gds = "build/flow/rmx_lane_b/final/rmx_lane_b.gds"
 
 
-# release 1.3: power at the peak workload and cell area those of release 1.2
-# plus the spare groups, crossings and revision cells as built (21 cells and
-# 2.7556 um2 a group; 28 groups, 4,016.2 + 77.16 + 0.25 um2), and timing margins in every mode
+# release 1.5, the 1.0 GHz grade: release 1.4's power less the fixed SRAM
+# power (12.4 mW), scaled by 1.176 with 5% for added cells and leakage, plus
+# the SRAM power; cell area release 1.4's plus 3%; timing margins in every mode
+[[goal]]
+figure = "period_clk_ns"
+max = 1.000
+
 [[goal]]
 figure = "power_mw"
-max = 18.9
+max = 20.3
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4093.61
+max = 4191
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
