@@ -64,3 +64,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 030,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"ECO with ingest's own reset term (04b7d02): SIGNOFF PASS with --record, 30 passed, frozen base layers, levels and goals included; 14 spares used, 34 nets rerouted; 39.73 mW"
 031,rmx_lane_b,sign-off,+61.9,0,+8.1,0,0,4069,"release run of 198357b: SIGNOFF PASS rmx_lane_b (29 passed) and rmx_lane_b_eco (30 passed) under the release bars; layouts byte for byte as run 030"
 031,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"release run of 198357b: SIGNOFF PASS oeta_rmx (31 passed) and oeta_rmx_eco (31 passed, frozen base layers, levels and goals included); 474 and 497 project check lines passed, none failed; release 1.4"
+032,rmx_lane_b,placement,-147.9,-23693,,,,3889,"release 1.4's RTL at 1.000 ns, ideal clocks (eb92e96): 470 failing endpoints, worst ingest header_base to info_pcr_value; lane select from the slot sample 268 endpoints at -147.2"
+032,oeta_rmx,placement,-422.8,-5248,,,,5900,"release 1.4's RTL at 1.000 ns, ideal clocks (eb92e96): 162 failing endpoints, worst reset synchronizer to spare clock-gate enables (unbuffered reset fanout); lane A at most -29.6"
