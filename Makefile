@@ -13,9 +13,7 @@ include checks/mbist.mk
 include checks/config_reset.mk
 include checks/power_estimate.mk
 include checks/lockstep.mk
-include checks/gds_layers.mk
 include checks/eco_faults.mk
-include flow/eco.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 
@@ -24,7 +22,7 @@ all: gds-top routed-views-lane_b handoff scan-description pictures-final
 # every command that the build and its checks call
 .PHONY: commands
 commands:
-	@echo make python3 sha256sum perl patch git tar signoff openroad verilator klayout convert $(tool_commands)
+	@echo make python3 sha256sum perl git tar signoff openroad verilator klayout convert $(tool_commands)
 
 # the checks that every landing runs, each sign-off run in a folder of its own
 CI := build/ci
@@ -33,10 +31,9 @@ test: ci
 
 ci: ci-function ci-flow ci-early
 
-ci-function: eco-source
+ci-function:
 	signoff run signoff/oeta_rmx.toml --only lock,design,bench,mutants -j 6 --out $(CI)/oeta_rmx
 	signoff run signoff/rmx_lane_b.toml --only lock,design,bench --out $(CI)/rmx_lane_b
-	signoff run signoff/oeta_rmx_eco.toml --only design,bench --out $(CI)/oeta_rmx_eco
 
 ci-flow: place-lane_b equiv-lane_b place-top equiv-top
 	python3 checks/floorplan_check.py --level rmx_lane_b --def $(LANE)/place/placed.def
@@ -55,23 +52,20 @@ early-lane_b: place-lane_b
 early-top: synth-top
 	signoff run signoff/oeta_rmx.toml --early $(TOP)/synth/synth.v
 
-# every check of every level, release 1.3 and then its ECO, each partition
-# before its top, since the top reads its run, then the project's own checks
-# on both builds; each runs whatever the one before it gave, and the target
-# fails if any of them failed. The base top's frozen check reads the last
-# release's routed top. SIGNOFF_FLAGS takes --record or --release
+# every check of both levels, the partition before the top, since the top
+# reads its run, then the project's own checks; each runs whatever the one
+# before it gave, and the target fails if any of them failed. The top's frozen
+# check reads the last release's routed top. SIGNOFF_FLAGS takes --record or
+# --release
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 10
 
-signoff: gds-top routed-views-lane_b extract handoff scan-description last-release eco eco-synth-lane_b eco-synth-top
+signoff: gds-top routed-views-lane_b extract handoff scan-description last-release
 	status=0; \
 	signoff run signoff/rmx_lane_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/oeta_rmx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rmx_lane_b_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/oeta_rmx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks check-mbist-cases || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/eco build/ci build/signoff build/checks build/checks_eco build/release
+	rm -rf build/flow build/ci build/signoff build/checks build/release
