@@ -7,7 +7,7 @@ tracks each program's clock from its PCRs, queues packets per program in
 SRAM, and sends one packet every 12-cycle slot on one 128-bit output link,
 earliest deadline first, with each PCR restamped for its exact departure
 cycle. Link B's half of the slice (the partition `rmx_lane_b`) sits on a rail
-that the line card can switch off. The block is built in ASAP7 for 850 MHz at
+that the line card can switch off. Releases 1.0 to 1.4 are built in ASAP7 for 850 MHz at
 SS, 0.63 V, 100 C, with 14 SRAMs, in two levels: `oeta_rmx` and `rmx_lane_b`.
 Release 1.3 made the block ready for fixes after its base layers are made,
 with spare cell groups on both levels, spare crossings of domain B and a
@@ -51,6 +51,44 @@ gave the same figures.
 
 ## Status
 
+### Release 1.5, the 1.0 GHz grade: in work at the head
+
+The head is being made into release 1.5, a second speed grade with release
+1.4's function, register map, ports, die, pins and pin order and the core
+clock at 1.000 ns at SS. It is not built, signed off or released yet, and
+the figures in the table above are still release 1.4's.
+
+Landed so far:
+
+* Release 1.4's RTL change is folded into `rtl/` and its testbench and model
+  are `tb/`, so that the lock check passes; release 1.4's metal-only build,
+  its configurations and `eco/` have left the head (1.4 is rebuilt from its
+  commit, see below).
+* The constraints of both levels are at 1.000 ns from one period setting
+  (`constraints/core_period.sdc`): the partition's port budgets at 500 ps
+  each side, the clock crossing bound at one period and the chain ports'
+  multicycles at 6 and 5 cycles. The top's port budgets keep their absolute
+  figures.
+* The sign-off configurations carry the grade's goals: `period_clk_ns` at
+  most 1.000, power at most 43.2 mW (slice) and 20.3 mW (partition), cell
+  area at most 6,398 and 4,191 um2, and the margins of every mode as before.
+* Run 032 placed release 1.4's RTL at 1.000 ns at both levels and grouped
+  the failing setup endpoints by unit and start register: -147.9 ps over
+  470 endpoints in the partition and -422.8 ps at the top, where the reset
+  synchronizer's unbuffered fanout to the spare groups is the worst
+  (`make failing-endpoints`).
+
+Open: the RTL cuts that run 032's table asks for (lane select, clock model
+and queue, ingest, scheduler), the layout of both levels at 1.000 ns with
+its clock trees, hold buffers and threshold voltage, the sign-off runs and
+every project check on the grade's layouts, the grade's specification in
+`doc/`, the hand-off views and the release. CI at this commit runs the
+locked testbench, coverage and mutants on release 1.4's RTL at 1.000 ns, and
+the flow to placement with equivalence; no timing goal of the grade is met
+or judged yet.
+
+### Release 1.4
+
 **Release 1.4 is commit 198357b** (run 031). `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of it gave `SIGNOFF PASS` for
 all four configurations under the release bars: `rmx_lane_b` (29 checks
@@ -90,8 +128,7 @@ Release 1.4 against 1.3 (run 030 gives every figure):
 
 **Release 1.3 is commit b4ce4f0** (run 029): spare cell groups, spare
 crossings of domain B and a metal-programmable revision byte, a new layout
-of both levels; `make` at this checkout still builds its layouts and views
-under `build/flow/`, from which `make eco` starts.
+of both levels.
 
 **Release 1.2 is commit 5132733** (run 027): clock gates on every SRAM and
 on the register groups that load at most once a slot, a packet or an
@@ -112,7 +149,8 @@ own commit, in a folder of its own:
     git worktree add ../oeta-rmx-1.3 b4ce4f0
     cd ../oeta-rmx-1.3 && make && make signoff SIGNOFF_FLAGS=--release
 
-Release 1.4 is rebuilt from its commit the same way, or from this checkout:
+Release 1.4 is rebuilt from its commit, where `make eco` builds its
+metal-only change on release 1.3's layouts:
 
     git worktree add ../oeta-rmx-1.4 198357b
     cd ../oeta-rmx-1.4 && make && make eco && make signoff SIGNOFF_FLAGS=--release
@@ -206,8 +244,7 @@ The test command, which `.ci/run` runs on every landing, is
     make ci
 
 It runs sign-off's lock, design, bench and mutant checks at the top, the
-lock, design and bench checks of the partition, and the design and bench
-checks of the top's ECO configuration with the patched testbench; both levels' flows through
+lock, design and bench checks of the partition, all at 1.000 ns; both levels' flows through
 global placement with their equivalence proofs; the floorplan check of each
 level and the check of the bump map against the placed top; and the early
 sign-off of both levels.
@@ -215,21 +252,13 @@ sign-off of both levels.
 * `make` builds both levels to GDS and every hand-off view under
   `build/flow/` (`doc/integration.rst` lists them with their paths and
   targets).
-* `make eco` applies `eco/` to a copy of the sources under
-  `build/eco/source`, plans and makes release 1.4's metal-only change of
-  each level on release 1.3's routed database, and builds its GDS, views,
-  SPEF, hand-off and scan description under `build/eco/`.
 * `make signoff` rebuilds what changed, builds the last release's routed top
-  (`make last-release`) and the ECO, runs the sign-off command on release
-  1.3's partition and top and then on their ECO (`signoff/rmx_lane_b.toml`,
-  `signoff/oeta_rmx.toml`, `signoff/rmx_lane_b_eco.toml`,
-  `signoff/oeta_rmx_eco.toml`), and then `make checks` and the memory
-  test's bad inputs on release 1.3's layouts and `make eco-checks` on the
-  ECO's. `SIGNOFF_FLAGS=--record` or `--release` passes to every run.
-* `make eco-checks` runs the same checks on the ECO's layouts with the
-  patched sources and revision 0x02 (the lockstep check aside), the GDS
-  comparison with release 1.3 (`make check-gds-layers`) and the faults
-  planted in the changed logic (`make check-eco-faults`).
+  (`make last-release`), runs the sign-off command on the partition and
+  then on the top (`signoff/rmx_lane_b.toml`, `signoff/oeta_rmx.toml`), and
+  then `make checks` and the memory test's bad inputs.
+  `SIGNOFF_FLAGS=--record` or `--release` passes to every run.
+* `make failing-endpoints` places both levels and lists every setup
+  endpoint under 20 ps at SS, grouped by unit and start register.
 * `make checks` runs the project's own checks (`checks/`): unclamped nets, Vt
   mix, utilization, latency, throughput, the four-state reset check, the
   power-cycle simulation on the RTL, synthesized and routed netlists, flat
@@ -259,9 +288,8 @@ sign-off of both levels.
 * `make spare-tables` writes the hand-off tables of the spare and revision
   cells; `make hold-causes` counts each routed level's hold buffers by
   cause; `make metal-trial` makes a metal-only change on a copy of the
-  routed top (the revision byte set to 0x02 and a spare crossing wired into
-  a spare NAND2) and runs sign-off's frozen, routing and DRC checks on it;
-  `make eco-doc-pictures` draws the ECO's used spares and changed nets.
+  routed top (a revision byte set in metal and a spare crossing wired into
+  a spare NAND2) and runs sign-off's frozen, routing and DRC checks on it.
 
 Stages redo their work only when the content of their inputs changes, and a
 rebuild at the pinned thread count gives the same files. Sign-off is the
@@ -277,8 +305,7 @@ their versions and the step that each runs are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/models/` | simulation models of the SRAM macros |
 | `tb/` | the reference model and the self-checking testbench |
-| `designs/` | the design descriptions of the partition and of the ECO configurations for sign-off |
-| `eco/` | release 1.4's patches to the RTL, the testbench and the model |
+| `designs/` | the design description of the partition for sign-off |
 | `tests/` | benches of the project's own checks; `tests/cases/` holds their bad inputs |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, extraction, GDS and hand-off stages, and the last release's export |
