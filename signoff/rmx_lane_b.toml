@@ -62,11 +62,12 @@ model = ["sim/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.sv"]
 
-# every functional port is registered on both sides of the partition edge
+# every functional port is registered on both sides of the partition edge,
+# so each side takes half the 1.000 ns period
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
