@@ -10,7 +10,10 @@ slot on one 128-bit output link, earliest deadline first. PCRs are restamped
 for the exact departure cycle. Link B's half of the slice runs from a rail
 that the line card can switch off.
 
-The core clock ``clk`` runs at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C. The
+The core clock ``clk`` runs at 1.0 GHz (1.000 ns) at SS, 0.63 V, 100 C. This
+is release 1.5, the 1.0 GHz speed grade, which the head of the repository
+builds. The 850 MHz grade (1.176 ns) is release 1.4, with the same function,
+ports and die, and is rebuilt from commit 198357b (section Release 1.5). The
 ports, registers and the outcome of every collision are in the interface
 document. This document gives the function, the cycle timing that the
 reference model follows, the floorplan, clocking, power and test.
@@ -32,8 +35,8 @@ Sizes
      - 12 cycles
      - one beat a cycle on the output link
    * - throughput
-     - 106.6 Gb/s
-     - 1504 bits in 12 x 1.176 ns
+     - 125.3 Gb/s
+     - 1504 bits in 12 x 1.000 ns (106.6 Gb/s at 1.176 ns in release 1.4)
    * - packet slots per lane
      - 85
      - 4 banks x 256 rows / 12 beats, 3 rows a slot
@@ -83,8 +86,12 @@ The slot sample of slot *k* is *S*\ :sub:`k` = lin(``time_count`` during cycle
 ref(*n*) = lin(``time_count`` during cycle *n* - 19). The packet of slot *k*
 leaves in cycle *s*\ :sub:`k` + 13, so ref(*s*\ :sub:`k` + 13) =
 *S*\ :sub:`k`: the reference at departure is the slot sample. The time count
-changes at most once in 31 cycles, so ``rmx_time`` builds the delay from a
-held value and a cycle counter rather than a register chain.
+changes at most once in 37 cycles at 1.0 GHz (27 MHz against 1.000 ns; once
+in 31 cycles at 850 MHz). Both intervals are longer than the delay of 19
+cycles, so at most one change is in flight, and ``rmx_time`` builds the delay
+from a held value and a cycle counter rather than a register chain. The
+locked testbench steps the count once in 31 or 32 cycles at either clock,
+more often than the chip's count at 1.0 GHz.
 
 Ingest
 ~~~~~~
@@ -131,7 +138,8 @@ works to this schedule, with the lane's own registers:
    * - 0
      - the heads are taken as they stand; for each program with a head,
        key = deadline - *S*\ :sub:`k`; a head with a negative key is late;
-       the committed packet's budget is read
+       each group's earliest non-late head is picked by the head order
+       registered in the slot before
    * - 1
      - the committed packet's descriptor (packet word) is written
    * - 2
@@ -152,6 +160,13 @@ works to this schedule, with the lane's own registers:
      - the granted lane reads the granted head's link word
    * - 7
      - the granted head's successor is loaded
+   * - after 7
+     - in a cycle that the clock model's memory leaves free, the budget of
+       the packet that commits in slot *k* + 1 is read and registered for
+       the deadline add of that slot's cycle 1
+   * - 8 to 11
+     - the order of the heads within each group is formed from their
+       deadlines for slot *k* + 1 and registered
    * - 9 to 20
      - beat *b* of the granted packet is read in cycle 9 + *b*; its slot is
        free from cycle 21
@@ -164,8 +179,21 @@ Because the join in cycle 2 and the removals in cycles 4 and 6 of one slot
 are in a fixed order, and each removal reads the link word after the join has
 written it, a packet that joins a program whose only packet is granted or
 dropped in the same slot becomes the new head. The loop from the heads through
-compare, grant and link read to the new heads ends in cycle 7, five cycles
-before the next slot takes the heads.
+compare, grant and link read to the new heads ends in cycle 7. The heads then
+stand until cycle 1 of the next slot, so cycles 8 to 11 order them for it.
+That order needs no slot sample, because the keys of two heads that are not
+late both lie in the lower half of the modulo range, and their order is the
+sign of their deadlines' difference. Cycles 0 to 2 are left with each head's
+lateness against *S*\ :sub:`k` and a pick by that order.
+
+The budget is read after the slot's register access, which is issued in
+cycle 5 and reaches the clock model's memory in cycle 7. A budget written by
+the access of slot *k* is therefore used from the packet that commits in
+slot *k* + 1, as when the budget was read in cycle 0 of that slot. The read
+needs only the committing packet's program, which the CAM gave at its first
+beat, so it may come before the packet's last beat has been checked. A
+packet that is then dropped does not commit, and the budget read for it is
+not used.
 
 Queues
 ~~~~~~
@@ -434,7 +462,7 @@ east edges and on M5 on the south edge; the north edge has none.
 Clocking
 --------
 
-``clk`` (1.176 ns) and ``pclk`` (10 ns) are asynchronous. There are no
+``clk`` (1.000 ns) and ``pclk`` (10 ns) are asynchronous. There are no
 generated or divided clocks. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``rmx_icg``. The CAM keys' gates take ``test_mode`` as their test enable and
 every other gate ``scan_en`` (Release 1.2: power recovery). The modes are
@@ -481,7 +509,8 @@ latency of its own tree, and the top's tree is built against it.
 The latency is the mean arrival of the level's registers and the skew their
 spread, each level timed alone with its partition as a timing view. The port
 skew is the spread of the port registers' arrival against their mean, which
-the port budgets count from; 5% of the period, 58.8 ps, is allowed.
+the port budgets count from. 5% of the period is allowed, which is 50 ps at
+1.000 ns (58.8 ps at 1.176 ns).
 
 Across both levels, each partition register counted at the top's arrival on
 the partition's clock pin plus its own latency inside, the 12,202 registers
@@ -491,6 +520,71 @@ check takes late arrivals with the constraints' 5% derate on estimated
 wires, so its latencies lie above sign-off's. The partition's SRAM clock
 pins arrive 7.9 to 15.5 ps after the registers' mean at SS, its registers
 within 13.9 ps of each other.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, in every
+mode. Cells and wires take a 5% derate on each side and the SRAMs 10%,
+because their views are typical only. Sign-off requires a setup slack of at
+least 20 ps at SS and a hold slack of at least 5 ps at FF in every mode, at
+each level and in the project's flat timing.
+
+Every port budget is an input or output delay from the mean clock arrival at
+the registers, with a minimum of 0. The top keeps the requirement's absolute
+budgets at either grade, so the time left inside the block, the period less
+the budget and the setup uncertainty, shrinks with the period. The
+partition's functional ports are registered on both sides and split the
+period evenly, so their budget follows it.
+
+.. list-table:: Port budgets and the time left inside at SS, ps
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - left at 1.000 ns
+     - left at 1.176 ns (release 1.4)
+   * - ``rx*_tdata``, ``rx*_tkeep``, ``rx*_tid``, ``rx*_tlast``,
+       ``rx*_tvalid``
+     - 530
+     - 435
+     - 611
+   * - ``time_count``
+     - 470
+     - 495
+     - 671
+   * - ``tx_*``, ``rx*_tready``
+     - 470
+     - 495
+     - 671
+   * - ``b_isolate`` (mode ``func``, through the clamps)
+     - 300
+     - 665
+     - 841
+   * - APB, on ``pclk`` (10 ns)
+     - 5,000
+     - 4,965
+     - 4,965
+   * - functional ports of ``rmx_lane_b``, each side
+     - half the period: 500
+     - 465
+     - 553 (588 budget)
+
+The minimum of 0 makes a port's hold check independent of the period, so
+the hold budgets of the pin registers are those of release 1.4.
+
+The chain ports carry the 5 ns shift budget in every mode. In the functional
+modes ``scan_en`` is 0 and the chains carry no functional data, but the kit's
+scan flops check their scan input whatever the enable holds, so ``scan_in``
+at both levels and the partition's ``scan_out`` are timed there too. Their
+setup multicycle is the number of core cycles that covers the 5 ns with a
+period to spare, int(5,000 / period) + 1, and their hold multicycle is one
+less: 6 and 5 at 1.000 ns, 5 and 4 at 1.176 ns. Five cycles at 1.000 ns
+would leave nothing after the 5 ns, so every ``clk`` chain port would fail by
+its uncertainty, wire and setup time. Six leave 965 ps. Shift mode times the
+chain ports at its own 10 ns period. The crossings between ``clk`` and
+``pclk`` and the release of both resets are bounded by one core period,
+1.000 ns. No other multicycle path is taken inside ``clk``.
 
 Power
 -----
@@ -579,6 +673,9 @@ spare flops of release 1.3 take them to 894 or 895 (7,156), 138 and 650 or
 Release 1.0 had 880 or 881 and 642 or 643; release 1.1's ECO added eight
 flops to chain 5 of the top (889) and eight to chain 6 of the partition
 (650, the top's chain 15).
+These are the counts of releases 1.3 and 1.4. The registers that the 1.0 GHz
+grade's cuts add change them, and that build's scan description gives its
+own.
 
 Release 1.1
 -----------
@@ -1375,6 +1472,12 @@ patch in ``eco/``, its layouts are release 1.3's routed databases with one
 ECO stage a level, and ports, pins, pin order, outline, clock tree, scan
 chains and modes are unchanged.
 
+Release 1.4 is commit 198357b (run 031) and is the 850 MHz grade. Its ECO
+stage, patches and ECO sign-off configurations belong to that commit, and
+``make eco`` there builds its layouts under ``build/eco/``. From release 1.5
+its change is part of ``rtl/`` and its testbench and model are ``tb/``,
+which is the locked testbench.
+
 Function
 ~~~~~~~~
 
@@ -1452,3 +1555,225 @@ planted in the changed RTL must each fail one of the two. Each ECO
 netlist is proved equal to the patched RTL. A GDS comparison of each level
 with release 1.3, layer by layer, lists the layers that change and fails on
 any base layer.
+
+Release 1.5: a 1.0 GHz speed grade
+----------------------------------
+
+Release 1.5 is a second speed grade of the slice, with ``clk`` at 1.000 ns
+(1.0 GHz) at SS, 0.63 V, 100 C. It has release 1.4's function in the same die
+with the same pins and pin order, so the chip can place it in any of its four
+slice sites in place of the 850 MHz grade. It is a new base: the RTL changes
+where a path needs it, both levels are synthesized and laid out again, and
+every mask is new. The 850 MHz grade stays release 1.4, which is rebuilt from
+commit 198357b, and the head of the repository builds the 1.0 GHz grade.
+
+What stays
+~~~~~~~~~~
+
+The following are release 1.4's and are the same in both grades:
+
+* the function, release 1.4's change included (the transport error indicator
+  drop on both links, STATUS[1] and its clear by CTRL[2]);
+* ID, which reads 0x524D5802, and BUILD, which gives *L* = 8 and 24 programs
+  per link;
+* the register map, the ports, the die outline, the pins and the pin order;
+* the slot schedule at the ports: the slot sample from the time count during
+  *s*\ :sub:`k` - 6, arrival from the count 19 cycles before the first beat,
+  the offer at the partition's port in *s*\ :sub:`k` + 3, the decision in
+  *s*\ :sub:`k` + 4, the restamp offset at the port from *s*\ :sub:`k` + 11,
+  the first beat in *s*\ :sub:`k` + 13, and the join, drop, free-slot and
+  register-access cycles of section Slot schedule.
+
+The grade is told apart by the part's marking, not by a register. The locked
+testbench is cycle-exact at the ports: its model takes the slot grid from the
+first output beat and holds every input, APB, isolation and output event to
+its cycle in that grid. A latency of 9 would put the model's slot sample a
+cycle away from the RTL's, so restamps and lateness calls on tick edges would
+differ, and the reference delay of 20 that it needs would give the time path
+a hold start of 16, which its 4-bit counter truncates to 0. Every cut of this
+release therefore stays inside the cycles above.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Section Timing budgets derives the figures of the 1.0 GHz grade.
+
+.. list-table:: The two grades
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - ``clk`` at SS
+     - 1.176 ns (850 MHz)
+     - 1.000 ns (1.0 GHz)
+   * - uncertainty, setup and hold
+     - 35 and 8 ps
+     - 35 and 8 ps
+   * - ``pclk`` and scan shift
+     - 10 ns
+     - 10 ns
+   * - top port budgets
+     - links 530 ps, time count 470 ps, output link 470 ps, APB 5 ns
+     - the same
+   * - left to a link pin register, to an output flop
+     - 611 and 671 ps
+     - 435 and 495 ps
+   * - partition port budgets, each side
+     - 588 ps
+     - 500 ps
+   * - chain port multicycles in the functional modes, setup and hold
+     - 5 and 4
+     - 6 and 5
+   * - margins, every mode, each level and flat
+     - setup 20 ps at SS, hold 5 ps at FF
+     - the same
+   * - throughput, one packet per 12-cycle slot
+     - 106.6 Gb/s
+     - 125.3 Gb/s
+   * - time count, at most one change in
+     - 31 cycles
+     - 37 cycles
+
+The time path's held value and counter serve at either clock with the delay
+unchanged, because the delay of 19 cycles is shorter than both intervals.
+
+Timing plan
+~~~~~~~~~~~
+
+Release 1.4's slowest paths take 1,114 ps in the partition, 1,122 ps at the
+top and 1,134 ps in flat timing, uncertainty included (1.176 ns less the
+setup slack of run 030). With the 20 ps margin at 1.000 ns they may take
+980 ps, so the slowest must lose 134 to 154 ps, 12 to 14%. The 12-cycle loop
+is idle in cycles 8 to 11, but the slot sample reaches the lane only at
+*s*\ :sub:`k` and the port cycles above are fixed, so the idle cycles help
+only work that needs no sample. Threshold voltage does the rest.
+
+Release 1.4's RTL is synthesized and placed at 1.000 ns first, with the final
+margins, scan flops, clock gates and derates, and every setup endpoint under
+the margin is grouped by unit and by the register that starts it (``make
+failing-endpoints``). That table, with each group's worst slack and endpoint
+count, decides the RTL work and is kept in the record of run 032.
+
+.. list-table:: Stages re-timed for 1.0 GHz
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - path
+     - slot cycles
+     - change
+   * - the lane select's earliest-deadline tree (``pair_key`` to
+       ``group_key``), from the heads and *S*\ :sub:`k` to the offer
+     - 0 to 2, the offer registered in cycle 2
+     - The order of the heads within each group is formed in cycles 8 to 11
+       of the slot before and registered. Cycles 0 to 2 keep each head's
+       lateness against *S*\ :sub:`k` and a shorter pick.
+   * - the restamp pipeline's products: the drift product and the division
+       by 300 (``scaled_high``, ``scaled_low``)
+     - a register in every cycle from the packet-word read in cycle 3 to the
+       offset in cycle 10
+     - Made faster within their cycles (a carry-save form, the partial
+       products balanced over the existing stages). No stage is added,
+       because one more would put the offset on the port in
+       *s*\ :sub:`k` + 12, after beat 0 has taken it.
+   * - the clock model's read data to the enqueue deadline
+       (``join_deadline``)
+     - read in the slot before, after that slot's register access in cycle
+       5; added in cycle 1
+     - The committed packet's budget is read early and registered before the
+       add. The clock model's memory schedule leaves that cycle free.
+   * - ``rmx_sched``'s final compare between the lanes' registered offers
+     - 4
+     - Closed within cycle 4, since the decision cycle is a port cycle.
+   * - the beat-0 path from the buffer read to ``tx_*``
+     - read in 9, on ``tx_*`` in 13
+     - ``rmx_out`` already adds in carry-select form, so the path is closed
+       by the placement of the beat and output registers and by threshold
+       voltage.
+
+A full order of all 24 heads in pairs would take 276 comparators a lane,
+against 28 for each group of eight heads, 84 a lane, so the head order is
+costed against the cell-area target before it is built. No multicycle path is
+taken as a shortcut inside ``clk``. Threshold voltage then follows: LVT on
+the paths whose slack stays under 10% of the period (100 ps), and SLVT on
+those that still fail, with SLVT at most 32% of cells by the project's
+count (``make check-vt``).
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The die, the pins, the pin order and the partition's place stay release
+1.4's unless the first placement shows a class of paths that needs the
+partition's outline or pins moved. The top's pins never move.
+
+In release 1.4 the skew over both levels' registers is 69.7 ps at SS (run
+030), which would be 7% of the new period. The partition's tree is built to
+an insertion delay that puts its registers' mean clock arrival within 10 ps
+of the top's registers' mean, so that the skew over both levels' registers is
+at most 50 ps at SS. The top's pin registers are clocked at or before the
+mean arrival from which the port budgets count. That removes the cause of
+release 1.4's 697 hold buffers on input ports, and at most 70 may remain,
+each listed by the hold-cause report (``make hold-causes``).
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets of the 1.0 GHz grade against release 1.4's results (run 030)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4, measured
+     - release 1.5, target
+   * - ``period_clk_ns``, each level
+     - 1.176
+     - at most 1.000
+   * - setup slack at SS, every mode
+     - +53.6 ps top, +61.9 ps partition, +42.0 ps flat
+     - at least +20 ps at each level and flat
+   * - hold slack at FF, every mode
+     - +12.5 ps top, +8.1 ps partition, +11.7 ps flat
+     - at least +5 ps at each level and flat
+   * - power on the peak workload
+     - 39.73 mW slice, 18.76 mW partition
+     - at most 43.2 mW and 20.3 mW at 1.0 GHz
+   * - cell area
+     - 6,212.0 and 4,069.3 um2
+     - at most 6,398 and 4,191 um2
+   * - utilization on the same die
+     - 54.1%
+     - at most 56%
+   * - throughput
+     - 106.6 Gb/s, 12.000 cycles a packet
+     - 125.3 Gb/s, 12 cycles a packet
+   * - decision to first beat
+     - 8 cycles
+     - 8 cycles
+   * - SLVT
+     - 3.8% of cells
+     - at most 32%
+   * - skew over both levels' registers at SS
+     - 69.7 ps
+     - at most 50 ps
+   * - hold buffers on the top's input ports
+     - 697
+     - at most 70
+
+The power targets start from release 1.4's measured power, less the fixed
+SRAM power of the limits (24.8 mW for the slice, 12.4 mW for the partition),
+which does not depend on the clock. The rest is scaled by the clock ratio
+1.176, with 5% more for the grade's added cells and leakage, and the SRAM
+power is added again::
+
+   slice      (39.73 - 24.8) x 1.176 x 1.05 + 24.8 = 43.2 mW
+   partition  (18.76 - 12.4) x 1.176 x 1.05 + 12.4 = 20.3 mW
+
+The cell-area targets are release 1.4's plus 3%. With the taps and SRAMs of
+the fixed outline (199 and 13,486 um2) they fill (6,398 + 4,191 + 199 +
+13,486) / 44,265 = 54.8% of the core, within the 56%.
+
+The die area, IR drop and cell ceilings keep the locked limits, IR drop at
+the new power. Spare groups, spare crossings and revision cells are as in
+release 1.3, with every standard cell within 30 um of a spare group of its
+domain, and the metal-only trial runs on the new top. Coverage, mutants and
+every project check are as for release 1.4, on the new build with the locked
+testbench at 1.000 ns and revision 0x02.
