@@ -2,9 +2,12 @@ Oeta-RMX interface
 ==================
 
 This document gives what is seen at the ports and registers of ``oeta_rmx``
-and at the boundary of its partition ``rmx_lane_b``. It is complete enough to
-verify the block from. The cycle rules of the data path are in the plan
-(section Slot schedule), and are repeated here only where a port needs them.
+and at the boundary of its partition ``rmx_lane_b``, for the 1.0 GHz grade
+(release 1.5). It is complete enough to verify the block from. The cycle
+rules of the data path are in the plan (section Slot schedule), and are
+repeated here only where a port needs them. The 850 MHz grade (release 1.4)
+differs only in the clock period and in the partition's port budgets
+(specification, section Release 1.5).
 
 Conventions
 -----------
@@ -41,7 +44,7 @@ registers, as maximum over minimum. Every data input is driven by a
      - in
      - south
      - clock
-     - core clock, 850 MHz (1.176 ns)
+     - core clock, 1.0 GHz (1.000 ns)
    * - ``rst_n``
      - in
      - south
@@ -90,7 +93,7 @@ registers, as maximum over minimum. Every data input is driven by a
      - west, at the seam
      - 0.470 / 0
      - system time in PCR form: bits 41 to 9 the 90 kHz base, bits 8 to 0
-       the extension (0 to 299); it changes at most once in 31 cycles
+       the extension (0 to 299); it changes at most once in 37 cycles
    * - ``tx_tdata[127:0]``, ``tx_tkeep[15:0]``, ``tx_tlast``,
        ``tx_tvalid``, ``tx_tuser``
      - out
@@ -421,7 +424,7 @@ Partition ``rmx_lane_b``
 
 ``rmx_lane_b`` wraps one ``rmx_lane``. Every functional port is a register on
 both sides of the boundary, so each side has half the period: inputs carry a
-0.588 ns input delay and outputs a 0.588 ns output delay at the partition's
+0.500 ns input delay and outputs a 0.500 ns output delay at the partition's
 own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
 ``test_mode`` are not registered.
 
@@ -514,7 +517,7 @@ the revision by a change in metal alone: the bit's load moves from one cell
 of its pair to the other.
 
 The spare ports of ``rmx_lane_b`` stand on its south edge, 5 to 35 um from
-its west corner, and carry the same 0.588 ns budgets as every other
+its west corner, and carry the same 0.500 ns budgets as every other
 functional port. A metal-only fix may connect:
 
 * to ``spare_out[i]``, the output of a register inside the partition, in
