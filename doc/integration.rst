@@ -3,7 +3,56 @@ Oeta-RMX integration notes
 
 The chip carries four slices. Each slice is one ``oeta_rmx`` block with its
 partition ``rmx_lane_b`` already placed inside it, so chip integration sees a
-single hard macro with three supplies.
+single hard macro with three supplies. The block comes in two speed grades
+with the same die, pins and function: 1.0 GHz (release 1.5, which this
+checkout builds) and 850 MHz (release 1.4, rebuilt from commit 198357b). Any
+of the four slice sites takes either grade.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - 850 MHz, release 1.4
+     - 1.0 GHz, release 1.5
+   * - ``clk`` at SS, 0.63 V, 100 C
+     - 1.176 ns
+     - 1.000 ns
+   * - the chip's budgets at the pins
+     - links 530 ps, time count 470 ps, output link 470 ps, ``b_isolate``
+       300 ps, APB 5 ns
+     - the same in ns, so the chip's paths to the pins need not change
+   * - power on the peak workload
+     - 39.73 mW, 18.76 mW of it in the partition (run 030)
+     - target at most 43.2 mW, 20.3 mW in the partition
+   * - views (GDS, LEF, timing models, SDC, SPEF, netlist, scan
+       description)
+     - built at commit 198357b, under ``build/eco/``
+     - built by this checkout, under ``build/flow/``
+   * - masks
+     - release 1.3's base layers with release 1.4's metal change
+     - every mask new
+   * - pins, pin order, outline, bumps, supplies, UPF, power sequence of
+       domain B
+     - as in this document
+     - the same
+   * - function, register map, ID (0x524D5802), BUILD (*L* = 8, 24
+       programs per link)
+     - as in the interface document
+     - the same
+   * - scan
+     - 17 chains, shifted at 100 MHz
+     - the same chains and ports; the lengths are those of the build's
+       scan description
+
+The grade is told apart by the part's marking, not by a register, so
+software cannot read it from the block. The
+timing models, SDC files and SPEF of one grade must never be used with the
+other's GDS or netlist. The 1.0 GHz column gives targets: none of its
+figures has been measured yet.
 
 Clocks and resets
 -----------------
@@ -15,7 +64,7 @@ Clocks and resets
    * - pin
      - requirement
    * - ``clk``
-     - 850 MHz core clock. The block's tree is balanced to its own registers
+     - 1.0 GHz core clock. The block's tree is balanced to its own registers
        and SRAMs; the chip's tree must deliver ``clk`` to the pin with the
        insertion delay given in the timing abstract.
    * - ``pclk``
@@ -73,11 +122,11 @@ Views
 -----
 
 Every view is built by ``make`` from a clean checkout, and none is committed.
-Release 1.3's views are under ``build/flow/``, where ``make handoff`` builds
-the set below and lists it, with each path and make target, in
-``build/flow/oeta_rmx/handoff/views.txt``. Releases 1.0 to 1.2 are rebuilt
+The 1.0 GHz grade's views are under ``build/flow/``, where ``make handoff``
+builds the set below and lists it, with each path and make target, in
+``build/flow/oeta_rmx/handoff/views.txt``. Releases 1.0 to 1.4 are rebuilt
 from their own commits, as the README says, and their views have the same
-ports, pin shapes, pin order and outline as release 1.3's.
+ports, pin shapes, pin order and outline.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +175,10 @@ Spare cells and the revision byte
 ---------------------------------
 
 From release 1.3 both levels carry spare groups for a fix in metal after the
-base layers are made: 53 groups at the top (52 on ``clk``, ``spare_pclk_0``
-on ``pclk`` beside the APB unit) and 28 in ``rmx_lane_b``, each of 21 cells
+base layers are made. Releases 1.3 and 1.4 have 53 groups at the top (52 on
+``clk``, ``spare_pclk_0`` on ``pclk`` beside the APB unit) and 28 in
+``rmx_lane_b``, and the 1.0 GHz grade's layout places its own by the same
+rules. Each group has 21 cells
 (2 ``INVx1``, 2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 2 ``AOI21x1``, 2
 ``OAI21x1``, ``NAND3x1``, ``NOR3x1``, ``XOR2x2``, ``AO22x1``, ``HB1xp67``, 2
 ``SDFHx1``, ``ICGx1``, ``TIELOx1``). Every standard cell lies within 30 um of
@@ -161,7 +212,7 @@ it is:
   the open output of ``u_clamp_spare`` bit *i*, which reads 0 while
   ``b_isolate`` is 1. Into domain B: replace the top's tie-low on
   ``spare_in[i]`` by a register's output, and load the port's open net in
-  the partition. The ports carry the 0.588 ns budgets of the other ports.
+  the partition. The ports carry the 0.500 ns budgets of the other ports.
 * The revision byte: move the read data's connection of bit *i* from one
   tie cell of the pair to the other (``revision_low[i]`` to
   ``revision_high[i]`` or back).
@@ -170,7 +221,8 @@ it is:
 (``flow/metal_trial.tcl``): it sets the revision byte to 0x02 and wires
 spare crossing 0 into a spare ``NAND2``, reroutes the six nets it touched,
 and runs sign-off's frozen check (base layers, ports, pins, pin order,
-outline), routing and DRC on the result (run 028). A fix that uses a spare
+outline), routing and DRC on the result. Run 028 made it on release 1.3's
+top, and the 1.0 GHz grade's targets include the same trial on its own top. A fix that uses a spare
 flop must also keep the scan chain and the four-state reset behaviour, and
 a fix inside the partition changes its abstract's timing, so both levels'
 sign-off runs again.
@@ -178,10 +230,11 @@ sign-off runs again.
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 is release 1.3's layouts with a change in metal only, so the
-chip team replaces only what the wiring gives: each level's GDS, routed
-database, DEF, netlist, SPEF, timing models, SDC files and spare tables,
-from ``make eco`` under ``build/eco/`` (the same paths as above, with
+Release 1.4, the 850 MHz grade, is commit 198357b. It is release 1.3's
+layouts with a change in metal only, so against release 1.3 the chip team
+replaces only what the wiring gives: each level's GDS, routed database, DEF,
+netlist, SPEF, timing models, SDC files and spare tables. At that commit
+``make eco`` builds them under ``build/eco/`` (the same paths as above, with
 ``build/eco`` for ``build/flow``). The base layers, every cell and its place,
 the ports, pins, pin order, outline, abstract, UPF and scan description are
 those of release 1.3, and the partition's LEF is byte for byte release
@@ -209,8 +262,9 @@ document, sections Input link and Link B power lost).
      - the spare tables with a column that marks the used spares
 
 The masks that change are the metal and via layers that the tables list
-(run 030; the release run 031 at commit 198357b built the same layouts). A later metal fix starts from these databases; the spares
-already used are marked in the tables.
+(run 030; the release run 031 at commit 198357b built the same layouts). A
+later metal fix of the 850 MHz grade starts from these databases, and the
+spares already used are marked in the tables.
 
 The abstract blocks every routing layer over the whole die, M9 aside. Its
 supply pins are the M9 straps under the package's bumps: 8 shapes of VDD, 8
@@ -225,7 +279,9 @@ clock-to-output arcs or the clock latency, so the chip must time them with
 its own 5% cell derate. The model leaves out the false path to ``scan_out``,
 so it is tighter there than the block. Timed with that derate, each model
 matched the routed top port by port within 0.8 ps in release 1.0 (run 018)
-and within 0.7 ps in release 1.2 (``make handoff-compare``, run 026).
+and within 0.7 ps in release 1.2 (``make handoff-compare``, run 026). The
+1.0 GHz grade's models are written the same way at 1.000 ns, and their
+comparison with its routed top has not been run yet.
 
 The SDC files are the committed constraints with the port budgets resolved:
 each input and output delay counts from the clock port, with the mean
@@ -262,7 +318,7 @@ scan-out with its inversion against scan-in:
    chain N scan_in PORT scan_out PORT clock PORT domain always_on|lane_b length L inversion I
      POSITION INVERSION INSTANCE
 
-.. list-table::
+.. list-table:: Chains of releases 1.3 and 1.4
    :header-rows: 1
 
    * - chains
@@ -283,6 +339,10 @@ scan-out with its inversion against scan-in:
      - domain B
      - 650 or 651 each, 5,202 in all, 56 of them spare flops (release
        1.2: 643 or 644, 5,146)
+
+The 1.0 GHz grade has the same chains, ports, clocks and domains. The
+registers that its cuts add change the lengths, which its own scan
+description gives.
 
 The spare flops shift like the others. Their D is tied low and their gates
 open only in reset and shift, so they clear at reset and hold their data in
