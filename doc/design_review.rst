@@ -9,8 +9,11 @@ to R16. Release 1.3's spare-cell plan had findings 18 to 22 before it was
 written out, and the written plan was reviewed once, before its RTL,
 against the requirements and the plan alone: cases R17 to R33. Release 1.4's
 metal-only change had findings 23 to 28 before the plan's section was
-written. Each row gives the failing case, its severity, the fix, and the test
-or run that covers it. Bench runs are named by their plusargs.
+written. The plan of release 1.5's speed grade had findings 29 to 32 before
+its RTL. Their tests and runs are those of the 1.0 GHz build, and none of
+them has been run on it yet. Each row gives the failing case, its severity,
+the fix, and the test or run that covers it. Bench runs are named by their
+plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -524,3 +527,58 @@ or run that covers it. Bench runs are named by their plusargs.
        the edge may do either; the unit testbench of STATUS[1] issues the
        clear in each cycle from 3 before to 3 after the registered
        isolation falls and checks each exactly
+   * - 29
+     - A latency of 9 fails the locked testbench. Its model places the slot
+       grid 13 cycles before the first ``tx_tvalid``, so with the first beat
+       in *s*\ :sub:`k` + 14 it takes the slot sample a cycle after the
+       RTL. With the count stepping once in 31.5 cycles in the testbench,
+       about 6% of restamps and the lateness calls on tick edges differ, and
+       counter reads and isolation edges land a cycle off. The reference
+       delay of 20 would also give the time path a hold start of 16, which
+       its 4-bit counter truncates to 0.
+     - serious
+     - *L* stays 8 and every slot cycle of the interface stays; the cuts are
+       made inside them.
+     - the locked testbench's runs at 1.000 ns (sign-off's bench); the
+       latency check (``make check-latency``)
+   * - 30
+     - The cuts are bounded by the fixed slot cycles, not by the loop. The
+       loop is idle in cycles 8 to 11, but the slot sample reaches the lane
+       only at *s*\ :sub:`k`, the offer must be at the port in
+       *s*\ :sub:`k` + 3 and the offset from *s*\ :sub:`k` + 11, and the
+       restamp already has a register in every cycle from 3 to 10. A stage
+       added to its products puts the offset on the port in
+       *s*\ :sub:`k` + 12, after beat 0 has taken it, so the packet leaves
+       with the previous slot's offset.
+     - serious
+     - The plan states the fixed cycles as the limits of the cuts. The head
+       order within each group, which needs no sample, is formed in cycles
+       8 to 11; the restamp products are made faster within their cycles;
+       threshold voltage carries the rest.
+     - ``+test=pcr`` and ``+test=workload`` of the locked testbench at
+       1.000 ns (sign-off's bench); run 032's failing-endpoint table (``make
+       failing-endpoints``) with the cuts made for it
+   * - 31
+     - The functional constraints of both levels hold ``scan_in`` (and the
+       partition's ``scan_out``) to the 5 ns shift budget over a setup
+       multicycle of 5 core cycles. That left 880 ps before the uncertainty at
+       1.176 ns and leaves nothing at 1.000 ns, so every ``clk`` chain port fails by its
+       uncertainty, wire and setup in ``func`` and ``func_b_off`` at both
+       levels.
+     - serious
+     - The multicycle counts follow the period, int(5 ns / period) + 1 for
+       setup and one less for hold (6 and 5 at 1.000 ns), with the written
+       reason kept; shift mode is unchanged.
+     - sign-off's timing of the functional modes at both levels at 1.000 ns
+       (``func`` and ``func_b_off`` at the top, ``func`` in the partition)
+   * - 32
+     - The plan's power targets of 44.0 and 20.5 mW were looser than their
+       own rule: release 1.4's 39.73 and 18.76 mW, less the fixed SRAM power
+       of 24.8 and 12.4 mW, scaled by 1.176 with 5% more, give 43.2 and
+       20.3 mW, and 44.0 mW would leave the top's own logic about 10% over
+       frequency scaling.
+     - moderate
+     - The targets are 43.2 and 20.3 mW, with their basis stated in the
+       specification (section Release 1.5).
+     - sign-off's ``power_mw`` goals at both levels on the workload run at
+       1.000 ns
