@@ -1344,8 +1344,9 @@ partition's outputs, so the isolation strategy and the unclamped-net check
 cover the spare outputs with the rest. The ports stand on the partition's
 south edge between 5 and 35 um from its west corner, west of the buffers,
 where logic lies on both sides of the seam. They take the same budget as
-every other functional port (588 ps each side, registered on both sides),
-which a fix across them must keep.
+every other functional port (half the period on each side, 588 ps at
+1.176 ns and 500 ps at 1.000 ns, registered on both sides), which a fix
+across them must keep.
 
 Revision cells
 ~~~~~~~~~~~~~~
