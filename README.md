@@ -81,8 +81,10 @@ Landed so far:
 Open: the RTL cuts that run 032's table asks for (lane select, clock model
 and queue, ingest, scheduler), the layout of both levels at 1.000 ns with
 its clock trees, hold buffers and threshold voltage, the sign-off runs and
-every project check on the grade's layouts, the grade's specification in
-`doc/`, the hand-off views and the release. CI at this commit runs the
+every project check on the grade's layouts, the hand-off views and the
+release. The specification in `doc/` states the grade's clock, budgets and
+targets, and gives the re-timed stages' cycles as the plan has them until
+the RTL fixes them. CI at this commit runs the
 locked testbench, coverage and mutants on release 1.4's RTL at 1.000 ns, and
 the flow to placement with equivalence; no timing goal of the grade is met
 or judged yet.
