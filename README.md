@@ -84,7 +84,12 @@ its clock trees, hold buffers and threshold voltage, the sign-off runs and
 every project check on the grade's layouts, the hand-off views and the
 release. The specification in `doc/` states the grade's clock, budgets and
 targets, and gives the re-timed stages' cycles as the plan has them until
-the RTL fixes them. CI at this commit runs the
+the RTL fixes them.
+The project's lockstep check of the gated registers against the ungated RTL
+differs in six of the twelve runs on the folded RTL (framing, reset_core,
+reset_apb, isolate_apb, registers, memory_fails) at the first cycle that
+release 1.4's change touches, so its reference is still to be given that
+change; it is open and counts as failing. CI at this commit runs the
 locked testbench, coverage and mutants on release 1.4's RTL at 1.000 ns, and
 the flow to placement with equivalence; no timing goal of the grade is met
 or judged yet.
