@@ -21,7 +21,12 @@ module rmx_sched
 
   // offers are in the top registers in this slot cycle
   localparam int DECIDE_CYCLE = 4;
+  localparam int KEY_GROUPS = TIME_BITS / 4;
 
+  logic [KEY_GROUPS-1:0]   group_less;
+  logic [KEY_GROUPS-1:0]   group_equal;
+  logic [KEY_GROUPS/2-1:0] pair_less;
+  logic [KEY_GROUPS/2-1:0] pair_equal;
   logic decide;
   logic eligible_a;
   logic eligible_b;
@@ -40,11 +45,23 @@ module rmx_sched
     end
   end
 
-  // compare of the two offers, link a on a tie
+  // compare of the two offers, link a on a tie. The keys are compared in
+  // 4-bit groups joined in a tree, because synthesis was seen to build the
+  // 24-bit compare as one serial chain that filled the cycle.
+  for (genvar g = 0; g < KEY_GROUPS; g++) begin : g_key_group
+    assign group_less[g] = offer_key_b[4*g+:4] < offer_key_a[4*g+:4];
+    assign group_equal[g] = offer_key_b[4*g+:4] == offer_key_a[4*g+:4];
+  end
+
+  for (genvar p = 0; p < KEY_GROUPS / 2; p++) begin : g_key_pair
+    assign pair_less[p] = group_less[2*p+1] | (group_equal[2*p+1] & group_less[2*p]);
+    assign pair_equal[p] = group_equal[2*p+1] & group_equal[2*p];
+  end
+
   assign decide = slot_count == 4'(DECIDE_CYCLE);
   assign eligible_a = offer_valid_a;
   assign eligible_b = offer_valid_b & ~isolated;
-  assign earlier_b = offer_key_b < offer_key_a;
+  assign earlier_b = pair_less[2] | (pair_equal[2] & (pair_less[1] | (pair_equal[1] & pair_less[0])));
   assign win_b = eligible_b & (~eligible_a | earlier_b);
   assign win_a = eligible_a & ~win_b;
 
