@@ -70,13 +70,13 @@ module rmx_ingest
   logic [8:0]               header_ext;
   logic                     packet_tag;
 
-  // header copy at beats 10 and 11, kept until the commit decision
+  // header copy at beat 11, kept until the commit decision
   logic [TIME_BITS-1:0]     info_arrival;
   logic                     info_pcr;
   logic                     info_discontinuity;
   logic [TIME_BITS-1:0]     info_pcr_value;
-  logic                     pcr_low_beat;
   logic [14:0]              pcr_low;
+  logic [2:0]               pcr_carry;
   logic [11:0]              pcr_high;
 
   // start and end of packet
@@ -204,19 +204,28 @@ module rmx_ingest
   assign lookup_stream = rx_tid;
   assign lookup_pid = {rx_data[12:8], rx_data[23:16]};
 
-  // linear pcr, base times 300 plus extension, in two halves. The low half
-  // and its carry are loaded at beat 10 and the high half adds that carry
-  // at beat 11, because one 24-bit sum of five terms misses the clock. The
-  // header holds from beat 0 to the next first beat, so both steps see it.
-  assign pcr_low_beat = beat_index == 4'd10;
+  // linear pcr, base times 300 plus extension, in two halves. The low half's
+  // carry is registered every cycle and the high half adds it a cycle later,
+  // because one 24-bit sum of five terms misses the clock. The header holds
+  // from beat 0 to the next first beat and beat 11 comes at least 11 cycles
+  // after beat 0, so at beat 11 the carry is always that of the same header.
   assign pcr_low = {3'd0, header_base[3:0], 8'd0} + {3'd0, header_base[6:0], 5'd0} + {3'd0, header_base[8:0], 3'd0}
                  + {3'd0, header_base[9:0], 2'd0} + 15'(header_ext);
   assign pcr_high = header_base[15:4] + header_base[18:7] + header_base[20:9] + header_base[21:10]
-                  + 12'(info_pcr_value[14:12]);
+                  + 12'(pcr_carry);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pcr_carry <= '0;
+    end
+    else begin
+      pcr_carry <= pcr_low[14:12];
+    end
+  end
 
   rmx_icg u_gate_info (
     .clk         (clk),
-    .enable      (rst || (rx_valid && (pcr_low_beat || beat_index == 4'd11))),
+    .enable      (rst || (rx_valid && beat_index == 4'd11)),
     .test_enable (scan_en),
     .gated_clk   (info_clock)
   );
@@ -232,9 +241,7 @@ module rmx_ingest
       info_arrival <= header_arrival;
       info_pcr <= header_pcr;
       info_discontinuity <= header_discontinuity;
-      info_pcr_value[23:15] <= pcr_high[11:3];
-      info_pcr_value[14:12] <= pcr_low_beat ? pcr_low[14:12] : pcr_high[2:0];
-      info_pcr_value[11:0] <= pcr_low[11:0];
+      info_pcr_value <= {pcr_high, pcr_low[11:0]};
     end
   end
 
