@@ -13,7 +13,7 @@ include checks/mbist.mk
 include checks/config_reset.mk
 include checks/power_estimate.mk
 include checks/lockstep.mk
-include checks/eco_faults.mk
+include checks/rtl_faults.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 

@@ -14,8 +14,8 @@ def bench_of(path, source):
     design = json.load(open(path))
     bench = design["bench"]
     files = design["files"] + bench["files"]
-    prefix = source.rstrip("/") + "/"
-    outside = [name for name in files if not name.startswith(prefix)]
+    inside = [os.path.relpath(name, source) for name in files]
+    outside = [name for name, relative in zip(files, inside) if relative == ".." or relative.startswith("../")]
     if outside:
         raise CheckError(f"{outside[0]} is not in {source}")
     if not bench["plusargs"]:
@@ -27,7 +27,7 @@ def bench_of(path, source):
     for plusargs in bench["plusargs"]:
         name = ",".join(word.lstrip("+") for word in plusargs.split())
         runs.append(f"{name}|{plusargs} +period_ns={period}")
-    return bench["top"], bench["seconds"], [name[len(prefix):] for name in files], runs
+    return bench["top"], bench["seconds"], inside, runs
 
 
 def main():

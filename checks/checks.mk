@@ -26,19 +26,15 @@ GATE_LANE ?= $(LANE)/synth/synth.v
 SKEW_LANE_DB ?= $(LANE)/cts/6_cts.odb
 SKEW_TOP_DB ?= $(TOP)/cts/6_cts.odb
 
-# sources of the simulations, all taken from the tree under CHECK_SOURCE
-# (rtl, tb, tests and sim/models), and the revision byte at the end of ID.
-# An ECO passes its patched copy and its own revision
-CHECK_SOURCE ?= .
-CHECK_REVISION ?= 0x02
-source_files = $(patsubst ./%,%,$(addprefix $(CHECK_SOURCE)/,$(1)))
-SRAM_MODELS := $(call source_files,sim/models/fakeram7_64x21.sv sim/models/fakeram7_128x64.sv \
-  sim/models/fakeram_256x64.sv sim/models/fakeram_256x128.sv)
-CHECK_PACKAGE := $(call source_files,rtl/rmx_pkg.sv)
-CHECK_RTL := $(CHECK_PACKAGE) $(SRAM_MODELS) $(filter-out $(CHECK_PACKAGE),$(call source_files,$(RTL_FILES)))
-BENCH_FILES := $(call source_files,tb/rmx_model.sv tb/oeta_rmx_tb.sv)
-CHECK_TESTS := $(call source_files,tests)
+# sources of the simulations, and the revision byte at the end of ID
+SRAM_MODELS := sim/models/fakeram7_64x21.sv sim/models/fakeram7_128x64.sv \
+  sim/models/fakeram_256x64.sv sim/models/fakeram_256x128.sv
+CHECK_PACKAGE := rtl/rmx_pkg.sv
+CHECK_RTL := $(CHECK_PACKAGE) $(SRAM_MODELS) $(filter-out $(CHECK_PACKAGE),$(RTL_FILES))
+BENCH_FILES := tb/rmx_model.sv tb/oeta_rmx_tb.sv
+CHECK_TESTS := tests
 REVISION_PACKAGE := $(CHECK_TESTS)/rmx_revision_pkg.sv
+CHECK_REVISION ?= 0x02
 KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 GATE_MODELS := $(foreach model,$(KIT_MODELS),$(CHECKS)/cells/$(basename $(notdir $(model)))_R.v \
   $(CHECKS)/cells/$(basename $(notdir $(model)))_L.v $(CHECKS)/cells/$(basename $(notdir $(model)))_SL.v) \
@@ -125,7 +121,7 @@ ACCEPTANCE_WORKLOAD := +test=workload +power_after=100 +power_cycles=900 +drift 
 check-acceptance: check-acceptance-rtl check-acceptance-gates check-acceptance-routed
 
 check-acceptance-rtl:
-	python3 checks/power_hooks.py --partition $(call source_files,rtl/rmx_lane_b.sv) --flops $(TOP)/synth/synth.v --rtl \
+	python3 checks/power_hooks.py --partition rtl/rmx_lane_b.sv --flops $(TOP)/synth/synth.v --rtl \
 	  --out $(CHECKS)/acceptance_rtl/rmx_power_hooks.svh
 	$(call check_simulation,$(CHECKS)/acceptance_rtl/isolate,$(CHECK_RTL) $(BENCH_FILES) $(REVISION_PACKAGE) $(CHECK_TESTS)/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_ISOLATE),$(ACCEPTANCE_RESULTS),simulate)
 	$(call check_simulation,$(CHECKS)/acceptance_rtl/workload,$(CHECK_RTL) $(BENCH_FILES) $(REVISION_PACKAGE) $(CHECK_TESTS)/rmx_power_tb.sv,rmx_power_tb,$(KIT_MODELS),$(CHECKS)/acceptance_rtl,$(ACCEPTANCE_WORKLOAD),$(ACCEPTANCE_WORKLOAD_RESULTS),simulate)
@@ -142,40 +138,37 @@ check-acceptance-routed:
 
 # every run of the testbench on the routed netlists of both levels, with the
 # plusargs and clock period that sign-off gives it on the rtl. The design
-# file must name the bench files that are compiled, so an ECO passes its own
+# file must name the bench files that are compiled
 BENCH_DESIGN ?= design.json
 BENCH_ROUTED_JOBS ?= 3
+BENCH_ROUTED_TOP ?= $(TOP)/final/final.v
 
 check-bench-routed: $(GATE_MODELS)
 	@mkdir -p $(CHECKS)/bench_routed
-	printf '%s\n' $(CHECK_PACKAGE) $(SRAM_MODELS) $(LANE)/final/final.v $(TOP)/final/final.v $(BENCH_FILES) \
+	printf '%s\n' $(CHECK_PACKAGE) $(SRAM_MODELS) $(LANE)/final/final.v $(BENCH_ROUTED_TOP) $(BENCH_FILES) \
 	  > $(CHECKS)/bench_routed/files.f
 	python3 checks/bench_verdicts.py --design $(BENCH_DESIGN) --top oeta_rmx_tb --bench $(BENCH_FILES) --out $(CHECKS)/bench_routed \
 	  --jobs $(BENCH_ROUTED_JOBS) --timeout $(CHECK_TIMEOUT) -- \
 	  $(call simulate_gates,oeta_rmx_tb,$(CHECKS)/bench_routed/files.f,$(GATE_MODELS),,)
 
-# release 1.4's testbench on release 1.3's routed netlists must fail: they
-# forward a packet whose header has the error indicator set, read ID
-# 0x524D5801 and have no STATUS[1]. The workload run must still pass, so the
-# failures are the bench's own and not a broken build
-BENCH_CASE_SOURCE ?= $(ECO_SOURCE)
-BENCH_CASE_DESIGN ?= designs/oeta_rmx_eco.json
+# the testbench on the routed netlists with bits 0 and 1 of the revision byte
+# moved to the other cell of their pairs must fail its register run on ID. The workload run must still pass,
+# so the failure is the bench's own and not a broken build
 BENCH_CASES := $(CHECKS)/bench_routed_cases
 
 check-cases: check-bench-routed-cases
 
 check-bench-routed-cases:
 	@mkdir -p $(BENCH_CASES)
-	@test -f $(BENCH_CASE_SOURCE)/applied || { echo "FAIL  bench cases: no patched source in '$(BENCH_CASE_SOURCE)'"; exit 1; }
+	perl -0777 -p tests/cases/revision_undone.pl $(TOP)/final/final.v > $(BENCH_CASES)/revision_undone.v
+	! cmp -s $(TOP)/final/final.v $(BENCH_CASES)/revision_undone.v
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bench-routed CHECKS=$(BENCH_CASES) \
-	  CHECK_SOURCE=$(BENCH_CASE_SOURCE) BENCH_DESIGN=$(BENCH_CASE_DESIGN) > $(BENCH_CASES)/log.txt 2>&1
+	  BENCH_ROUTED_TOP=$(BENCH_CASES)/revision_undone.v > $(BENCH_CASES)/log.txt 2>&1
 	grep -q '^PASS  test=workload: BENCH PASS' $(BENCH_CASES)/log.txt
-	grep -q '^FAIL  test=framing: BENCH FAIL model: cycle [0-9]* slot [0-9]* beat 0 ' $(BENCH_CASES)/log.txt
-	grep -q 'beat 0 .* seen valid 1 .* data [0-9a-f]*[89a-f][0-9a-f]47$$' $(BENCH_CASES)/bench_routed/test_framing/sim.log
 	grep -q '^FAIL  test=registers: BENCH FAIL model: read 0000 data 524d5801 .*expected 524d5802' $(BENCH_CASES)/log.txt
 	! grep -q -e 'timed out after' -e 'could not start' $(BENCH_CASES)/log.txt
 	@grep '^FAIL  ' $(BENCH_CASES)/log.txt | cut -c 1-150
-	@echo "PASS  bench cases: release 1.4's testbench fails on release 1.3's routed netlists as it must"
+	@echo "PASS  bench cases: the testbench fails on the routed netlists with ID 0x524D5801"
 
 # skew and insertion delay after the clock tree, one session a corner. the
 # top's tree was built against the routed partition's views, so those stand
@@ -243,17 +236,17 @@ check-cases:
 	! python3 checks/throughput.py tests/cases/workload_slow.log
 	! python3 checks/throughput.py tests/cases/workload_cut.log
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-four-state-rtl CHECKS=$(CHECKS)/cases \
-	  CHECK_RTL="$(filter-out $(call source_files,rtl/rmx_reset_sync.sv),$(CHECK_RTL)) tests/cases/rmx_reset_sync_stuck.sv"
+	  CHECK_RTL="$(filter-out rtl/rmx_reset_sync.sv,$(CHECK_RTL)) tests/cases/rmx_reset_sync_stuck.sv"
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-rtl CHECKS=$(CHECKS)/cases \
-	  CHECK_RTL="$(filter-out $(call source_files,rtl/rmx_clamp.sv),$(CHECK_RTL)) tests/cases/rmx_clamp_open.sv"
+	  CHECK_RTL="$(filter-out rtl/rmx_clamp.sv,$(CHECK_RTL)) tests/cases/rmx_clamp_open.sv"
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-acceptance-rtl CHECKS=$(CHECKS)/cases/drift_sign \
-	  CHECK_RTL="$(filter-out $(call source_files,rtl/rmx_lane_select.sv),$(CHECK_RTL)) tests/cases/rmx_lane_select_drift_sign.sv"
+	  CHECK_RTL="$(filter-out rtl/rmx_lane_select.sv,$(CHECK_RTL)) tests/cases/rmx_lane_select_drift_sign.sv"
 	grep -q '^FAIL  positive drift restamps' $(CHECKS)/cases/drift_sign/acceptance_rtl/workload/sim.log
 	grep -q '^FAIL  negative drift restamps' $(CHECKS)/cases/drift_sign/acceptance_rtl/workload/sim.log
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-latency CHECKS=$(CHECKS)/cases \
 	  BENCH_FILES="$(BENCH_FILES) tests/cases/latency_late_beat.sv" LATENCY_TOP=latency_late_beat
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-throughput CHECKS=$(CHECKS)/cases/sram_gate_open \
-	  CHECK_RTL="$(filter-out $(call source_files,rtl/rmx_sram_256x64.sv),$(CHECK_RTL)) tests/cases/rmx_sram_256x64_gate_open.sv"
+	  CHECK_RTL="$(filter-out rtl/rmx_sram_256x64.sv,$(CHECK_RTL)) tests/cases/rmx_sram_256x64_gate_open.sv"
 	grep -q 'u_descriptor.u_macro: clock edge with the chip enable low' $(CHECKS)/cases/sram_gate_open/workload/sim.log
 
 # the twenty worst setup paths at SS and hold paths at FF of each level in

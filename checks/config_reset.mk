@@ -37,7 +37,7 @@ CONFIG_RESET_CASES := $(CHECKS)/config_reset_cases
 define config_reset_case
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/config_reset.mk --no-print-directory check-config-reset-rtl \
 	  CHECKS=$(CONFIG_RESET_CASES)/$(1) \
-	  CONFIG_RESET_RTL="$(filter-out $(call source_files,$(word 1,$(CONFIG_RESET_CASE_$(1)))),$(CONFIG_RESET_RTL)) $(word 2,$(CONFIG_RESET_CASE_$(1)))" \
+	  CONFIG_RESET_RTL="$(filter-out $(word 1,$(CONFIG_RESET_CASE_$(1))),$(CONFIG_RESET_RTL)) $(word 2,$(CONFIG_RESET_CASE_$(1)))" \
 	  > $(CONFIG_RESET_CASES)/$(1).log 2>&1
 	grep -q '^FAIL  lane A test readback: ' $(CONFIG_RESET_CASES)/$(1).log
 	grep -q '^FAIL  lane B test readback: ' $(CONFIG_RESET_CASES)/$(1).log

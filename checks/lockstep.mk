@@ -13,13 +13,8 @@ LOCKSTEP_TARGETS := $(addprefix lockstep-,$(LOCKSTEP_RUNS))
 
 .PHONY: check-lockstep check-lockstep-cases lockstep-base $(LOCKSTEP_TARGETS)
 
-# the check judges release 1.2's clock gates against the ungated rtl before
-# them; a patched copy of the rtl, such as release 1.4's, keeps those gates,
-# so its checks leave it out
-ifeq ($(CHECK_SOURCE),.)
 checks: check-lockstep
 check-cases: check-lockstep-cases
-endif
 
 check-lockstep: $(LOCKSTEP_TARGETS)
 
@@ -53,7 +48,7 @@ check-lockstep-cases:
 	@mkdir -p $(LOCKSTEP_CASES)
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/lockstep.mk --no-print-directory lockstep-reset_core \
 	  CHECKS=$(LOCKSTEP_CASES)/sample_gate_no_reset \
-	  LOCKSTEP_RTL="$(filter-out $(call source_files,rtl/rmx_time.sv),$(LOCKSTEP_RTL)) tests/cases/rmx_time_sample_gate_no_reset.sv" \
+	  LOCKSTEP_RTL="$(filter-out rtl/rmx_time.sv,$(LOCKSTEP_RTL)) tests/cases/rmx_time_sample_gate_no_reset.sv" \
 	  > $(LOCKSTEP_CASES)/sample_gate_no_reset.log 2>&1
 	grep -q '^FAIL  lockstep reset_core: first difference at cycle [0-9]*: u_time.slot_sample new ' \
 	  $(LOCKSTEP_CASES)/sample_gate_no_reset.log

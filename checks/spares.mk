@@ -59,7 +59,7 @@ check-spares-cases:
 	@$(call spare_case,output_loaded,unloaded outputs)
 	@$(call spare_case,revision_folded,revision cells)
 
-# the ECO's routed top with the reset cut from the enable of its used spare
+# a metal change's routed top with the reset cut from the enable of its used spare
 # clock gate. The cut pin moves to the group's tie, so it stays driven and the
 # enable keeps its other terms
 check-spares-used-cases:
