@@ -45,7 +45,7 @@ gave the same figures.
 | testbench on the routed netlists of both levels | every run | all 12 runs pass on the ECO netlists with the patched testbench (`make check-bench-routed`) | all 12 with the locked one | 030 |
 | static IR drop | 0.4% partition, 2.0% top | 0.15% VDD_B, 0.15% VSS in the partition; 0.87% VDD, 0.49% VDD_B, 0.63% VSS at the top | the same | 030 |
 | coverage | 90% of lines and branches | 99.85% and 99.78% top, 99.8% and 99.7% partition, on the patched RTL | 99.8, 99.8; 99.8, 99.7 | 030 |
-| mutants | 85%; none surviving in the changed logic | 100% top (control 85%), 93.3% partition (control 100%); 24 faults planted in the changed logic all caught, 21 by the testbench and 3 by a unit testbench of STATUS[1] (`make check-eco-faults`) | 96.7%, 93.3% | 030 |
+| mutants | 85%; none surviving in the changed logic | 100% top (control 85%), 93.3% partition (control 100%); 24 faults planted in the changed logic all caught, 21 by the testbench and 3 by a unit testbench of STATUS[1] (`make check-rtl-faults`) | 96.7%, 93.3% | 030 |
 | clock skew, both levels' registers together (`make check-skew-top`) | | 69.7 ps, 371.6 to 441.3 ps at SS; 51.9 ps at FF | 69.4 ps at SS, 51.8 at FF | 030 |
 | memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the patched RTL and the routed ECO netlists (`make check-mbist`) | the same | 030 |
 
@@ -106,11 +106,11 @@ Release 1.4 against 1.3 (run 030 gives every figure):
   (bit 7 of header byte 1) is dropped as a framing error on both links;
   STATUS[1] is set while the registered isolation is 1 and cleared by a
   write of CTRL[2] (interface document, section Link B power lost); ID reads
-  0x524D5802. The change is a patch in `eco/` to release 1.3's RTL,
-  testbench and model, which `make` applies to a copy; `rtl/` and `tb/`
-  stay as locked.
-* Layout: `flow/eco_plan.py` finds the nets that the change joins in each
-  level's routed netlist by their function, and `flow/eco.tcl` connects
+  0x524D5802. At 198357b the change is a patch in `eco/` to release 1.3's
+  RTL, testbench and model, which `make eco` applies to a copy; the head
+  has it folded into `rtl/` and `tb/`.
+* Layout: at 198357b, `flow/eco_plan.py` finds the nets that the change
+  joins in each level's routed netlist by their function, and `flow/eco.tcl` connects
   spares of the nearest `clk` groups on the routed database and routes the
   changed nets alone, with every other wire held. The partition used 4
   spare gates beside lane B's ingest, the top 14 cells: 4 gates beside lane
@@ -119,7 +119,7 @@ Release 1.4 against 1.3 (run 030 gives every figure):
   resized; 8 and 34 nets were rerouted, 202.7 and 375.6 um of wire.
 * Masks: the GDS of each level differs from release 1.3's on M2 to M7 and
   V1 to V6 only; every layer below M1, every cell master and every placed
-  instance is the same (`make check-gds-layers`).
+  instance is the same (`make check-gds-layers` at 198357b).
 * Cost: none that sign-off reads at its precision. Setup, cell area and
   IR drop are release 1.3's; hold moved by 0.02 ps at most and power by
   0.001 mW.
@@ -156,10 +156,13 @@ metal-only change on release 1.3's layouts:
     cd ../oeta-rmx-1.4 && make && make eco && make signoff SIGNOFF_FLAGS=--release
 
 At 198357b, `make` builds release 1.3's layouts under `build/flow/` and
-`make eco` release 1.4's under `build/eco/`. At 1565f4a, 5132733 and b4ce4f0, `make` builds release 1.0's, 1.2's or
-1.3's layouts and views under `build/flow/`. At 9bd097b, `make` builds 1.0's layouts and then the ECO of
-both levels with release 1.1's views under `build/eco/` (`make eco` builds
-the ECO alone), and its `make signoff` signs off all four configurations.
+`make eco` release 1.4's under `build/eco/`, and its `make signoff` signs
+off all four configurations. At 1565f4a, 5132733 and b4ce4f0, `make` builds
+release 1.0's, 1.2's or 1.3's layouts and views under `build/flow/`. At
+9bd097b, `make` builds 1.0's layouts and then the ECO of both levels with
+release 1.1's views under `build/eco/` (`make eco` builds the ECO alone),
+and its `make signoff` signs off all four configurations. The head has no
+metal-only build.
 `make last-release` here exports 1565f4a with `git archive` into
 `build/release/1565f4a` and builds its routed top, which the top's frozen
 check reads.
@@ -182,7 +185,12 @@ Open items and known weaknesses:
   ECO's netlists rest on sign-off's equivalence and rtl checks
   (`tools/README.rst`).
 * The lockstep check judges release 1.2's clock gates against the ungated
-  RTL and runs on the base's sources only; the ECO changes no gate.
+  RTL of commit a244947, which predates release 1.4's function. With that
+  function folded into `rtl/`, 6 of its 12 runs fail at the head on the
+  first difference that the function makes (the indicator drop in the
+  framing run, ID 0x524D5802 and STATUS[1] in the register, reset and
+  memory test runs), and the other 6 pass. No commit holds release 1.4's
+  function without the gates, so the check has no base to compare with.
 * The partition's change joins two long nets that run on M5 to M7, which
   the router routes again whole, so 12 masks change; a change on fewer
   masks would need the new pins joined to those nets' existing wires,
@@ -195,7 +203,7 @@ Open items and known weaknesses:
   write flag (100). Each is one of release 1.2's, whose reasons run 026
   gives; the patched testbench now catches release 1.3's survivor 10 (a
   read that clears counter 7). Sign-off's draw holds no mutant in the
-  changed logic, so `make check-eco-faults` plants 24 faults there.
+  changed logic, so `make check-rtl-faults` plants 24 faults there.
 * No replay of release 1.1's change on the spares was made; its fit rests
   on the count of groups along each lane. Release 1.4's STATUS[1] is the
   first fix with a spare flop, simulated in the routed netlists and proved
@@ -266,7 +274,10 @@ sign-off of both levels.
   memory test of each lane with a fault planted in each of the 14 SRAMs,
   the configuration read back after each lane's memory test, every run of
   the testbench on the routed netlists of both levels (`make
-  check-bench-routed`), the lockstep comparison of every gated register
+  check-bench-routed`), the 24 faults planted in release 1.4's changed
+  logic, each of which the testbench or the unit testbench of STATUS[1]
+  must catch (`make check-rtl-faults`, `make check-power-lost`), the
+  lockstep comparison of every gated register
   with the ungated RTL, clock skew, the
   spare cells, spare crossings and revision cells of both levels (`make
   check-spares`, which also runs after every layout stage), and sign-off's
