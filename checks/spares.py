@@ -505,7 +505,7 @@ def check_enables(settings, groups, clocks, graph, used=frozenset()):
 # used spares
 
 def read_used(path):
-    """Rows of the ECO's table of used spares, by instance."""
+    """Rows of a metal change's table of used spares, by instance."""
     if not os.path.isfile(path):
         raise CheckError(f"missing used-spare table {path}")
     rows, duplicates = {}, []

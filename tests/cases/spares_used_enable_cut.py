@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of an ECO netlist in which the reset no longer reaches a used spare clock gate's enable."""
+"""Writes a copy of a metal change's netlist in which the reset no longer reaches a used spare clock gate's enable."""
 import argparse
 import csv
 import re
@@ -13,7 +13,7 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--used", required=True, help="the ECO's table of used spares")
+    parser.add_argument("--used", required=True, help="the metal change's table of used spares")
     parser.add_argument("--enable-cell", default="u_spare_enable.u_cell")
     parser.add_argument("--out-netlist", required=True)
     args = parser.parse_args()
