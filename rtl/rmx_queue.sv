@@ -49,6 +49,7 @@ module rmx_queue
 
   localparam int P = PROGRAMS_PER_LINK;
   localparam int INDEX_BITS = $clog2(P);
+  localparam int DEADLINE_SPLIT = 12;
 
   // per-program lists
   logic [P-1:0][SLOT_BITS-1:0]  head_slot;
@@ -61,6 +62,8 @@ module rmx_queue
   logic [TIME_BITS-1:0]         join_arrival;
   logic                         join_pcr;
   logic [TIME_BITS-1:0]         join_deadline;
+  logic [DEADLINE_SPLIT:0]      deadline_low;
+  logic [BUDGET_BITS-DEADLINE_SPLIT-1:0] budget_high;
   logic                         join_nonempty;
   logic [SLOT_BITS-1:0]         join_tail;
 
@@ -189,7 +192,7 @@ module rmx_queue
     end
   end
 
-  // join: capture in cycle 0, deadline in cycle 1, list in cycle 2
+  // join: capture in cycle 0, deadline in cycles 1 and 2, list in cycle 2
   rmx_icg u_gate_join (
     .clk         (clk),
     .enable      (rst || slot_cycle == 4'd0),
@@ -221,14 +224,21 @@ module rmx_queue
     .gated_clk   (deadline_clock)
   );
 
+  // the deadline's low half is added in cycle 1, from the budget's read data,
+  // and its high half in cycle 2, where the list and the link word take it
   always_ff @(posedge deadline_clock) begin
     if (rst) begin
-      join_deadline <= '0;
+      deadline_low <= '0;
+      budget_high <= '0;
     end
     else begin
-      join_deadline <= join_arrival + TIME_BITS'(budget);
+      deadline_low <= {1'b0, join_arrival[DEADLINE_SPLIT-1:0]} + {1'b0, budget[DEADLINE_SPLIT-1:0]};
+      budget_high <= budget[BUDGET_BITS-1:DEADLINE_SPLIT];
     end
   end
+
+  assign join_deadline[DEADLINE_SPLIT-1:0] = deadline_low[DEADLINE_SPLIT-1:0];
+  assign join_deadline[TIME_BITS-1:DEADLINE_SPLIT] = join_arrival[TIME_BITS-1:DEADLINE_SPLIT] + (TIME_BITS-DEADLINE_SPLIT)'(budget_high) + (TIME_BITS-DEADLINE_SPLIT)'(deadline_low[DEADLINE_SPLIT]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

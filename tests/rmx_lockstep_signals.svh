@@ -76,7 +76,6 @@
 `LANE(u_queue.join_slot)
 `LANE(u_queue.join_arrival)
 `LANE(u_queue.join_pcr)
-`LANE(u_queue.join_deadline)
 `LANE(u_queue.drop_more)
 `LANE(u_queue.drop_index)
 `LANE(u_queue.drop_slot)
