@@ -56,12 +56,8 @@
 `LANE(u_clock_model.update_discontinuity)
 `LANE(u_clock_model.base_count)
 `LANE(u_clock_model.base_drift)
-`LANE(u_clock_model.pcr_step)
-`LANE(u_clock_model.arrival_step)
 `LANE(u_clock_model.triple_drift)
-`LANE(u_clock_model.error_magnitude)
 `LANE(u_clock_model.error_negative)
-`LANE(u_clock_model.divisor)
 `LANE(u_clock_model.divisor_triple)
 `LANE(u_clock_model.count)
 `LANE(u_clock_model.drift_estimate)
@@ -109,7 +105,6 @@
 
 // sram read data
 `LANE(u_cam.u_result.read_data)
-`LANE(u_clock_model.u_state.read_data)
 `LANE(u_queue.u_descriptor.read_data)
 `LANE(u_queue.g_bank[0].u_buffer.read_data)
 `LANE(u_queue.g_bank[1].u_buffer.read_data)

@@ -39,6 +39,7 @@ module rmx_clock_model
 
   localparam int P = PROGRAMS_PER_LINK;
   localparam int INDEX_BITS = $clog2(P);
+  localparam int STEP_SPLIT = 12;
 
   // per-program clock state
   logic [P-1:0][1:0]                    count;
@@ -62,18 +63,22 @@ module rmx_clock_model
   // division
   logic [TIME_BITS-1:0]                 pcr_step;
   logic [TIME_BITS-1:0]                 arrival_step;
-  logic [TIME_BITS-1:0]                 error_magnitude;
+  logic                                 pcr_borrow;
+  logic                                 arrival_borrow;
+  logic [TIME_BITS-1:0]                 stored_pcr;
+  logic [TIME_BITS-1:0]                 stored_arrival;
+  logic [TIME_BITS-1:0]                 error_value;
+  logic [9:0]                           opposite_low;
+  logic [9:0]                           magnitude_low;
+  logic                                 magnitude_high;
   logic                                 error_negative;
-  logic [TIME_BITS-1:0]                 divisor;
+  logic                                 error_high;
   logic [TIME_BITS+1:0]                 divisor_triple;
   logic                                 out_of_range;
   logic [TIME_BITS-1:0]                 partial;
-  logic [TIME_BITS-1:0]                 partial_start;
   logic [TIME_BITS-1:0]                 partial_next;
   logic [9:0]                           quotient;
   logic [1:0]                           digit;
-  logic [TIME_BITS-1:0]                 error_value;
-  logic [TIME_BITS-1:0]                 error_opposite;
 
   // write-back
   logic signed [DRIFT_BITS+1:0]         filter_sum;
@@ -101,6 +106,7 @@ module rmx_clock_model
   logic                                 steps_clock;
   logic                                 triple_clock;
   logic                                 error_clock;
+  logic                                 division_clock;
   logic                                 configured_clock;
 
   assign count_wide = (64 * 2)'(count);
@@ -137,7 +143,7 @@ module rmx_clock_model
     end
   end
 
-  // state read in cycle 2
+  // state read in cycle 1
   assign start_count = update_discontinuity ? 2'd0 : count_wide[update_program];
   assign need_state = update_valid && update_has_pcr && start_count != 2'd0;
 
@@ -159,10 +165,15 @@ module rmx_clock_model
     end
   end
 
-  // steps of pcr and arrival, cycle 3
+  // steps of pcr and arrival, low halves in cycle 2 and high halves in cycle 3
+  // in cycle 3 the step registers hold the stored high halves, so that only a
+  // half-width subtract follows the read data
+  assign stored_pcr = memory_rdata[2*TIME_BITS-1:TIME_BITS];
+  assign stored_arrival = memory_rdata[TIME_BITS-1:0];
+
   rmx_icg u_gate_steps (
     .clk         (clk),
-    .enable      (slot_cycle == 4'd3 && need_state),
+    .enable      ((slot_cycle == 4'd2 || slot_cycle == 4'd3) && need_state),
     .test_enable (scan_en),
     .gated_clk   (steps_clock)
   );
@@ -171,10 +182,18 @@ module rmx_clock_model
     if (rst) begin
       pcr_step <= '0;
       arrival_step <= '0;
+      pcr_borrow <= 1'b0;
+      arrival_borrow <= 1'b0;
+    end
+    else if (slot_cycle == 4'd2) begin
+      {pcr_borrow, pcr_step[STEP_SPLIT-1:0]} <= {1'b0, update_pcr[STEP_SPLIT-1:0]} - {1'b0, stored_pcr[STEP_SPLIT-1:0]};
+      {arrival_borrow, arrival_step[STEP_SPLIT-1:0]} <= {1'b0, update_arrival[STEP_SPLIT-1:0]} - {1'b0, stored_arrival[STEP_SPLIT-1:0]};
+      pcr_step[TIME_BITS-1:STEP_SPLIT] <= stored_pcr[TIME_BITS-1:STEP_SPLIT];
+      arrival_step[TIME_BITS-1:STEP_SPLIT] <= stored_arrival[TIME_BITS-1:STEP_SPLIT];
     end
     else begin
-      pcr_step <= update_pcr - memory_rdata[2*TIME_BITS-1:TIME_BITS];
-      arrival_step <= update_arrival - memory_rdata[TIME_BITS-1:0];
+      pcr_step[TIME_BITS-1:STEP_SPLIT] <= update_pcr[TIME_BITS-1:STEP_SPLIT] - pcr_step[TIME_BITS-1:STEP_SPLIT] - (TIME_BITS-STEP_SPLIT)'(pcr_borrow);
+      arrival_step[TIME_BITS-1:STEP_SPLIT] <= update_arrival[TIME_BITS-1:STEP_SPLIT] - arrival_step[TIME_BITS-1:STEP_SPLIT] - (TIME_BITS-STEP_SPLIT)'(arrival_borrow);
     end
   end
 
@@ -194,9 +213,13 @@ module rmx_clock_model
     end
   end
 
-  // error magnitude and triple divisor, cycle 4
+  // error and triple divisor, cycle 4
+  // only the low ten bits of the magnitude reach the division; the rest
+  // matters only as a flag, since a larger error is out of range
   assign error_value = pcr_step - arrival_step;
-  assign error_opposite = arrival_step - pcr_step;
+  assign opposite_low = arrival_step[9:0] - pcr_step[9:0];
+  assign magnitude_low = error_value[TIME_BITS-1] ? opposite_low : error_value[9:0];
+  assign magnitude_high = error_value[TIME_BITS-1] ? (error_value[TIME_BITS-1:10] != '1 || error_value[9:0] == '0) : error_value[TIME_BITS-1:10] != '0;
 
   rmx_icg u_gate_error (
     .clk         (clk),
@@ -207,30 +230,27 @@ module rmx_clock_model
 
   always_ff @(posedge error_clock) begin
     if (rst) begin
-      error_magnitude <= '0;
       error_negative <= 1'b0;
-      divisor <= '0;
+      error_high <= 1'b0;
       divisor_triple <= '0;
     end
     else begin
       error_negative <= error_value[TIME_BITS-1];
-      error_magnitude <= error_value[TIME_BITS-1] ? error_opposite : error_value;
-      divisor <= arrival_step;
+      error_high <= magnitude_high;
       divisor_triple <= {2'd0, arrival_step} + {1'b0, arrival_step, 1'b0};
     end
   end
 
   // restoring radix-4 division, one digit a cycle in cycles 5 to 9
-  assign partial_start = {error_magnitude[9:0], 14'd0};
-
+  // the divisor is the arrival step, which holds until the next slot's read
   always_comb begin
     logic [TIME_BITS+1:0] shifted;
     logic [TIME_BITS+2:0] less_one;
     logic [TIME_BITS+2:0] less_two;
     logic [TIME_BITS+2:0] less_three;
-    shifted = {slot_cycle == 4'd5 ? partial_start : partial, 2'b00};
-    less_one = {1'b0, shifted} - {3'd0, divisor};
-    less_two = {1'b0, shifted} - {2'd0, divisor, 1'b0};
+    shifted = {partial, 2'b00};
+    less_one = {1'b0, shifted} - {3'd0, arrival_step};
+    less_two = {1'b0, shifted} - {2'd0, arrival_step, 1'b0};
     less_three = {1'b0, shifted} - {1'b0, divisor_triple};
     if (!less_three[TIME_BITS+2]) begin
       digit = 2'd3;
@@ -250,20 +270,32 @@ module rmx_clock_model
     end
   end
 
-  always_ff @(posedge clk) begin
+  // cycle 4 loads the first partial remainder. The quotient shifts in that
+  // cycle too, and its digit has left the register by cycle 9
+  rmx_icg u_gate_division (
+    .clk         (clk),
+    .enable      (slot_cycle >= 4'd4 && slot_cycle <= 4'd9),
+    .test_enable (scan_en),
+    .gated_clk   (division_clock)
+  );
+
+  always_ff @(posedge division_clock) begin
     if (rst) begin
       partial <= '0;
       quotient <= '0;
-      out_of_range <= 1'b0;
     end
     else begin
-      if (slot_cycle >= 4'd5 && slot_cycle <= 4'd9) begin
-        partial <= partial_next;
-        quotient <= {quotient[7:0], digit};
-      end
-      if (slot_cycle == 4'd5) begin
-        out_of_range <= error_magnitude[TIME_BITS-1:10] != '0 || partial_start >= divisor;
-      end
+      partial <= slot_cycle == 4'd4 ? {magnitude_low, (TIME_BITS-10)'(0)} : partial_next;
+      quotient <= {quotient[7:0], digit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_of_range <= 1'b0;
+    end
+    else if (slot_cycle == 4'd5) begin
+      out_of_range <= error_high || partial >= arrival_step;
     end
   end
 
@@ -352,7 +384,7 @@ module rmx_clock_model
       memory_enable = commit_valid;
       memory_address = {1'b0, commit_program};
     end
-    else if (slot_cycle == 4'd2) begin
+    else if (slot_cycle == 4'd1) begin
       memory_enable = need_state;
       memory_address = {1'b1, update_program};
     end
@@ -407,8 +439,14 @@ module rmx_clock_model
     end
   end
 
+  // the check starts once the unit has been in reset, since before that
+  // its registers hold whatever they powered up with
+  logic check_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+    if (!rst && check_armed) begin
       assert (!cfg_valid || slot_cycle == 4'd7)
         else $error("register access outside slot cycle 7");
     end
