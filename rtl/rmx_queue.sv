@@ -49,6 +49,7 @@ module rmx_queue
 
   localparam int P = PROGRAMS_PER_LINK;
   localparam int INDEX_BITS = $clog2(P);
+  localparam int TREE_SLOTS = 2 ** SLOT_BITS;
   localparam int DEADLINE_SPLIT = 12;
 
   // per-program lists
@@ -131,17 +132,25 @@ module rmx_queue
   assign offer_head = head_slot[offer_program[INDEX_BITS-1:0]];
   assign offer_tail = tail_slot[offer_program[INDEX_BITS-1:0]];
 
-  // lowest free slot
+  // lowest free slot, from a tree of pairs. The tree's padding leaves carry
+  // index 0, and with no slot free the last of them is chosen, so that the
+  // allocation registers load 0 as before
   always_comb begin
-    lowest_free = '0;
-    lowest_index = '0;
-    any_free = 1'b0;
-    for (int s = PACKET_SLOTS - 1; s >= 0; s--) begin
-      if (free_map[s]) begin
-        lowest_index = SLOT_BITS'(s);
-        any_free = 1'b1;
+    logic [TREE_SLOTS-1:0]                 node_free;
+    logic [TREE_SLOTS-1:0][SLOT_BITS-1:0]  node_index;
+    node_free = TREE_SLOTS'(free_map);
+    for (int s = 0; s < TREE_SLOTS; s++) begin
+      node_index[s] = s < PACKET_SLOTS ? SLOT_BITS'(s) : '0;
+    end
+    for (int width = TREE_SLOTS / 2; width >= 1; width = width / 2) begin
+      for (int n = 0; n < width; n++) begin
+        node_index[n] = node_free[2*n] ? node_index[2*n] : node_index[2*n+1];
+        node_free[n] = node_free[2*n] || node_free[2*n+1];
       end
     end
+    lowest_index = node_index[0];
+    any_free = node_free[0];
+    lowest_free = '0;
     lowest_free[lowest_index] = any_free;
   end
 
