@@ -49,6 +49,8 @@ module rmx_queue
 
   localparam int P = PROGRAMS_PER_LINK;
   localparam int INDEX_BITS = $clog2(P);
+  localparam int TREE_SLOTS = 2 ** SLOT_BITS;
+  localparam int DEADLINE_SPLIT = 12;
 
   // per-program lists
   logic [P-1:0][SLOT_BITS-1:0]  head_slot;
@@ -61,6 +63,8 @@ module rmx_queue
   logic [TIME_BITS-1:0]         join_arrival;
   logic                         join_pcr;
   logic [TIME_BITS-1:0]         join_deadline;
+  logic [DEADLINE_SPLIT:0]      deadline_low;
+  logic [BUDGET_BITS-DEADLINE_SPLIT-1:0] budget_high;
   logic                         join_nonempty;
   logic [SLOT_BITS-1:0]         join_tail;
 
@@ -128,17 +132,25 @@ module rmx_queue
   assign offer_head = head_slot[offer_program[INDEX_BITS-1:0]];
   assign offer_tail = tail_slot[offer_program[INDEX_BITS-1:0]];
 
-  // lowest free slot
+  // lowest free slot, from a tree of pairs. The tree's padding leaves carry
+  // index 0, and with no slot free the last of them is chosen, so that the
+  // allocation registers load 0 as before
   always_comb begin
-    lowest_free = '0;
-    lowest_index = '0;
-    any_free = 1'b0;
-    for (int s = PACKET_SLOTS - 1; s >= 0; s--) begin
-      if (free_map[s]) begin
-        lowest_index = SLOT_BITS'(s);
-        any_free = 1'b1;
+    logic [TREE_SLOTS-1:0]                 node_free;
+    logic [TREE_SLOTS-1:0][SLOT_BITS-1:0]  node_index;
+    node_free = TREE_SLOTS'(free_map);
+    for (int s = 0; s < TREE_SLOTS; s++) begin
+      node_index[s] = s < PACKET_SLOTS ? SLOT_BITS'(s) : '0;
+    end
+    for (int width = TREE_SLOTS / 2; width >= 1; width = width / 2) begin
+      for (int n = 0; n < width; n++) begin
+        node_index[n] = node_free[2*n] ? node_index[2*n] : node_index[2*n+1];
+        node_free[n] = node_free[2*n] || node_free[2*n+1];
       end
     end
+    lowest_index = node_index[0];
+    any_free = node_free[0];
+    lowest_free = '0;
     lowest_free[lowest_index] = any_free;
   end
 
@@ -189,7 +201,7 @@ module rmx_queue
     end
   end
 
-  // join: capture in cycle 0, deadline in cycle 1, list in cycle 2
+  // join: capture in cycle 0, deadline in cycles 1 and 2, list in cycle 2
   rmx_icg u_gate_join (
     .clk         (clk),
     .enable      (rst || slot_cycle == 4'd0),
@@ -221,14 +233,21 @@ module rmx_queue
     .gated_clk   (deadline_clock)
   );
 
+  // the deadline's low half is added in cycle 1, from the budget's read data,
+  // and its high half in cycle 2, where the list and the link word take it
   always_ff @(posedge deadline_clock) begin
     if (rst) begin
-      join_deadline <= '0;
+      deadline_low <= '0;
+      budget_high <= '0;
     end
     else begin
-      join_deadline <= join_arrival + TIME_BITS'(budget);
+      deadline_low <= {1'b0, join_arrival[DEADLINE_SPLIT-1:0]} + {1'b0, budget[DEADLINE_SPLIT-1:0]};
+      budget_high <= budget[BUDGET_BITS-1:DEADLINE_SPLIT];
     end
   end
+
+  assign join_deadline[DEADLINE_SPLIT-1:0] = deadline_low[DEADLINE_SPLIT-1:0];
+  assign join_deadline[TIME_BITS-1:DEADLINE_SPLIT] = join_arrival[TIME_BITS-1:DEADLINE_SPLIT] + (TIME_BITS-DEADLINE_SPLIT)'(budget_high) + (TIME_BITS-DEADLINE_SPLIT)'(deadline_low[DEADLINE_SPLIT]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
