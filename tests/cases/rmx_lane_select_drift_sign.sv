@@ -30,27 +30,85 @@ module rmx_lane_select
 );
 
   localparam int P = PROGRAMS_PER_LINK;
-  localparam int PAIRS = (P + 1) / 2;
-  localparam int GROUPS = (PAIRS + 3) / 4;
+  localparam int GROUP_SIZE = 4;
+  localparam int GROUPS = (P + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int ORDERS = GROUP_SIZE * (GROUP_SIZE - 1) / 2;
+  localparam int FINALISTS = (GROUPS + 1) / 2;
+  localparam int HALF = TIME_BITS / 2;
+  localparam int WIDE = 48;
   localparam logic [23:0] RECIPROCAL = 24'd14316558;
 
-  // keys and lateness of the heads in cycle 0
-  logic [P-1:0][TIME_BITS-1:0]      key;
+  // carry networks
+  function automatic logic [WIDE-1:0] prefix_generate(input logic [WIDE-1:0] generate_bits,
+                                                      input logic [WIDE-1:0] propagate_bits);
+    logic [WIDE-1:0] group_generate;
+    logic [WIDE-1:0] group_propagate;
+    int span;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (span = 1; span < WIDE; span = 2 * span) begin
+      for (int i = 2 * span - 1; i < WIDE; i = i + 2 * span) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+    end
+    for (span = span / 2; span >= 1; span = span / 2) begin
+      for (int i = 3 * span - 1; i < WIDE; i = i + 2 * span) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+    end
+    return group_generate;
+  endfunction
+
+  function automatic logic [TIME_BITS-1:0] total(input logic [TIME_BITS-1:0] first,
+                                                 input logic [TIME_BITS-1:0] second,
+                                                 input logic carry_in);
+    logic [WIDE-1:0] carry;
+    carry = prefix_generate(WIDE'(first & second) | WIDE'(carry_in & (first[0] | second[0])),
+                            WIDE'(first | second));
+    return first ^ second ^ {carry[TIME_BITS-2:0], carry_in};
+  endfunction
+
+  function automatic logic [TIME_BITS-1:0] difference(input logic [TIME_BITS-1:0] first,
+                                                      input logic [TIME_BITS-1:0] second);
+    return total(first, ~second, 1'b1);
+  endfunction
+
+  // first - second is negative: for two times within half the modulo range,
+  // first lies strictly before second
+  function automatic logic precedes(input logic [TIME_BITS-1:0] first,
+                                    input logic [TIME_BITS-1:0] second);
+    logic [TIME_BITS-1:0] inverse;
+    logic [WIDE-1:0]      carry;
+    inverse = ~second;
+    carry = prefix_generate(WIDE'(first & inverse) | WIDE'(first[0] | inverse[0]), WIDE'(first | inverse));
+    return first[TIME_BITS-1] ^ inverse[TIME_BITS-1] ^ carry[TIME_BITS-2];
+  endfunction
+
+  function automatic int order_index(input int first, input int second);
+    return first * (2 * GROUP_SIZE - first - 1) / 2 + second - first - 1;
+  endfunction
+
+  // order of the heads within each group, from the slot before
+  logic [GROUPS-1:0][ORDERS-1:0]    order_carry;
+  logic [GROUPS-1:0][ORDERS-1:0]    order;
+
+  // lateness and group leaders, cycle 0
   logic [P-1:0]                     late;
   logic [P-1:0]                     eligible;
   logic [P-1:0]                     late_held;
+  logic [P-1:0]                     leader;
 
-  // first level: pairs compared by deadline
-  logic [PAIRS-1:0]                 pair_valid;
-  logic [PAIRS-1:0][TIME_BITS-1:0]  pair_key;
-  logic [PAIRS-1:0][PROGRAM_BITS-1:0] pair_program;
-
-  // second level: groups of four pairs
+  // leaders of group pairs, cycle 1
   logic [GROUPS-1:0]                group_valid;
-  logic [GROUPS-1:0][TIME_BITS-1:0] group_key;
+  logic [GROUPS-1:0][TIME_BITS-1:0] group_deadline;
   logic [GROUPS-1:0][PROGRAM_BITS-1:0] group_program;
+  logic [FINALISTS-1:0]             finalist_valid;
+  logic [FINALISTS-1:0][TIME_BITS-1:0] finalist_deadline;
+  logic [FINALISTS-1:0][PROGRAM_BITS-1:0] finalist_program;
 
-  // final level
+  // final choice, cycle 2
   logic                             final_valid;
   logic [TIME_BITS-1:0]             final_key;
   logic [PROGRAM_BITS-1:0]          final_program;
@@ -82,121 +140,181 @@ module rmx_lane_select
   logic                             pcr_stage8;
 
   // gated clocks
+  logic                             order_carry_clock;
+  logic                             order_clock;
   logic                             offer_clock;
   logic                             stamp_clock;
   logic                             offset_clock;
 
-  // keys
+  // head order in cycles 10 and 11, while the heads hold from cycle 8 to
+  // cycle 1. The bit of a pair is set when its second head is strictly
+  // earlier, which is the order of their keys whenever neither is late
+  logic [GROUPS-1:0][ORDERS-1:0]    order_carry_next;
+  logic [GROUPS-1:0][ORDERS-1:0]    order_next;
+
   always_comb begin
-    for (int p = 0; p < P; p++) begin
-      key[p] = head_deadline[p] - slot_sample[p/SAMPLE_FANOUT];
-      late[p] = head_valid[p] && key[p][TIME_BITS-1];
-      eligible[p] = head_valid[p] && !key[p][TIME_BITS-1];
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int a = 0; a < GROUP_SIZE; a++) begin
+        for (int b = a + 1; b < GROUP_SIZE; b++) begin
+          logic [TIME_BITS-1:0] first;
+          logic [TIME_BITS-1:0] second;
+          logic [HALF-1:0]      upper;
+          first = GROUP_SIZE * g + a < P ? head_deadline[GROUP_SIZE*g+a] : '0;
+          second = GROUP_SIZE * g + b < P ? head_deadline[GROUP_SIZE*g+b] : '0;
+          upper = second[TIME_BITS-1:HALF] + ~first[TIME_BITS-1:HALF] + HALF'(order_carry[g][order_index(a, b)]);
+          order_carry_next[g][order_index(a, b)] = second[HALF-1:0] >= first[HALF-1:0];
+          order_next[g][order_index(a, b)] = upper[HALF-1];
+        end
+      end
     end
   end
 
-  // pairs are ordered by the sign of their deadline difference, which is
-  // exact for on-time heads and does not wait for the keys
-  logic [PAIRS-1:0]                 pair_valid_next;
-  logic [PAIRS-1:0][TIME_BITS-1:0]  pair_key_next;
-  logic [PAIRS-1:0][PROGRAM_BITS-1:0] pair_program_next;
+  rmx_icg u_gate_order_carry (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd10),
+    .test_enable (scan_en),
+    .gated_clk   (order_carry_clock)
+  );
+
+  always_ff @(posedge order_carry_clock) begin
+    if (rst) begin
+      order_carry <= '0;
+    end
+    else begin
+      order_carry <= order_carry_next;
+    end
+  end
+
+  rmx_icg u_gate_order (
+    .clk         (clk),
+    .enable      (rst || slot_cycle == 4'd11),
+    .test_enable (scan_en),
+    .gated_clk   (order_clock)
+  );
+
+  always_ff @(posedge order_clock) begin
+    if (rst) begin
+      order <= '0;
+    end
+    else begin
+      order <= order_next;
+    end
+  end
+
+  // lateness against the sample, and the earliest eligible head of each group
+  logic [P-1:0] leader_next;
 
   always_comb begin
-    for (int i = 0; i < PAIRS; i++) begin
-      logic [TIME_BITS-1:0] difference;
-      logic                 upper;
-      if (2 * i + 1 < P) begin
-        difference = head_deadline[2*i+1] - head_deadline[2*i];
-        upper = eligible[2*i+1] && (!eligible[2*i] || difference[TIME_BITS-1]);
-        pair_valid_next[i] = eligible[2*i] || eligible[2*i+1];
-        pair_key_next[i] = upper ? key[2*i+1] : key[2*i];
-        pair_program_next[i] = upper ? PROGRAM_BITS'(2 * i + 1) : PROGRAM_BITS'(2 * i);
-      end
-      else begin
-        difference = '0;
-        upper = 1'b0;
-        pair_valid_next[i] = eligible[2*i];
-        pair_key_next[i] = key[2*i];
-        pair_program_next[i] = PROGRAM_BITS'(2 * i);
+    for (int p = 0; p < P; p++) begin
+      late[p] = head_valid[p] && precedes(head_deadline[p], slot_sample[p/SAMPLE_FANOUT]);
+      eligible[p] = head_valid[p] && !late[p];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int a = 0; a < GROUP_SIZE; a++) begin
+        logic leads;
+        if (GROUP_SIZE * g + a < P) begin
+          leads = eligible[GROUP_SIZE*g+a];
+          for (int b = 0; b < GROUP_SIZE; b++) begin
+            if (b < a && GROUP_SIZE * g + b < P && eligible[GROUP_SIZE*g+b] && !order[g][order_index(b, a)]) begin
+              leads = 1'b0;
+            end
+            if (b > a && GROUP_SIZE * g + b < P && eligible[GROUP_SIZE*g+b] && order[g][order_index(a, b)]) begin
+              leads = 1'b0;
+            end
+          end
+          leader_next[GROUP_SIZE*g+a] = leads;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_valid <= '0;
-      pair_key <= '0;
-      pair_program <= '0;
+      leader <= '0;
       late_held <= '0;
     end
     else begin
-      pair_valid <= pair_valid_next;
-      pair_key <= pair_key_next;
-      pair_program <= pair_program_next;
+      leader <= leader_next;
       late_held <= late;
     end
   end
 
-  // groups of four, all pairs compared at once
-  logic [GROUPS-1:0]                group_valid_next;
-  logic [GROUPS-1:0][TIME_BITS-1:0] group_key_next;
-  logic [GROUPS-1:0][PROGRAM_BITS-1:0] group_program_next;
+  // group leaders read from the heads, two groups compared
+  logic [FINALISTS-1:0]                   finalist_valid_next;
+  logic [FINALISTS-1:0][TIME_BITS-1:0]    finalist_deadline_next;
+  logic [FINALISTS-1:0][PROGRAM_BITS-1:0] finalist_program_next;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_valid_next[g] = 1'b0;
-      group_key_next[g] = '0;
-      group_program_next[g] = '0;
-      for (int i = 4 * g; i < 4 * g + 4 && i < PAIRS; i++) begin
-        logic wins;
-        wins = pair_valid[i];
-        for (int j = 4 * g; j < 4 * g + 4 && j < PAIRS; j++) begin
-          if (j < i && pair_valid[j] && pair_key[j] <= pair_key[i]) begin
-            wins = 1'b0;
-          end
-          if (j > i && pair_valid[j] && pair_key[j] < pair_key[i]) begin
-            wins = 1'b0;
-          end
+      group_valid[g] = 1'b0;
+      group_deadline[g] = '0;
+      group_program[g] = '0;
+      for (int a = 0; a < GROUP_SIZE; a++) begin
+        if (GROUP_SIZE * g + a < P) begin
+          group_valid[g] = group_valid[g] || leader[GROUP_SIZE*g+a];
+          group_deadline[g] = group_deadline[g] | (leader[GROUP_SIZE*g+a] ? head_deadline[GROUP_SIZE*g+a] : '0);
+          group_program[g] = group_program[g] | (leader[GROUP_SIZE*g+a] ? PROGRAM_BITS'(GROUP_SIZE * g + a) : '0);
         end
-        group_valid_next[g] = group_valid_next[g] || wins;
-        group_key_next[g] = group_key_next[g] | (wins ? pair_key[i] : '0);
-        group_program_next[g] = group_program_next[g] | (wins ? pair_program[i] : '0);
       end
+    end
+    for (int f = 0; f < FINALISTS; f++) begin
+      logic second_wins;
+      if (2 * f + 1 < GROUPS) begin
+        second_wins = group_valid[2*f+1]
+                   && (!group_valid[2*f] || precedes(group_deadline[2*f+1], group_deadline[2*f]));
+      end
+      else begin
+        second_wins = 1'b0;
+      end
+      finalist_valid_next[f] = group_valid[2*f] || second_wins;
+      finalist_deadline_next[f] = second_wins ? group_deadline[2*f+1] : group_deadline[2*f];
+      finalist_program_next[f] = second_wins ? group_program[2*f+1] : group_program[2*f];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_valid <= '0;
-      group_key <= '0;
-      group_program <= '0;
+      finalist_valid <= '0;
+      finalist_deadline <= '0;
+      finalist_program <= '0;
     end
     else begin
-      group_valid <= group_valid_next;
-      group_key <= group_key_next;
-      group_program <= group_program_next;
+      finalist_valid <= finalist_valid_next;
+      finalist_deadline <= finalist_deadline_next;
+      finalist_program <= finalist_program_next;
     end
   end
 
-  // final choice
+  // final choice, with the key formed beside the compare
+  logic [FINALISTS-1:0][FINALISTS-1:0] finalist_earlier;
+
+  always_comb begin
+    finalist_earlier = '0;
+    for (int i = 0; i < FINALISTS; i++) begin
+      for (int j = 0; j < i; j++) begin
+        finalist_earlier[i][j] = precedes(finalist_deadline[i], finalist_deadline[j]);
+      end
+    end
+  end
+
   always_comb begin
     final_valid = 1'b0;
     final_key = '0;
     final_program = '0;
-    for (int i = 0; i < GROUPS; i++) begin
+    for (int i = 0; i < FINALISTS; i++) begin
       logic wins;
-      wins = group_valid[i];
-      for (int j = 0; j < GROUPS; j++) begin
-        if (j < i && group_valid[j] && group_key[j] <= group_key[i]) begin
+      wins = finalist_valid[i];
+      for (int j = 0; j < FINALISTS; j++) begin
+        if (j < i && finalist_valid[j] && !finalist_earlier[i][j]) begin
           wins = 1'b0;
         end
-        if (j > i && group_valid[j] && group_key[j] < group_key[i]) begin
+        if (j > i && finalist_valid[j] && finalist_earlier[j][i]) begin
           wins = 1'b0;
         end
       end
       final_valid = final_valid || wins;
-      final_key = final_key | (wins ? group_key[i] : '0);
-      final_program = final_program | (wins ? group_program[i] : '0);
+      final_key = final_key | (wins ? difference(finalist_deadline[i], slot_sample[i%SAMPLE_COPIES]) : '0);
+      final_program = final_program | (wins ? finalist_program[i] : '0);
     end
   end
 
