@@ -43,6 +43,79 @@ write_def $out/4_global.def
 # spare groups, before the chains so that their flops are stitched too
 source $flow/spares.tcl
 
+# spare enable trees
+# the groups' clock gates lie all over the die, and repair strung the
+# enable's loads into chains of small buffers, 1.3 ns long at the top, so
+# each enable gets a tree: a buffer for the gates of each 40 um tile, then
+# one for those buffers in each tile twice as wide, up to one buffer amid
+# them all, which a buffer beside the enable cell drives. The tree is held
+# while repair runs here, which would shrink its buffers and string its
+# wires with the smallest buffers again, and is freed for the later repairs
+proc buffer_tiles {pins tile name cell location} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set tiles {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    dict lappend tiles [expr {int($x / ($tile * $units))}],[expr {int($y / ($tile * $units))}] $pin
+  }
+  set inputs {}
+  set count 0
+  dict for {key loads} $tiles {
+    if {$location eq ""} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $loads {
+        lassign [[$pin getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set place [list [expr {$sum_x / [llength $loads] / $units}] [expr {$sum_y / [llength $loads] / $units}]]
+    } else {
+      set place $location
+    }
+    set names [lmap pin $loads { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location $place \
+      -buffer_name ${name}_$count -net_name ${name}_net_$count]
+    set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+    lappend inputs [$buffer findITerm A]
+    incr count
+  }
+  return $inputs
+}
+foreach enable_cell {u_spare_enable.u_cell u_apb.u_spare_enable.u_cell} {
+  set inst [$block findInst $enable_cell]
+  if {$inst eq "NULL"} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] < 2} continue
+  set name enable_tree_[string map {. _} [string range $enable_cell 0 end-7]]
+  set tile 40
+  set cell BUFx4_ASAP7_75t_R
+  set levels 0
+  while {[llength $loads] > 1} {
+    set loads [buffer_tiles $loads $tile ${name}_[incr levels] $cell ""]
+    set tile [expr {$tile * 2}]
+    set cell BUFx12f_ASAP7_75t_R
+  }
+  lassign [$inst getLocation] x y
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  buffer_tiles $loads 100000 ${name}_root $cell [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  puts "spare enable $enable_cell: a tree of [incr levels] levels"
+}
+set enable_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match enable_tree_* [$inst getName]]} { lappend enable_buffers $inst }
+}
+proc hold_enable_trees {buffers state} {
+  foreach inst $buffers {
+    $inst setDoNotTouch $state
+    [[$inst findITerm Y] getNet] setDoNotTouch $state
+  }
+}
+hold_enable_trees $enable_buffers 1
+
 # scan chains
 # eight clk chains in each domain and the top's one pclk chain, stitched by
 # location; the partition's chains leave the top through scan_in and scan_out
@@ -61,6 +134,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+hold_enable_trees $enable_buffers 0
 detailed_placement
 check_placement
 write_db $out/5_placed.odb
