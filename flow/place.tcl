@@ -43,14 +43,20 @@ write_def $out/4_global.def
 # spare groups, before the chains so that their flops are stitched too
 source $flow/spares.tcl
 
-# spare enable trees
-# the groups' clock gates lie all over the die, and repair strung the
-# enable's loads into chains of small buffers, 1.3 ns long at the top, so
-# each enable gets a tree: a buffer for the gates of each 40 um tile, then
-# one for those buffers in each tile twice as wide, up to one buffer amid
-# them all, which a buffer beside the enable cell drives. The tree is held
-# while repair runs here, which would shrink its buffers and string its
-# wires with the smallest buffers again, and is freed for the later repairs
+# fanout trees
+# the spare groups' clock gates lie all over the die, and so do the clamps
+# that b_isolate reaches within its 300 ps budget; repair strung each such net
+# into chains of small buffers (1.3 ns to the farthest gate at the top, and
+# 80 ps over the isolation budget). Each gets a tree instead: a buffer for
+# the loads of each 40 um tile, then one for those buffers in each tile twice
+# as wide, up to one buffer amid them all, which a buffer beside the driver
+# drives. Buffers that placement put on the net go first. The trees are held
+# while repair runs here, which would shrink their buffers and string their
+# wires with the smallest buffers again, and are freed for the later repairs
+proc um_point {x y} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {double($x) / $units}] [expr {double($y) / $units}]
+}
 proc buffer_tiles {pins tile name cell location} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set tiles {}
@@ -61,7 +67,8 @@ proc buffer_tiles {pins tile name cell location} {
   set inputs {}
   set count 0
   dict for {key loads} $tiles {
-    if {$location eq ""} {
+    set place $location
+    if {$place eq ""} {
       set sum_x 0.0
       set sum_y 0.0
       foreach pin $loads {
@@ -69,9 +76,7 @@ proc buffer_tiles {pins tile name cell location} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
-      set place [list [expr {$sum_x / [llength $loads] / $units}] [expr {$sum_y / [llength $loads] / $units}]]
-    } else {
-      set place $location
+      set place [um_point [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
     }
     set names [lmap pin $loads { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location $place \
@@ -82,15 +87,42 @@ proc buffer_tiles {pins tile name cell location} {
   }
   return $inputs
 }
-foreach enable_cell {u_spare_enable.u_cell u_apb.u_spare_enable.u_cell} {
-  set inst [$block findInst $enable_cell]
-  if {$inst eq "NULL"} continue
+proc loads_past_buffers {net} {
   set loads {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(rebuffer|load_slew|max_length|split)} [$inst getName]]} {
+      lassign [loads_past_buffers [[$inst findITerm Y] getNet]] more_loads more_buffers
+      lappend loads {*}$more_loads
+      lappend buffers $inst {*}$more_buffers
+    } else {
+      lappend loads $iterm
+    }
   }
-  if {[llength $loads] < 2} continue
-  set name enable_tree_[string map {. _} [string range $enable_cell 0 end-7]]
+  list $loads $buffers
+}
+proc fanout_tree {net name location} {
+  lassign [loads_past_buffers $net] loads buffers
+  # the clamps are held, and their pins move to the tree only while free
+  set held {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
   set tile 40
   set cell BUFx4_ASAP7_75t_R
   set levels 0
@@ -99,22 +131,37 @@ foreach enable_cell {u_spare_enable.u_cell u_apb.u_spare_enable.u_cell} {
     set tile [expr {$tile * 2}]
     set cell BUFx12f_ASAP7_75t_R
   }
-  lassign [$inst getLocation] x y
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  buffer_tiles $loads 100000 ${name}_root $cell [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-  puts "spare enable $enable_cell: a tree of [incr levels] levels"
+  buffer_tiles $loads 100000 ${name}_root $cell $location
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  return [incr levels]
 }
-set enable_buffers {}
+foreach enable_cell {u_spare_enable.u_cell u_apb.u_spare_enable.u_cell} {
+  set inst [$block findInst $enable_cell]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] < 3} continue
+  set levels [fanout_tree $net fanout_tree_[string map {. _} [string range $enable_cell 0 end-7]] [um_point {*}[$inst getLocation]]]
+  puts "fanout tree of $enable_cell: $levels levels"
+}
+set isolate [$block findBTerm b_isolate]
+if {$isolate ne "NULL"} {
+  set box [[lindex [$isolate getBPins] 0] getBBox]
+  set levels [fanout_tree [$isolate getNet] fanout_tree_isolate [um_point [$box xCenter] [$box yCenter]]]
+  puts "fanout tree of b_isolate: $levels levels"
+}
+set tree_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match enable_tree_* [$inst getName]]} { lappend enable_buffers $inst }
+  if {[string match fanout_tree_* [$inst getName]]} { lappend tree_buffers $inst }
 }
-proc hold_enable_trees {buffers state} {
+proc hold_trees {buffers state} {
   foreach inst $buffers {
     $inst setDoNotTouch $state
     [[$inst findITerm Y] getNet] setDoNotTouch $state
   }
 }
-hold_enable_trees $enable_buffers 1
+hold_trees $tree_buffers 1
 
 # scan chains
 # eight clk chains in each domain and the top's one pclk chain, stitched by
@@ -134,7 +181,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-hold_enable_trees $enable_buffers 0
+hold_trees $tree_buffers 0
 detailed_placement
 check_placement
 write_db $out/5_placed.odb
