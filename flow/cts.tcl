@@ -57,6 +57,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# register gates at twice the strength
+# the smallest gate drove its registers 20 to 30 ps later than the tree's
+# balance, which left the widest leaves, lane a's beat registers, last
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![string match spare_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+  }
+}
+
 # register gates cloned by location
 # a gate whose registers spread over more than 40 um (half the perimeter of
 # their box) is split: its registers are cut in two along the longer side of
@@ -216,6 +225,120 @@ dict for {sram net} $sram_clocks {
   puts "[$sram getName] clock from [$parent getName], beside [$best getName], [format %.1f [microns $best_distance]] um away"
   incr count
 }
+
+# sinks onto upper branches
+# clock pins on one net move to a chain of one to three buffers of their own
+# on a net further up their branch. The first two upper nets are tried with
+# each chain and the one that brings the mean arrival of the measured
+# registers nearest the target is kept; each is timed, because the wire to
+# an upper net adds to what its arrival shows
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}
+}
+proc hang_chain {iterms parent length x y name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set buffers {}
+  set input $parent
+  for {set stage 0} {$stage < $length} {incr stage} {
+    set output [odb::dbNet_create $block clknet_${name}_$stage]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clkbuf_${name}_$stage]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set input $output
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return $buffers
+}
+proc unhang_chain {iterms leaf buffers} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+proc hang_early {moved measured target name} {
+  set iterms [lmap pin $moved { sta::sta_to_db_pin $pin }]
+  set leaf [[lindex $iterms 0] getNet]
+  set branch_nets {}
+  set net $leaf
+  while {[llength $branch_nets] < 2} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    lappend branch_nets $net
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set y [expr {$y - $y % 270}]
+  set best [list [mean_arrival $measured] "" 0]
+  foreach parent $branch_nets {
+    foreach length {1 2 3} {
+      set buffers [hang_chain $iterms $parent $length $x $y $name]
+      estimate_parasitics -placement
+      set arrival [mean_arrival $measured]
+      if {abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $arrival $parent $length]
+      }
+      unhang_chain $iterms $leaf $buffers
+    }
+  }
+  lassign $best arrival parent length
+  if {$parent eq ""} { return "" }
+  hang_chain $iterms $parent $length $x $y $name
+  estimate_parasitics -placement
+  return [mean_arrival $measured]
+}
+
+# pin registers early
+# the registers that capture input ports are clocked ahead of the mean
+# arrival from which the port budgets count, so that a port's hold needs
+# fewer buffers: at the fast corner the early derate of the mean and the late
+# one of the register cost about 20 ps, which a port's buffer and wire do not
+# give. Those of each leaf move to pin_offset ps ahead of the registers' mean
+# at the slow corner; more would widen the skew over both levels past 50 ps.
+# The partition's input registers stay, since the top's registers that
+# launch into them carry the same clock
+set pin_offset 25
+estimate_parasitics -placement
+if {$level eq "oeta_rmx"} {
+  set groups {}
+  foreach pin [pin_register_clocks {clk pclk scan_* rst_n presetn test_mode b_isolate}] {
+    dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set targets {}
+  foreach clock {clk pclk} {
+    dict set targets $clock [expr {[register_mean_arrival $clock] - $pin_offset}]
+  }
+  set count 0
+  dict for {leaf_name pins} $groups {
+    set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+    set before [mean_arrival $pins]
+    set arrival [hang_early $pins $pins [dict get $targets $clock] pin_registers_$count]
+    if {$arrival eq ""} continue
+    puts [format "pin registers on %s: %d at %.1f ps, from %.1f ps" $leaf_name [llength $pins] $arrival $before]
+    incr count
+  }
+}
+
 global_connect
 detailed_placement
 
@@ -224,6 +347,36 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# partition clock pin
+# the partition's own tree reached its registers about 25 ps before the
+# top's registers' mean at the slow corner, so the pin's branch gets buffers
+# until the pin's arrival plus the partition's mean latency, which its own
+# tree stage writes, lies within half a buffer of the top's mean
+if {[info exists ::env(BLOCK_CLOCKS)] && $::env(BLOCK_CLOCKS) ne ""} {
+  set channel [open $::env(BLOCK_CLOCKS)]
+  lassign [gets $channel] block_clock block_corner block_latency
+  close $channel
+  set top_mean [register_mean_arrival $block_clock]
+  set partition_pin [get_pins u_lane_b/$block_clock]
+  set delay_buffer BUFx12f_ASAP7_75t_L
+  set buffer_delay 0.0
+  for {set added 0} {$added < 8} {incr added} {
+    set arrival [get_property $partition_pin arrival_max_rise]
+    set short [expr {$top_mean - $arrival - $block_latency}]
+    puts [format "partition clock pin at %.1f ps, its registers at %.1f ps against the top's %.1f ps" \
+      $arrival [expr {$arrival + $block_latency}] $top_mean]
+    # 3 ps early, for the slower edge at the pin than the partition's own
+    # stage had at its port
+    if {$short - 3.0 < 0.5 * max($buffer_delay, 15.0)} break
+    lassign [[sta::sta_to_db_pin $partition_pin] getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $delay_buffer -load_pins $partition_pin -location [list [microns [expr {$pin_x - 2000}]] [microns $pin_y]] \
+      -buffer_name clkbuf_partition_$added -net_name clknet_partition_$added
+    estimate_parasitics -placement
+    set buffer_delay [expr {[get_property $partition_pin arrival_max_rise] - $arrival}]
+  }
+  puts "partition clock pin: $added buffers"
+}
 report_clock_skew -digits 1 > $out/skew_tree.txt
 
 # repair
@@ -252,6 +405,18 @@ set reports $out/reports
 file mkdir $reports
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew.txt
+# each clock's mean latency from the root buffer's input to the registers,
+# which a top balances against at a partition's clock pin
+set channel [open $out/clock_latency.txt w]
+foreach clock [all_clocks] {
+  set root ""
+  foreach iterm [[[ord::get_db_block] findNet [get_name [lindex [get_property $clock sources] 0]]] getITerms] {
+    if {[$iterm isInputSignal]} { set root [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+  }
+  set root_arrival [get_property $root arrival_max_rise]
+  puts $channel [format "%s SS %.1f" [get_name $clock] [expr {[register_mean_arrival $clock] - $root_arrival}]]
+}
+close $channel
 report_clock_latency -digits 1 > $reports/latency.txt
 foreach corner_name $corner {
   report_checks -corner $corner_name -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/setup_$corner_name.txt

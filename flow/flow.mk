@@ -240,12 +240,12 @@ gds-top: $(TOP)/final/oeta_rmx.gds
 # the top starts from the placed def, so that the partition takes the routed
 # abstract, whose obstructions cover every layer that its routing uses
 $(TOP)/cts.stamp: $(TOP)/place/placed.def $(LANE_ROUTED_VIEWS) FORCE
-	$(call stamp,$(TOP)/place/placed.def $(LANE_ROUTED_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/cts.tcl flow/oeta_rmx_supplies.tcl,$(VTS))
+	$(call stamp,$(TOP)/place/placed.def $(LANE_ROUTED_VIEWS) $(LANE)/cts/clock_latency.txt $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/cts.tcl flow/oeta_rmx_supplies.tcl,$(VTS))
 
 $(TOP)/cts/6_cts.odb: $(TOP)/cts.stamp
 	@mkdir -p $(@D)
 	LEVEL=oeta_rmx OUT=$(@D) PLACED_DEF=$(TOP)/place/placed.def SDC=constraints/oeta_rmx_func.sdc $(TOP_CORNERS) \
-	  $(call layout,$(@D)/run.json,flow/cts.tcl) > $(@D)/log.txt 2>&1
+	  BLOCK_CLOCKS=$(LANE)/cts/clock_latency.txt $(call layout,$(@D)/run.json,flow/cts.tcl) > $(@D)/log.txt 2>&1
 	$(call stage_spares,oeta_rmx,$(@D)/6_cts)
 
 $(TOP)/route.stamp: $(TOP)/cts/6_cts.odb FORCE

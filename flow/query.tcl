@@ -135,3 +135,42 @@ proc hold_spares {} {
   }
   return $held
 }
+
+# clock pins of the registers that capture a functional input port over a
+# path of at most two cells, as the timer's pins; ports named in skip
+# (clocks, scan, resets) are left out
+proc pin_register_clocks {skip} {
+  set points 6
+  set clocks {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} { set skipped 1 }
+    }
+    if {$skipped} continue
+    foreach path [find_timing_paths -from $port -path_delay min -group_path_count 64 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_property $path endpoint]
+      if {![string match */D [get_full_name $pin]] || [llength [get_property $path points]] > $points} continue
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^(SDFH|DFFH)} [get_property $cell ref_name]]} continue
+      dict set clocks [get_full_name $cell] [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  return [dict values $clocks]
+}
+
+# mean late arrival of the rising edge at the clock pins of a clock's
+# registers, clock gates and macros left out; at the slow corner where that
+# is loaded with the fast one
+proc register_mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
