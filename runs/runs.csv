@@ -66,3 +66,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 031,oeta_rmx,sign-off,+53.6,0,+12.5,0,0,6212,"release run of 198357b: SIGNOFF PASS oeta_rmx (31 passed) and oeta_rmx_eco (31 passed, frozen base layers, levels and goals included); 474 and 497 project check lines passed, none failed; release 1.4"
 032,rmx_lane_b,placement,-147.9,-23693,,,,3889,"release 1.4's RTL at 1.000 ns, ideal clocks (eb92e96): 470 failing endpoints, worst ingest header_base to info_pcr_value; lane select from the slot sample 268 endpoints at -147.2"
 032,oeta_rmx,placement,-422.8,-5248,,,,5900,"release 1.4's RTL at 1.000 ns, ideal clocks (eb92e96): 162 failing endpoints, worst reset synchronizer to spare clock-gate enables (unbuffered reset fanout); lane A at most -29.6"
+033,rmx_lane_b,placement,-17.5,-21.6,,,,3765,"RTL cuts at 2452543, ideal clocks: 6 endpoints under 20 ps, worst slot sample to the lane select; RTL frozen"
+033,oeta_rmx,placement,-135.4,-3231,,,,5708,"RTL cuts at 2452543, ideal clocks: 43 endpoints under 20 ps, worst b_isolate to offer_key_b clamps (layout), RTL paths above -20"
