@@ -102,9 +102,9 @@ beat is held while the CAM is searched. The arrival stamp of a packet is
 ref(*n*\ :sub:`0`), where *n*\ :sub:`0` is the cycle in which its first beat
 is accepted.
 
-A packet slot is taken from the free-slot map in cycle *n*\ :sub:`0` + 4,
-from the map as it stands in that cycle. With no free slot the packet is
-dropped and counted as buffer full. Beat *b* of the packet in slot *s* is
+The lowest-numbered free slot is taken from the free-slot map in cycle
+*n*\ :sub:`0` + 4, from the map as it stands in that cycle. With no free
+slot the packet is dropped and counted as buffer full. Beat *b* of the packet in slot *s* is
 written to bank *b* mod 4 at row 3\ *s* + *b* div 4. Bank *j* is read only in
 cycles with (slot cycle + 3) mod 4 = *j*, and ingest writes avoid those
 cycles through a one-beat skid register. The first beat is written with the
@@ -135,43 +135,49 @@ works to this schedule, with the lane's own registers:
 
    * - cycle
      - action
+   * - 10, 11 of slot *k* - 1
+     - the order of the heads within each group of four programs is formed
+       from their deadlines and registered: the low 12 bits of each pair's
+       difference in cycle 10, the high 12 bits in cycle 11
    * - 0
-     - the heads are taken as they stand; for each program with a head,
-       key = deadline - *S*\ :sub:`k`; a head with a negative key is late;
-       each group's earliest non-late head is picked by the head order
-       registered in the slot before
+     - the heads are taken as they stand; a head is late when deadline -
+       *S*\ :sub:`k` is negative; each group's earliest non-late head is
+       marked by the registered order, and the late heads are registered;
+       the committed packet is taken for the join, and its program's budget
+       is read from the clock model's memory
    * - 1
-     - the committed packet's descriptor (packet word) is written
+     - the marked heads' deadlines are compared in pairs of groups, leaving
+       three; the lowest-numbered program with a late head is registered
+       for the drop; the committed packet's packet word is written; the low
+       12 bits of its deadline are added; the clock model reads the
+       program's state word
    * - 2
-     - the committed packet joins its queue (link word of the old tail, or
-       the head registers of an empty queue); its clock-model update starts;
-       the lane's offer is registered: the non-late head with the smallest
-       key, the lower program on a tie
+     - the three remaining heads are compared and the lane's offer is
+       registered: the non-late head with the smallest key, key = deadline
+       - *S*\ :sub:`k`, the lower program on a tie; the committed packet
+       joins its queue with the high half of its deadline (link word of
+       the old tail, or the head registers of an empty queue)
    * - 3
      - the offered head's packet word is read (arrival stamp, PCR flag)
    * - 4
      - the top compares the two offers and registers the decision; the
-       lowest-numbered program with a late head has its head dropped (link
-       word read); the drift of the offered program is taken for the
-       restamp
+       registered late head is dropped (link word read); the elapsed time
+       and the drift of the offered program are taken for the restamp
    * - 5
      - the dropped head's successor is loaded; its slot is free from cycle 6
    * - 6
      - the granted lane reads the granted head's link word
    * - 7
-     - the granted head's successor is loaded
-   * - after 7
-     - in a cycle that the clock model's memory leaves free, the budget of
-       the packet that commits in slot *k* + 1 is read and registered for
-       the deadline add of that slot's cycle 1
-   * - 8 to 11
-     - the order of the heads within each group is formed from their
-       deadlines for slot *k* + 1 and registered
+     - the granted head's successor is loaded; the register access of the
+       slot reaches the lane's memories
    * - 9 to 20
      - beat *b* of the granted packet is read in cycle 9 + *b*; its slot is
        free from cycle 21
    * - 10
      - the clock-model update of the committed packet is written
+   * - 11 to 22
+     - the granted packet's PCR flag and restamp offset stand at the lane's
+       port
    * - 13 to 24
      - beat *b* leaves on ``tx_*`` in cycle 13 + *b*
 
@@ -180,20 +186,47 @@ are in a fixed order, and each removal reads the link word after the join has
 written it, a packet that joins a program whose only packet is granted or
 dropped in the same slot becomes the new head. The loop from the heads through
 compare, grant and link read to the new heads ends in cycle 7. The heads then
-stand until cycle 1 of the next slot, so cycles 8 to 11 order them for it.
-That order needs no slot sample, because the keys of two heads that are not
-late both lie in the lower half of the modulo range, and their order is the
-sign of their deadlines' difference. Cycles 0 to 2 are left with each head's
-lateness against *S*\ :sub:`k` and a pick by that order.
+stand until the join of the next slot's cycle 2, so cycles 10 and 11 order
+them for it. That order needs no slot sample, because the keys of two heads
+that are not late both lie in the lower half of the modulo range, and their
+order is the sign of their deadlines' difference. Cycles 0 to 2 are left with
+each head's lateness against *S*\ :sub:`k` and a pick by that order, and
+only the winner's key is formed.
 
-The budget is read after the slot's register access, which is issued in
-cycle 5 and reaches the clock model's memory in cycle 7. A budget written by
-the access of slot *k* is therefore used from the packet that commits in
-slot *k* + 1, as when the budget was read in cycle 0 of that slot. The read
-needs only the committing packet's program, which the CAM gave at its first
-beat, so it may come before the packet's last beat has been checked. A
-packet that is then dropped does not commit, and the budget read for it is
-not used.
+The clock model's memory is read for the budget in cycle 0 and for the state
+word in cycle 1, serves the register access in cycle 7 and takes the
+write-back in cycle 10. The memory test uses it only while the lane is held
+in reset. A budget written by the access of slot *k* is therefore used from
+the packet that joins in slot *k* + 1. The clock-model update of the
+committed packet runs as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - action
+   * - 0
+     - the committed packet's program, arrival, PCR and flags are registered
+   * - 1
+     - the state word (last PCR, last arrival) is read when the packet
+       carries a PCR and count, after step 1 of section Program clock, is 1
+       or 2
+   * - 2
+     - the low 12 bits of dP and dA are subtracted from the read data and
+       registered with their borrows and the stored high halves
+   * - 3
+     - the high halves of dP and dA are subtracted
+   * - 4
+     - the sign of e, a flag for \|e\| >= 1024 and three times dA are
+       registered, and the first partial remainder is loaded from the low ten
+       bits of \|e\|
+   * - 5 to 9
+     - one radix-4 digit of \|m\| a cycle, with dA as the divisor; the
+       range check of section Program clock is registered in cycle 5
+   * - 10
+     - count and drift are written, and the state word when the packet
+       carries a PCR
 
 Queues
 ~~~~~~
@@ -1650,55 +1683,98 @@ is idle in cycles 8 to 11, but the slot sample reaches the lane only at
 *s*\ :sub:`k` and the port cycles above are fixed, so the idle cycles help
 only work that needs no sample. Threshold voltage does the rest.
 
-Release 1.4's RTL is synthesized and placed at 1.000 ns first, with the final
-margins, scan flops, clock gates and derates, and every setup endpoint under
-the margin is grouped by unit and by the register that starts it (``make
-failing-endpoints``). That table, with each group's worst slack and endpoint
-count, decides the RTL work and is kept in the record of run 032.
+Release 1.4's RTL was synthesized and placed at 1.000 ns first, with the
+final margins, scan flops, clock gates and derates, and every setup endpoint
+under the margin was grouped by unit and by the register that starts it
+(``make failing-endpoints``). That table, with each group's worst slack and
+endpoint count, decided the RTL work and is kept in the record of run 032.
+Each stage below was cut within the cycles that it already had, so no port
+cycle moved. The RTL of the grade is frozen at commit 2452543, which run 033
+placed again in the same way.
 
-.. list-table:: Stages re-timed for 1.0 GHz
+.. list-table:: Stages re-timed for 1.0 GHz, as built
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 22 20 58
 
    * - path
-     - slot cycles
-     - change
-   * - the lane select's earliest-deadline tree (``pair_key`` to
-       ``group_key``), from the heads and *S*\ :sub:`k` to the offer
-     - 0 to 2, the offer registered in cycle 2
-     - The order of the heads within each group is formed in cycles 8 to 11
-       of the slot before and registered. Cycles 0 to 2 keep each head's
-       lateness against *S*\ :sub:`k` and a shorter pick.
-   * - the restamp pipeline's products: the drift product and the division
-       by 300 (``scaled_high``, ``scaled_low``)
-     - a register in every cycle from the packet-word read in cycle 3 to the
-       offset in cycle 10
-     - Made faster within their cycles (a carry-save form, the partial
-       products balanced over the existing stages). No stage is added,
-       because one more would put the offset on the port in
-       *s*\ :sub:`k` + 12, after beat 0 has taken it.
+     - cycles
+     - as built
+   * - ingest's linear PCR, from the header registers (``header_base``,
+       ``header_ext``) to ``info_pcr_value``
+     - header loaded at the first beat; carry every cycle; value loaded at
+       beat 11 and read at the commit, three cycles later
+     - The low 12 bits of base x 300 + extension are summed with their 3-bit
+       carry, and the carry is registered every cycle (``pcr_carry``). The
+       high 12 bits add the registered carry. ``info_pcr_value`` loads both
+       halves at beat 11 only, as in release 1.4. The header holds from the
+       first beat to the next packet's first beat, and beat 11 comes at least
+       11 cycles after the first beat, so the registered carry at beat 11 is
+       always that of the same header.
+   * - the clock model's update, from the state word to the division
+     - read in 1; steps in 2 and 3; error and first remainder in 4; digits
+       in 5 to 9; write-back in 10
+     - The state word is read in cycle 1, which the memory had free, in place
+       of cycle 2. The low halves of dP and dA are subtracted from the read
+       data in cycle 2 and their high halves in cycle 3, so no adder wider
+       than 12 bits follows the read data. Cycle 4 registers the error's
+       sign, a flag for \|e\| >= 1024 and three times dA, and loads the
+       first partial remainder from the low ten bits of \|e\|. The division
+       takes dA from its step register, which holds through cycles 5 to 9,
+       and its registers have a clock gate open in cycles 4 to 9.
    * - the clock model's read data to the enqueue deadline
        (``join_deadline``)
-     - read in the slot before, after that slot's register access in cycle
-       5; added in cycle 1
-     - The committed packet's budget is read early and registered before the
-       add. The clock model's memory schedule leaves that cycle free.
+     - budget read in 0; low half in 1; high half and join in 2
+     - The budget is read in cycle 0, as in release 1.4. Cycle 1 adds the low
+       12 bits of arrival and budget from the read data and registers the
+       sum with its carry and the budget's high 10 bits. Cycle 2 adds the
+       high half, and the link word and the head registers take the
+       deadline in that cycle.
+   * - the queue's free-slot map (``free_map``) to the allocation registers
+     - *n*\ :sub:`0` + 4
+     - The lowest free slot comes from a balanced tree of pairs over the
+       85-slot map, seven levels deep, in place of a priority chain. The
+       allocation registers still load in *n*\ :sub:`0` + 4 from the map as
+       it stands then. With no slot free they load 0 and the packet is
+       dropped as buffer full.
+   * - the lane select, from the heads and *S*\ :sub:`k` to the offer
+     - order in 10 and 11 of the slot before; 0 to 2, the offer registered
+       in 2
+     - The 24 heads form six groups of four. Cycle 10 registers the carry
+       out of the low 12 bits of each pair's deadline difference within a
+       group, and cycle 11 the sign of the high 12 bits, six order bits a
+       group (``order``). Cycle 0 finds each head's lateness and marks the earliest
+       non-late head of each group by that order. Cycle 1 compares the
+       marked heads' deadlines in pairs of groups. Cycle 2 compares the three
+       that remain and forms the winner's key beside the compare. The
+       pair and group keys of release 1.4 are gone.
    * - ``rmx_sched``'s final compare between the lanes' registered offers
      - 4
-     - Closed within cycle 4, since the decision cycle is a port cycle.
+     - The two 24-bit keys are compared as six 4-bit groups joined in a
+       tree, in place of one less-than, which synthesis had built as a
+       serial chain. The decision is registered in cycle 4 as before.
+   * - the restamp's drift products (``product_low``, ``product_high`` to
+       ``correction``) and division by 300 (``scaled_low``, ``scaled_high``
+       to ``quotient``)
+     - products in 5, correction in 6, offset in 7, division in 8 and 9,
+       offset registered in 10
+     - Release 1.4's form. After the other cuts their worst endpoint,
+       ``u_lane_a.u_select.correction``, was placed at +19.3 ps (run 033),
+       0.7 ps short of the margin, which is left to placement and threshold
+       voltage. No stage can be added, because the offset must stand at the
+       port from *s*\ :sub:`k` + 11, when beat 0 takes it.
    * - the beat-0 path from the buffer read to ``tx_*``
-     - read in 9, on ``tx_*`` in 13
-     - ``rmx_out`` already adds in carry-select form, so the path is closed
-       by the placement of the beat and output registers and by threshold
-       voltage.
+     - read in 9, restamped in 12, on ``tx_*`` in 13
+     - Release 1.4's RTL. ``rmx_out`` already adds in carry-select form, so
+       the layout closes the path by the placement of the beat and output
+       registers and by threshold voltage.
 
-A full order of all 24 heads in pairs would take 276 comparators a lane,
-against 28 for each group of eight heads, 84 a lane, so the head order is
-costed against the cell-area target before it is built. No multicycle path is
-taken as a shortcut inside ``clk``. Threshold voltage then follows: LVT on
-the paths whose slack stays under 10% of the period (100 ps), and SLVT on
-those that still fail, with SLVT at most 32% of cells by the project's
-count (``make check-vt``).
+The head order costs 6 comparators a group, 36 a lane, where a full order of
+all 24 heads would take 276. The cuts add three clock gates to each lane
+(the head order's two and the division's), which makes 97 register clock
+gates a lane. No multicycle path is taken as a shortcut inside ``clk``.
+Threshold voltage then follows: LVT on the paths whose slack stays under 10%
+of the period (100 ps), and SLVT on those that still fail, with SLVT at most
+32% of cells by the project's count (``make check-vt``).
 
 Floorplan and clock
 ~~~~~~~~~~~~~~~~~~~
@@ -1777,4 +1853,8 @@ the new power. Spare groups, spare crossings and revision cells are as in
 release 1.3, with every standard cell within 30 um of a spare group of its
 domain, and the metal-only trial runs on the new top. Coverage, mutants and
 every project check are as for release 1.4, on the new build with the locked
-testbench at 1.000 ns and revision 0x02.
+testbench at 1.000 ns.
+
+The locked testbench's 12 runs pass at 1.000 ns at both levels on the frozen
+RTL (sign-off's bench, run 033). The figures of the targets table are
+measured on the grade's layouts and are given by the release's run record.
