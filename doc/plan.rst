@@ -1703,9 +1703,9 @@ placed again in the same way.
        ``header_ext``) to ``info_pcr_value``
      - header loaded at the first beat; carry every cycle; value loaded at
        beat 11 and read at the commit, three cycles later
-     - The low 12 bits of base x 300 + extension are summed with their 3-bit
-       carry, and the carry is registered every cycle (``pcr_carry``). The
-       high 12 bits add the registered carry. ``info_pcr_value`` loads both
+     - The low 12 bits of base x 300 + extension are summed from the header
+       registers, and their 3-bit carry is registered every cycle
+       (``pcr_carry``). The high 12 bits add the registered carry. ``info_pcr_value`` loads both
        halves at beat 11 only, as in release 1.4. The header holds from the
        first beat to the next packet's first beat, and beat 11 comes at least
        11 cycles after the first beat, so the registered carry at beat 11 is
@@ -1742,10 +1742,10 @@ placed again in the same way.
      - The 24 heads form six groups of four. Cycle 10 registers the carry
        out of the low 12 bits of each pair's deadline difference within a
        group, and cycle 11 the sign of the high 12 bits, six order bits a
-       group (``order``). Cycle 0 finds each head's lateness and marks the earliest
-       non-late head of each group by that order. Cycle 1 compares the
-       marked heads' deadlines in pairs of groups. Cycle 2 compares the three
-       that remain and forms the winner's key beside the compare. The
+       group (``order``). Cycle 0 finds each head's lateness and marks the
+       earliest non-late head of each group by that order. Cycle 1 compares
+       the marked heads' deadlines in pairs of groups. Cycle 2 compares the
+       three that remain and forms the winner's key beside the compare. The
        pair and group keys of release 1.4 are gone.
    * - ``rmx_sched``'s final compare between the lanes' registered offers
      - 4
