@@ -5,9 +5,11 @@ This document gives what is seen at the ports and registers of ``oeta_rmx``
 and at the boundary of its partition ``rmx_lane_b``, for the 1.0 GHz grade
 (release 1.5). It is complete enough to verify the block from. The cycle
 rules of the data path are in the plan (section Slot schedule), and are
-repeated here only where a port needs them. The 850 MHz grade (release 1.4)
-differs only in the clock period and in the partition's port budgets
-(specification, section Release 1.5).
+repeated here only where a port needs them. At the ports the 850 MHz grade
+(release 1.4) differs only in its clock period of 1.176 ns and in what
+follows from it: the partition's port budgets of 0.588 ns and a time count
+that changes at most once in 31 cycles. Every cycle given here holds for
+both grades (specification, section Release 1.5).
 
 Conventions
 -----------
