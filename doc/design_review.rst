@@ -10,8 +10,10 @@ written out, and the written plan was reviewed once, before its RTL,
 against the requirements and the plan alone: cases R17 to R33. Release 1.4's
 metal-only change had findings 23 to 28 before the plan's section was
 written. The plan of release 1.5's speed grade had findings 29 to 32 before
-its RTL. Their tests and runs are those of the 1.0 GHz build, and none of
-them has been run on it yet. Each row gives the failing case, its severity,
+its RTL. Of their tests, the locked testbench's 12 runs pass at 1.000 ns at
+both levels on the frozen RTL of commit 2452543 (sign-off's bench, run 033).
+The grade's layouts are not finished, so a row that rests on them names the
+run that will cover it and gives no result. Each row gives the failing case, its severity,
 the fix, and the test or run that covers it. Bench runs are named by their
 plusargs.
 
@@ -539,8 +541,10 @@ plusargs.
      - serious
      - *L* stays 8 and every slot cycle of the interface stays; the cuts are
        made inside them.
-     - the locked testbench's runs at 1.000 ns (sign-off's bench); the
-       latency check (``make check-latency``)
+     - the locked testbench's 12 runs at 1.000 ns, passing at both levels
+       on the frozen RTL (sign-off's bench, run 033). The latency check
+       (``make check-latency``) has not been run on that RTL and runs with
+       the release's project checks.
    * - 30
      - The cuts are bounded by the fixed slot cycles, not by the loop. The
        loop is idle in cycles 8 to 11, but the slot sample reaches the lane
@@ -553,24 +557,31 @@ plusargs.
      - serious
      - The plan states the fixed cycles as the limits of the cuts. The head
        order within each group, which needs no sample, is formed in cycles
-       8 to 11; the restamp products are made faster within their cycles;
-       threshold voltage carries the rest.
+       10 and 11 of the slot before. The restamp keeps its stages and
+       release 1.4's products, whose worst endpoint was placed at +19.3 ps
+       after the other cuts (run 033). Placement and threshold voltage
+       carry the rest.
      - ``+test=pcr`` and ``+test=workload`` of the locked testbench at
-       1.000 ns (sign-off's bench); run 032's failing-endpoint table (``make
-       failing-endpoints``) with the cuts made for it
+       1.000 ns, passing at both levels on the frozen RTL (sign-off's
+       bench, run 033); run 032's failing-endpoint table and the same table
+       after the cuts (``make failing-endpoints`` at commit 2452543, run
+       033). The margins at the routed layouts will be shown by sign-off's
+       timing of both levels, which has not been run yet.
    * - 31
      - The functional constraints of both levels hold ``scan_in`` (and the
        partition's ``scan_out``) to the 5 ns shift budget over a setup
-       multicycle of 5 core cycles. That left 880 ps before the uncertainty at
-       1.176 ns and leaves nothing at 1.000 ns, so every ``clk`` chain port fails by its
-       uncertainty, wire and setup in ``func`` and ``func_b_off`` at both
-       levels.
+       multicycle of 5 core cycles. That left 880 ps before the uncertainty
+       at 1.176 ns and leaves nothing at 1.000 ns, so every ``clk`` chain
+       port fails by its uncertainty, wire and setup in the functional modes
+       of both levels.
      - serious
      - The multicycle counts follow the period, int(5 ns / period) + 1 for
        setup and one less for hold (6 and 5 at 1.000 ns), with the written
        reason kept; shift mode is unchanged.
-     - sign-off's timing of the functional modes at both levels at 1.000 ns
-       (``func`` and ``func_b_off`` at the top, ``func`` in the partition)
+     - not covered yet: sign-off's timing of the functional modes at both
+       levels at 1.000 ns (``func`` and ``func_b_off`` at the top, ``func``
+       in the partition) covers it and runs on the grade's layouts, which
+       are not finished
    * - 32
      - The plan's power targets of 44.0 and 20.5 mW were looser than their
        own rule: release 1.4's 39.73 and 18.76 mW, less the fixed SRAM power
@@ -580,5 +591,6 @@ plusargs.
      - moderate
      - The targets are 43.2 and 20.3 mW, with their basis stated in the
        specification (section Release 1.5).
-     - sign-off's ``power_mw`` goals at both levels on the workload run at
-       1.000 ns
+     - not covered yet: sign-off's ``power_mw`` goals at both levels on the
+       workload run at 1.000 ns cover it and run on the grade's layouts,
+       which are not finished
