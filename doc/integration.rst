@@ -25,13 +25,17 @@ Speed grades
      - links 530 ps, time count 470 ps, output link 470 ps, ``b_isolate``
        300 ps, APB 5 ns
      - the same in ns, so the chip's paths to the pins need not change
-   * - power on the peak workload
+   * - power on the peak workload, sign-off's figure at TT
      - 39.73 mW, 18.76 mW of it in the partition (run 030)
-     - target at most 43.2 mW, 20.3 mW in the partition
+     - at most 43.2 mW, 20.3 mW of it in the partition, on the workload at
+       1.000 ns
    * - views (GDS, LEF, timing models, SDC, SPEF, netlist, scan
        description)
      - built at commit 198357b, under ``build/eco/``
      - built by this checkout, under ``build/flow/``
+   * - timing models and SDC files
+     - at 1.176 ns; the chain ports' functional multicycles are 5 and 4
+     - at 1.000 ns; the chain ports' functional multicycles are 6 and 5
    * - masks
      - release 1.3's base layers with release 1.4's metal change
      - every mask new
@@ -39,8 +43,7 @@ Speed grades
        domain B
      - as in this document
      - the same
-   * - function, register map, ID (0x524D5802), BUILD (*L* = 8, 24
-       programs per link)
+   * - function, register map, ID and BUILD
      - as in the interface document
      - the same
    * - scan
@@ -51,8 +54,8 @@ Speed grades
 The grade is told apart by the part's marking, not by a register, so
 software cannot read it from the block. The
 timing models, SDC files and SPEF of one grade must never be used with the
-other's GDS or netlist. The 1.0 GHz column gives targets: none of its
-figures has been measured yet.
+other's GDS or netlist. The 1.0 GHz column gives targets. The measured
+figures of the 1.0 GHz layout are given by the release's run record.
 
 Clocks and resets
 -----------------
@@ -81,8 +84,9 @@ Clocks and resets
 
 From release 1.2 the block gates its own clock: each SRAM is clocked only in
 the cycles in which it is enabled, and register groups that load at most once
-a slot, a packet or an access have a clock gate (94 in each lane, 20 in the
-top's own units, with copies placed by their registers). Every gate is
+a slot, a packet or an access have a clock gate (97 in each lane in the
+1.0 GHz grade and 94 in the 850 MHz grade, 20 in the top's own units, with
+copies placed by their registers). Every gate is
 inside the block and needs nothing from the chip. Each is open while any
 synchronous reset of its registers is asserted, and ``scan_en`` opens every
 gate; ``test_mode`` opens only the CAM's key gates, as before. The timing
@@ -281,7 +285,7 @@ so it is tighter there than the block. Timed with that derate, each model
 matched the routed top port by port within 0.8 ps in release 1.0 (run 018)
 and within 0.7 ps in release 1.2 (``make handoff-compare``, run 026). The
 1.0 GHz grade's models are written the same way at 1.000 ns, and their
-comparison with its routed top has not been run yet.
+comparison with its routed top is given by the release's run record.
 
 The SDC files are the committed constraints with the port budgets resolved:
 each input and output delay counts from the clock port, with the mean
