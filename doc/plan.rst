@@ -1672,6 +1672,12 @@ Section Timing budgets derives the figures of the 1.0 GHz grade.
 The time path's held value and counter serve at either clock with the delay
 unchanged, because the delay of 19 cycles is shorter than both intervals.
 
+The locked limits of both levels keep release 1.4's 1.176 ns for ``clk``. The
+grade's period is set by the constraints (``core_period`` of 1,000 ps), from
+which the partition's budgets, the crossing bounds and the chain-port
+multicycles follow, and is held at sign-off by a goal on ``period_clk_ns`` of
+at most 1.000 ns in each level's configuration.
+
 Timing plan
 ~~~~~~~~~~~
 
@@ -1832,7 +1838,7 @@ Targets
      - 69.7 ps
      - at most 50 ps
    * - hold buffers on the top's input ports
-     - 697
+     - 697 (run 028, release 1.3's layout, which release 1.4 keeps)
      - at most 70
 
 The power targets start from release 1.4's measured power, less the fixed
