@@ -286,9 +286,11 @@ For the packet offered in slot *k*, with arrival stamp *a* and the drift
    offset  = (elapsed + corr) mod 2^24
    q, r    = offset div 300, offset mod 300
 
-The lane forms q and r before the buffer reads begin. ``rmx_out`` adds them
-to the PCR in beat 0 (base in bytes 6 to 10, six reserved bits kept,
-extension in bytes 10 and 11)::
+The lane registers elapsed and *d* in cycle 4, forms the product in cycle 5,
+the correction in cycle 6, the offset in cycle 7 and q in cycles 8 and 9,
+and registers q and r in cycle 10, so they stand at its port from cycle 11
+with beat 0. ``rmx_out`` adds them to the PCR in beat 0 (base in bytes 6 to
+10, six reserved bits kept, extension in bytes 10 and 11) in cycle 12::
 
    x        = ext + r
    ext_out  = x - 300 when x >= 300, else x
