@@ -13,9 +13,9 @@ written. The plan of release 1.5's speed grade had findings 29 to 32 before
 its RTL. Of their tests, the locked testbench's 12 runs pass at 1.000 ns at
 both levels on the frozen RTL of commit 2452543 (sign-off's bench, run 033).
 The grade's layouts are not finished, so a row that rests on them names the
-run that will cover it and gives no result. Each row gives the failing case, its severity,
-the fix, and the test or run that covers it. Bench runs are named by their
-plusargs.
+run that will cover it and gives no result. Each row gives the failing case,
+its severity, the fix, and the test or run that covers it. Bench runs are
+named by their plusargs.
 
 .. list-table::
    :header-rows: 1

@@ -104,11 +104,11 @@ is accepted.
 
 The lowest-numbered free slot is taken from the free-slot map in cycle
 *n*\ :sub:`0` + 4, from the map as it stands in that cycle. With no free
-slot the packet is dropped and counted as buffer full. Beat *b* of the packet in slot *s* is
-written to bank *b* mod 4 at row 3\ *s* + *b* div 4. Bank *j* is read only in
-cycles with (slot cycle + 3) mod 4 = *j*, and ingest writes avoid those
-cycles through a one-beat skid register. The first beat is written with the
-output PID on bank 0's next free cycle.
+slot the packet is dropped and counted as buffer full. Beat *b* of the
+packet in slot *s* is written to bank *b* mod 4 at row 3\ *s* + *b* div 4.
+Bank *j* is read only in cycles with (slot cycle + 3) mod 4 = *j*, and
+ingest writes avoid those cycles through a one-beat skid register. The first
+beat is written with the output PID on bank 0's next free cycle.
 
 The CAM key is the stream number and the PID. The lowest matching entry whose
 key is valid and whose result word has been written gives the result word:
@@ -1713,11 +1713,11 @@ placed again in the same way.
        beat 11 and read at the commit, three cycles later
      - The low 12 bits of base x 300 + extension are summed from the header
        registers, and their 3-bit carry is registered every cycle
-       (``pcr_carry``). The high 12 bits add the registered carry. ``info_pcr_value`` loads both
-       halves at beat 11 only, as in release 1.4. The header holds from the
-       first beat to the next packet's first beat, and beat 11 comes at least
-       11 cycles after the first beat, so the registered carry at beat 11 is
-       always that of the same header.
+       (``pcr_carry``). The high 12 bits add the registered carry.
+       ``info_pcr_value`` loads both halves at beat 11 only, as in release
+       1.4. The header holds from the first beat to the next packet's first
+       beat, and beat 11 comes at least 11 cycles after the first beat, so
+       the registered carry at beat 11 is always that of the same header.
    * - the clock model's update, from the state word to the division
      - read in 1; steps in 2 and 3; error and first remainder in 4; digits
        in 5 to 9; write-back in 10
