@@ -346,9 +346,9 @@ Configuration and register access
 ---------------------------------
 
 The ``clk`` side issues at most one register access a slot, in cycle 5 of a
-slot, to the top's registers or to one lane's window. A lane performs it in
-cycle 6 or 7 and returns read data in cycle 9, at a fixed latency with no
-strobe. The CAM results and the program budgets are held in memory, guarded
+slot, to the top's registers or to one lane's window. A lane registers it
+at its entry in cycle 6, performs it in cycle 7 and returns read data in
+cycle 9, at a fixed latency with no strobe. The CAM results and the program budgets are held in memory, guarded
 by flops that reset clears (result written, program configured).
 
 Memory test
