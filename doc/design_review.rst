@@ -558,9 +558,9 @@ named by their plusargs.
      - The plan states the fixed cycles as the limits of the cuts. The head
        order within each group, which needs no sample, is formed in cycles
        10 and 11 of the slot before. The restamp keeps its stages and
-       release 1.4's products, whose worst endpoint was placed at +19.3 ps
-       after the other cuts (run 033). Placement and threshold voltage
-       carry the rest.
+       release 1.4's products, whose worst endpoint is above the 20 ps
+       margin at placement after the other cuts (run 033). Placement and
+       threshold voltage carry the rest.
      - ``+test=pcr`` and ``+test=workload`` of the locked testbench at
        1.000 ns, passing at both levels on the frozen RTL (sign-off's
        bench, run 033); run 032's failing-endpoint table and the same table

@@ -1765,10 +1765,10 @@ placed again in the same way.
        to ``quotient``)
      - products in 5, correction in 6, offset in 7, division in 8 and 9,
        offset registered in 10
-     - Release 1.4's form. After the other cuts their worst endpoint,
-       ``u_lane_a.u_select.correction``, was placed at +19.3 ps (run 033),
-       0.7 ps short of the margin, which is left to placement and threshold
-       voltage. No stage can be added, because the offset must stand at the
+     - Release 1.4's form. Their worst endpoint,
+       ``u_lane_a.u_select.correction``, was placed at +19.3 ps after the
+       lane select's cut and is above the 20 ps margin at the frozen RTL
+       (run 033), so the layout carries them. No stage can be added, because the offset must stand at the
        port from *s*\ :sub:`k` + 11, when beat 0 takes it.
    * - the beat-0 path from the buffer read to ``tx_*``
      - read in 9, restamped in 12, on ``tx_*`` in 13

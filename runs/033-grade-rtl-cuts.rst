@@ -22,7 +22,7 @@ levels on this RTL (sign-off's bench, 16 of 16 and 15 of 15 items).
      - ``header_base`` to ``info_pcr_value``, -147.9 ps
    * - ecce6ed
      - The lane select's head order within each group is formed in cycles
-       8 to 11 of the slot before. Cycle 0 forms lateness and the group
+       10 and 11 of the slot before. Cycle 0 forms lateness and the group
        leaders, cycle 1 compares pairs of groups, cycle 2 the three
        finalists. The pair and group keys are gone (808 to 532 registers in
        the unit).
@@ -50,9 +50,10 @@ levels on this RTL (sign-off's bench, 16 of 16 and 15 of 15 items).
      - the reset synchronizer to the spare enables, -422.8 ps (17)
 
 The drift products (``scaled_high``, ``scaled_low``) were left in release
-1.4's form. After the other cuts their worst endpoint is at +19.3 ps
-(``u_lane_a.u_select.correction``), inside the margin, and the beat-0 path
-no longer appears under 20 ps.
+1.4's form. Their worst endpoint (``u_lane_a.u_select.correction``) was at
++19.3 ps, 0.7 ps under the margin, once the lane select was cut, and is
+above 20 ps at 2452543, where the beat-0 path no longer appears under 20 ps
+either.
 
 .. list-table:: Placed at SS, every margin in
    :header-rows: 1
