@@ -19,6 +19,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# slvt only where lvt and rvt leave an end failing
+set_dont_use {*_ASAP7_75t_SL}
 
 # port buffers
 # every port that switches meets a buffer first; the tool leaves out the
@@ -380,19 +382,18 @@ if {[info exists ::env(BLOCK_CLOCKS)] && $::env(BLOCK_CLOCKS) ne ""} {
 report_clock_skew -digits 1 > $out/skew_tree.txt
 
 # repair
-# hold gets a margin for the top's flat timing and for the fast corner's
-# extraction to come
+# hold gets a margin for the fast corner's extraction to come
 puts "partition outputs held to their clamps: [hold_partition_outputs]"
 # scan_en and test_mode are freed for slew repair: the functional
 # constraints hold them at 0, and a net held constant gets no slew
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10
+repair_setup_lvt_first 10
 # the delay cells serve hold alone, where each holds about twice a small
 # buffer's delay in less area
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 15
+unset_dont_use [lmap vt {R L} { string cat HB*xp67_ASAP7_75t_ $vt }]
+repair_timing -hold -hold_margin 10
 set_dont_use {HB*xp67_ASAP7_75t_*}
 detailed_placement
 check_placement

@@ -10,9 +10,10 @@ else
 RTL_FILES := rtl/rmx_pkg.sv $(filter-out rtl/rmx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-# SLVT stays in, because without it the partition missed the clock by 163 ps
-# at synthesis, and with it 8% of its cells are SLVT
+# every threshold is read for the layout, whose repairs offer SLVT only to
+# the ends that LVT and RVT leave failing; synthesis maps to LVT and RVT
 VTS := L R SL
+SYNTH_VTS := L R
 SHARED_CONSTRAINTS := constraints/port_drive.sdc constraints/margins.sdc
 LANE_CONSTRAINTS := $(SHARED_CONSTRAINTS) $(sort $(wildcard constraints/rmx_lane_b_*.sdc constraints/lane_*.sdc))
 TOP_CONSTRAINTS := $(SHARED_CONSTRAINTS) $(sort $(wildcard constraints/oeta_rmx_*.sdc constraints/top_*.sdc))
@@ -51,11 +52,11 @@ stage_spares = $(call spare_check,$(1),$(2).v,$(2).def) > $(2)_spares.txt 2>&1 \
 
 # rmx_lane_b
 $(LANE)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(LANE_CONSTRAINTS) tools/synth.tcl,$(VTS))
+	$(call stamp,$(RTL_FILES) $(LANE_CONSTRAINTS) tools/synth.tcl,$(SYNTH_VTS))
 
 $(LANE)/synth/synth.v: $(LANE)/synth.stamp
 	@mkdir -p $(@D)
-	$(call synthesize,rmx_lane_b,$(@D),constraints/rmx_lane_b_func.sdc,$(VTS),,,$(RTL_FILES)) > $(@D)/log.txt 2>&1
+	$(call synthesize,rmx_lane_b,$(@D),constraints/rmx_lane_b_func.sdc,$(SYNTH_VTS),,,$(RTL_FILES)) > $(@D)/log.txt 2>&1
 
 $(LANE)/floorplan.stamp: $(LANE)/synth/synth.v FORCE
 	$(call stamp,$(LANE)/synth/synth.v $(LANE_CONSTRAINTS) $(KIT_SCRIPTS) flow/floorplan.tcl \
@@ -95,11 +96,11 @@ $(LANE)/equiv/pass: $(LANE)/place/placed.def
 
 # oeta_rmx, with the partition as a macro
 $(TOP)/synth.stamp: $(LANE_VIEWS) FORCE
-	$(call stamp,$(RTL_FILES) $(TOP_CONSTRAINTS) tools/synth.tcl $(LANE)/views/rmx_lane_b_slow.lib,$(VTS))
+	$(call stamp,$(RTL_FILES) $(TOP_CONSTRAINTS) tools/synth.tcl $(LANE)/views/rmx_lane_b_slow.lib,$(SYNTH_VTS))
 
 $(TOP)/synth/synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(@D)
-	$(call synthesize,oeta_rmx,$(@D),constraints/oeta_rmx_func.sdc,$(VTS),rmx_lane_b,$(LANE)/views/rmx_lane_b_slow.lib,$(RTL_FILES)) > $(@D)/log.txt 2>&1
+	$(call synthesize,oeta_rmx,$(@D),constraints/oeta_rmx_func.sdc,$(SYNTH_VTS),rmx_lane_b,$(LANE)/views/rmx_lane_b_slow.lib,$(RTL_FILES)) > $(@D)/log.txt 2>&1
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/synth.v FORCE
 	$(call stamp,$(TOP)/synth/synth.v $(LANE_VIEWS) $(TOP_CONSTRAINTS) $(KIT_SCRIPTS) flow/floorplan.tcl \

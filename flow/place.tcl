@@ -12,6 +12,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# slvt only where lvt and rvt leave an end failing
+set_dont_use {*_ASAP7_75t_SL}
 
 # global placement
 # the target density is the cells' share of the rows with ten points of room

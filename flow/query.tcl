@@ -174,3 +174,22 @@ proc register_mean_arrival {clock} {
   }
   expr {$sum / $count}
 }
+
+# setup repair with lvt and rvt, then with slvt too for the ends that still
+# miss the margin; slvt stays out of every other repair. The second round runs
+# only while an end misses, and changes the cells of failing paths alone,
+# because a full round sizes every cell again and took slvt onto 4,175 cells
+# of the partition that met the margin without it
+proc repair_setup_lvt_first {margin} {
+  repair_timing -setup -setup_margin $margin
+  set worst [worst_slack -max]
+  if {$worst >= $margin} {
+    puts [format "setup %.1f ps after lvt and rvt, no slvt round" $worst]
+    return
+  }
+  unset_dont_use {*_ASAP7_75t_SL}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  repair_timing -setup -setup_margin $margin -few_cells
+  set_dont_use {*_ASAP7_75t_SL}
+  puts [format "setup %.1f ps after lvt and rvt, %.1f ps with slvt" $worst [worst_slack -max]]
+}

@@ -13,6 +13,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# slvt only where lvt and rvt leave an end failing
+set_dont_use {*_ASAP7_75t_SL}
 
 # global route and repair on its wires
 global_route -congestion_report_file $out/congestion.rpt
@@ -29,19 +31,28 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # layout tool's delay term for inputs that switch together), so the partition
 # keeps that much more in hand than the top; in ps
 set setup_margin [dict get {rmx_lane_b 30 oeta_rmx 5} $::env(LEVEL)]
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10
+repair_setup_lvt_first $setup_margin
+unset_dont_use [lmap vt {R L} { string cat HB*xp67_ASAP7_75t_ $vt }]
+repair_timing -hold -hold_margin 7
 set_dont_use {HB*xp67_ASAP7_75t_*}
-# the top's cells on paths with slack to spare are sized down, which took
-# 42 um2 from it at global route for 4 ps of its worst slack; the partition
-# keeps its slack for the flat timing of both levels
-if {$::env(LEVEL) eq "oeta_rmx"} {
-  repair_timing -recover_power 100 -setup_margin 35
-}
+# cells on paths with slack to spare are sized down, which took 42 um2 from
+# the top at global route for 4 ps of its worst slack; the partition keeps
+# 15 ps more for the flat timing of both levels
+set recover_margin [dict get {rmx_lane_b 50 oeta_rmx 35} $::env(LEVEL)]
+repair_timing -recover_power 100 -setup_margin $recover_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $out/congestion.rpt -verbose
+
+# ends under the margin on the final global routes
+# legalizing the hold buffers and a new global route moved the partition's
+# write data to bank 0 from 31.7 ps to -38.3 ps; threshold swaps alone keep
+# every cell where it is and the routes as they are
+estimate_parasitics -global_routing
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+set_dont_use {*_ASAP7_75t_SL}
 write_db $out/7_groute.odb
 
 set reports $out/reports
