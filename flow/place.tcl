@@ -147,6 +147,34 @@ foreach enable_cell {u_spare_enable.u_cell u_apb.u_spare_enable.u_cell} {
   set levels [fanout_tree $net fanout_tree_[string map {. _} [string range $enable_cell 0 end-7]] [um_point {*}[$inst getLocation]]]
   puts "fanout tree of $enable_cell: $levels levels"
 }
+# isolate inverters
+# each clamp's inverter drives all of its gates, and placement left some far
+# from them: the offer clamp's inverter, an INVx1 then held with its clamp,
+# reached its 25 gates through five slew buffers in a row, 330 ps, and the
+# offer registers missed setup by 135 ps. Each inverter moves to the middle
+# of its gates and gets a drive for their number before the tree is built
+set inverter_sizes {4 INVx2_ASAP7_75t_R 12 INVx3_ASAP7_75t_R 32 INVx5_ASAP7_75t_R 100000 INVx8_ASAP7_75t_R}
+foreach inst [$block getInsts] {
+  if {![string match u_clamp_*.u_isolate_inv [$inst getName]]} continue
+  set gates {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend gates [$iterm getInst] }
+  }
+  if {[llength $gates] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
+  foreach {most cell} $inverter_sizes {
+    if {[llength $gates] <= $most} break
+  }
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  puts "[$inst getName]: $cell amid [llength $gates] gates"
+}
 set isolate [$block findBTerm b_isolate]
 if {$isolate ne "NULL"} {
   set box [[lindex [$isolate getBPins] 0] getBBox]

@@ -82,8 +82,8 @@ proc tap_bare_rows {master_name} {
 }
 
 # every net that leaves a hardened partition reaches its clamp with no cell
-# between, and the clamps keep their cells, so that repair puts no buffer on
-# the switched side of a clamp; returns the number of nets held
+# between, and the clamp gates keep their cells, so that repair puts no
+# buffer on the switched side of a clamp; returns the number of nets held
 proc hold_partition_outputs {} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -97,9 +97,12 @@ proc hold_partition_outputs {} {
       incr held
     }
   }
+  # the isolate inverter of each clamp stays free, so that repair can size
+  # it for its gates
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {u_clamp_*} [$inst getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
+    set name [$inst getName]
+    if {[string match {u_clamp_*} $name] && ![string match {*.u_isolate_inv} $name]} {
+      set_dont_touch [get_cells $name]
     }
   }
   return $held
