@@ -82,8 +82,8 @@ proc tap_bare_rows {master_name} {
 }
 
 # every net that leaves a hardened partition reaches its clamp with no cell
-# between, and the clamps keep their cells, so that repair puts no buffer on
-# the switched side of a clamp; returns the number of nets held
+# between, and the clamp gates keep their cells, so that repair puts no
+# buffer on the switched side of a clamp; returns the number of nets held
 proc hold_partition_outputs {} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -97,9 +97,12 @@ proc hold_partition_outputs {} {
       incr held
     }
   }
+  # the isolate inverter of each clamp stays free, so that repair can size
+  # it for its gates
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {u_clamp_*} [$inst getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
+    set name [$inst getName]
+    if {[string match {u_clamp_*} $name] && ![string match {*.u_isolate_inv} $name]} {
+      set_dont_touch [get_cells $name]
     }
   }
   return $held
@@ -173,4 +176,23 @@ proc register_mean_arrival {clock} {
     incr count
   }
   expr {$sum / $count}
+}
+
+# setup repair with lvt and rvt, then with slvt too for the ends that still
+# miss the margin; slvt stays out of every other repair. The second round runs
+# only while an end misses, and changes the cells of failing paths alone,
+# because a full round sizes every cell again and took slvt onto 4,175 cells
+# of the partition that met the margin without it
+proc repair_setup_lvt_first {margin} {
+  repair_timing -setup -setup_margin $margin
+  set worst [worst_slack -max]
+  if {$worst >= $margin} {
+    puts [format "setup %.1f ps after lvt and rvt, no slvt round" $worst]
+    return
+  }
+  unset_dont_use {*_ASAP7_75t_SL}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  repair_timing -setup -setup_margin $margin -few_cells
+  set_dont_use {*_ASAP7_75t_SL}
+  puts [format "setup %.1f ps after lvt and rvt, %.1f ps with slvt" $worst [worst_slack -max]]
 }
