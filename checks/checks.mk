@@ -9,12 +9,12 @@ CHECK_TIMEOUT ?= 1800
 LATENCY_TOP ?= rmx_latency_tb
 comma := ,
 
-.PHONY: power-units checks check-unclamped check-vt check-utilization check-latency check-throughput \
+.PHONY: power-units checks check-unclamped check-vt check-utilization check-latency check-throughput check-lane-select check-lane-select-cases \
   check-four-state check-four-state-rtl check-four-state-gates \
   check-acceptance check-acceptance-rtl check-acceptance-gates check-acceptance-routed check-skew-lane_b check-skew-top check-cases \
   check-bench-routed check-bench-routed-cases
 
-checks: check-unclamped check-vt check-utilization check-latency check-throughput check-four-state check-acceptance \
+checks: check-unclamped check-vt check-utilization check-latency check-throughput check-lane-select check-four-state check-acceptance \
   check-bench-routed check-skew-lane_b check-skew-top power-units
 
 # netlists and layouts under check: the routed ones
@@ -96,6 +96,40 @@ check-latency:
 check-throughput:
 	$(call check_simulation,$(CHECKS)/workload,$(CHECK_RTL) $(BENCH_FILES),oeta_rmx_tb,$(KIT_MODELS),,+test=workload,,simulate)
 	python3 checks/throughput.py $(CHECKS)/workload/sim.log
+
+# the lane select alone against its rules for the offer, the drop and the
+# restamp offset, with deadlines spread over the whole modulo range
+LANE_SELECT_FILES ?= rtl/rmx_pkg.sv rtl/rmx_icg.sv rtl/rmx_lane_select.sv
+LANE_SELECT_RESULTS := lane select offers,lane select drops,lane select restamps
+LANE_SELECT_SEED ?= 1
+
+check-lane-select:
+	$(call check_simulation,$(CHECKS)/lane_select,$(LANE_SELECT_FILES) $(CHECK_TESTS)/rmx_lane_select_tb.sv,rmx_lane_select_tb,$(KIT_MODELS),,+seed=$(LANE_SELECT_SEED),$(LANE_SELECT_RESULTS),simulate)
+
+# faults planted in a copy of the lane select, each a sed script that must
+# change it, must fail the offers. They are the two survivors of sign-off's
+# mutants of the partition in the head order and the lateness carries, each
+# in one instance as the mutant had it
+LANE_SELECT_FAULTS := $(sort $(basename $(notdir $(wildcard tests/cases/lane_select/*.sed))))
+LANE_SELECT_CASES := $(CHECKS)/lane_select_cases
+
+check-cases: check-lane-select-cases
+
+check-lane-select-cases:
+	@test -n "$(LANE_SELECT_FAULTS)" || { echo "FAIL  lane select cases: no fault in tests/cases/lane_select"; exit 1; }
+	@for fault in $(LANE_SELECT_FAULTS); do \
+	  copy=$(LANE_SELECT_CASES)/$$fault/rmx_lane_select.sv; log=$(LANE_SELECT_CASES)/$$fault.log; \
+	  mkdir -p $(LANE_SELECT_CASES)/$$fault; \
+	  sed -f tests/cases/lane_select/$$fault.sed rtl/rmx_lane_select.sv > $$copy || exit 1; \
+	  if cmp -s rtl/rmx_lane_select.sv $$copy; then echo "FAIL  lane select case $$fault: the fault changes nothing"; exit 1; fi; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-lane-select CHECKS=$(LANE_SELECT_CASES)/$$fault \
+	      LANE_SELECT_FILES="rtl/rmx_pkg.sv rtl/rmx_icg.sv $$copy" > $$log 2>&1; then \
+	    echo "FAIL  lane select case $$fault: the check passed (log $$log)"; exit 1; fi; \
+	  if grep -q '^FAIL  simulation: ' $$log || ! grep -q '^FAIL  lane select offers: ' $$log; then \
+	    echo "FAIL  lane select case $$fault: no failing offers line (log $$log)"; exit 1; fi; \
+	  grep -m 1 '^FAIL  lane select offers: ' $$log | sed "s/^/$$fault: /"; \
+	done
+	@echo "PASS  lane select cases: $(words $(LANE_SELECT_FAULTS)) planted faults failed the offers as they must"
 
 # control outputs after reset, from unknown everywhere
 check-four-state: check-four-state-rtl check-four-state-gates
