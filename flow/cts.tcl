@@ -132,11 +132,14 @@ detailed_placement
 
 # tree
 # the partition's model carries the latency of its own tree, which the top's
-# tree is balanced against
+# tree is balanced against. The tree is built for balance alone: built for
+# the data paths too, it spread the partition's registers over 33 ps, where
+# it spreads them over 27 ps without them, and it moved the top's registers'
+# mean by 19 ps from one build of the partition to the next
 set skew_bound 25
 set slew_bound 55
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
-  {*}[clock_tree_bounds $skew_bound $slew_bound]
+  {*}[clock_tree_bounds $skew_bound $slew_bound] -no_timing
 write_db $out/6_tree.odb
 
 # srams onto register branches
@@ -237,7 +240,7 @@ dict for {sram net} $sram_clocks {
 proc mean_arrival {pins} {
   expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}
 }
-proc hang_chain {iterms parent length x y name} {
+proc hang_chain {iterms parent length x y name {first_near_driver 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set buffers {}
@@ -248,7 +251,12 @@ proc hang_chain {iterms parent length x y name} {
     set buffer [odb::dbInst_create $block $master clkbuf_${name}_$stage]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
+    if {$stage == 0 && $first_near_driver && [net_driver $parent] ne ""} {
+      lassign [[net_driver $parent] getLocation] driver_x driver_y
+      $buffer setLocation $driver_x [expr {$driver_y - $driver_y % 270}]
+    } else {
+      $buffer setLocation $x $y
+    }
     $buffer setPlacementStatus PLACED
     lappend buffers $buffer
     set input $output
@@ -310,16 +318,137 @@ proc hang_early {moved measured target name} {
   return [mean_arrival $measured]
 }
 
+# clock gates balanced
+# the tree builder balances gated branches coarsely: the registers behind a
+# gate reached their clock 12 to 20 ps after their level's mean at SS, and
+# a few gates 16 to 21 ps before it, which took the skew over both levels
+# to 58 ps. The gates on one tree net whose registers' mean lies further
+# than gate_window ps from the level's mean have their clock pins hung
+# together on a chain of their own, up their branch or on their own net. A
+# chain starts beside the driver of the net that it hangs on and is kept
+# only where it lowers the sum of squares of the level's registers'
+# lateness or earliness beyond the window, since each chain loads that net
+# and delays every register below it
+set gate_window 5
+proc gate_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    } elseif {[regexp {^BUFx} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[gate_registers $output] }
+    }
+  }
+  return $pins
+}
+proc outside_window {pins target window} {
+  set sum 0.0
+  foreach pin $pins {
+    set distance [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    if {$distance > $window} { set sum [expr {$sum + ($distance - $window) ** 2}] }
+  }
+  return $sum
+}
+proc balance_gates {moved all_pins target window name} {
+  set iterms [lmap pin $moved { sta::sta_to_db_pin $pin }]
+  set leaf [[lindex $iterms 0] getNet]
+  set trials [list $leaf 1 $leaf 2]
+  set net $leaf
+  for {set up 0} {$up < 2} {incr up} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    foreach length {1 2 3} {
+      lappend trials $net $length
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set y [expr {$y - $y % 270}]
+  set best [list [outside_window $all_pins $target $window] "" 0]
+  foreach {parent length} $trials {
+    set buffers [hang_chain $iterms $parent $length $x $y $name 1]
+    estimate_parasitics -placement
+    set sum [outside_window $all_pins $target $window]
+    if {$sum < [lindex $best 0]} {
+      set best [list $sum $parent $length]
+    }
+    unhang_chain $iterms $leaf $buffers
+  }
+  lassign $best score parent length
+  if {$parent ne ""} {
+    hang_chain $iterms $parent $length $x $y $name 1
+  }
+  estimate_parasitics -placement
+  return $score
+}
+estimate_parasitics -placement
+set level_mean [register_mean_arrival clk]
+set level_registers {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  lappend level_registers $pin
+}
+set gate_groups {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm CLK] getNet]
+  if {$net eq "NULL" || [[$gate findITerm GCLK] getNet] eq "NULL"} continue
+  set registers [gate_registers [[$gate findITerm GCLK] getNet]]
+  if {[llength $registers] == 0 || [get_name [lindex [get_property [lindex $registers 0] clocks] 0]] ne "clk"} continue
+  dict lappend gate_groups [$net getName] [list [get_pins [$gate getName]/CLK] $registers]
+}
+set start_score [outside_window $level_registers $level_mean $gate_window]
+set count 0
+dict for {net_name members} $gate_groups {
+  set pins [lmap member $members { lindex $member 0 }]
+  set registers [concat {*}[lmap member $members { lindex $member 1 }]]
+  set before [mean_arrival $registers]
+  if {abs($before - $level_mean) <= $gate_window} continue
+  set score [balance_gates $pins $level_registers $level_mean $gate_window gate_clocks_$count]
+  puts [format "clock gates on %s: %d with %d registers at %.1f ps, from %.1f ps" $net_name [llength $pins] [llength $registers] [mean_arrival $registers] $before]
+  incr count
+}
+# then each gate still outside the window on its own, as the spare groups'
+# gates, whose two flops sat up to 23 ps from the mean among gates near it
+foreach gate [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }] {
+  set output [[$gate findITerm GCLK] getNet]
+  if {[[$gate findITerm CLK] getNet] eq "NULL" || $output eq "NULL"} continue
+  set registers [gate_registers $output]
+  if {[llength $registers] == 0 || [get_name [lindex [get_property [lindex $registers 0] clocks] 0]] ne "clk"} continue
+  set before [mean_arrival $registers]
+  if {abs($before - $level_mean) <= $gate_window} continue
+  balance_gates [list [get_pins [$gate getName]/CLK]] $level_registers $level_mean $gate_window gate_clocks_$count
+  puts [format "clock gate %s: %d registers at %.1f ps, from %.1f ps" [$gate getName] [llength $registers] [mean_arrival $registers] $before]
+  incr count
+}
+puts [format "clock gates balanced in %d trials: registers' mean %.1f ps, then %.1f ps; squares beyond %d ps of it %.0f ps2, then %.0f ps2" \
+  $count $level_mean [register_mean_arrival clk] $gate_window $start_score [outside_window $level_registers $level_mean $gate_window]]
+
 # pin registers early
 # the registers that capture input ports are clocked ahead of the mean
 # arrival from which the port budgets count, so that a port's hold needs
 # fewer buffers: at the fast corner the early derate of the mean and the late
 # one of the register cost about 20 ps, which a port's buffer and wire do not
 # give. Those of each leaf move to pin_offset ps ahead of the registers' mean
-# at the slow corner; more would widen the skew over both levels past 50 ps.
+# at the slow corner. At 30 ps the earliest leaf came 35 ps ahead, which put
+# the skew over both levels at 53 ps once the gates were balanced; at 25 ps
+# the skew was 56 ps and 424 input ports kept a hold buffer, against 394.
 # The partition's input registers stay, since the top's registers that
 # launch into them carry the same clock
-set pin_offset 25
+set pin_offset 30
 estimate_parasitics -placement
 if {$level eq "oeta_rmx"} {
   set groups {}
