@@ -301,17 +301,23 @@ sram-hold-buffers: $(LANE)/final/final.odb $(TOP)/final/final.odb
 	@grep '^sram hold' $(TOP)/final/sram_hold.txt | sed 's/^/oeta_rmx: /'
 
 # a metal-only change on a copy of the routed top, for the next release:
-# the revision byte set to 0x02 and spare crossing 0 wired into a spare NAND2,
-# then judged against the routed top for base layers, routing and rules. Its
-# layout is not part of the release
+# the revision byte moved from the base's 0x02 to 0x03 and spare crossing 0
+# wired into a spare NAND2, then judged against the routed top for base
+# layers, routing and rules, and its revision cells read back for 0x03. The
+# spare check fails on the used NAND2, which no table lists here, so only its
+# revision line is taken. The trial's layout is not part of the release
 TRIAL := $(TOP)/metal_trial
+TRIAL_REVISION := 0x03
 .PHONY: metal-trial
 metal-trial: $(TOP)/final/final.def $(LANE)/final/rmx_lane_b.gds $(LANE_ROUTED_VIEWS)
 	@mkdir -p $(TRIAL)
-	OUT=$(TRIAL) ROUTED_DB=$(TOP)/final/final.odb REVISION=0x02 CORNER=SS VTS="$(VTS)" \
+	OUT=$(TRIAL) ROUTED_DB=$(TOP)/final/final.odb REVISION=$(TRIAL_REVISION) CORNER=SS VTS="$(VTS)" \
 	  BLOCK_LEFS=$(LANE)/final/views/rmx_lane_b.lef BLOCK_LIBS=$(LANE)/final/views/rmx_lane_b_slow.lib \
 	  $(call layout,$(TRIAL)/run.json,flow/metal_trial.tcl) > $(TRIAL)/log.txt 2>&1
 	grep '^metal trial\|^revision bit\|^spare crossing' $(TRIAL)/log.txt
+	python3 checks/spares.py --level oeta_rmx --netlist $(TRIAL)/trial.v --def $(TRIAL)/trial.def --revision $(TRIAL_REVISION) \
+	  --partition-lef $(LANE)/final/views/rmx_lane_b.lef > $(TRIAL)/spares.txt 2>&1 || true
+	grep '^spares PASS  revision cells: .*byte $(TRIAL_REVISION) (expected $(TRIAL_REVISION))' $(TRIAL)/spares.txt
 	$(call stream,$(TRIAL)/trial.def,$(TRIAL)/oeta_rmx.gds,oeta_rmx,$(LANE)/final/views/rmx_lane_b.lef,$(abspath $(LANE)/final/rmx_lane_b.gds)) > $(TRIAL)/stream.log 2>&1
 	signoff run signoff/oeta_rmx_metal_trial.toml --only frozen,routing,drc --out build/signoff/metal_trial
 
