@@ -278,7 +278,7 @@ proc unhang_chain {iterms leaf buffers} {
     odb::dbNet_destroy $output
   }
 }
-proc hang_early {moved measured target name} {
+proc hang_early {moved measured target name {earliest ""}} {
   set iterms [lmap pin $moved { sta::sta_to_db_pin $pin }]
   set leaf [[lindex $iterms 0] getNet]
   set branch_nets {}
@@ -305,7 +305,8 @@ proc hang_early {moved measured target name} {
       set buffers [hang_chain $iterms $parent $length $x $y $name]
       estimate_parasitics -placement
       set arrival [mean_arrival $measured]
-      if {abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+      set first [tcl::mathfunc::min {*}[lmap pin $measured { get_property $pin arrival_max_rise }]]
+      if {($earliest eq "" || $first >= $earliest) && abs($arrival - $target) < abs([lindex $best 0] - $target)} {
         set best [list $arrival $parent $length]
       }
       unhang_chain $iterms $leaf $buffers
@@ -443,9 +444,9 @@ puts [format "clock gates balanced in %d trials: registers' mean %.1f ps, then %
 # fewer buffers: at the fast corner the early derate of the mean and the late
 # one of the register cost about 20 ps, which a port's buffer and wire do not
 # give. Those of each leaf move to pin_offset ps ahead of the registers' mean
-# at the slow corner. At 30 ps the earliest leaf came 35 ps ahead, which put
-# the skew over both levels at 53 ps once the gates were balanced; at 25 ps
-# the skew was 56 ps and 424 input ports kept a hold buffer, against 394.
+# at the slow corner, with no register more than 2 ps further ahead. Without
+# that bound the earliest leaf came 35 ps ahead, which put the skew over both
+# levels at 53 ps once the gates were balanced.
 # The partition's input registers stay, since the top's registers that
 # launch into them carry the same clock
 set pin_offset 30
@@ -458,12 +459,13 @@ if {$level eq "oeta_rmx"} {
   set targets {}
   foreach clock {clk pclk} {
     dict set targets $clock [expr {[register_mean_arrival $clock] - $pin_offset}]
+    dict set earliest $clock [expr {[register_mean_arrival $clock] - $pin_offset - 2}]
   }
   set count 0
   dict for {leaf_name pins} $groups {
     set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
     set before [mean_arrival $pins]
-    set arrival [hang_early $pins $pins [dict get $targets $clock] pin_registers_$count]
+    set arrival [hang_early $pins $pins [dict get $targets $clock] pin_registers_$count [dict get $earliest $clock]]
     if {$arrival eq ""} continue
     puts [format "pin registers on %s: %d at %.1f ps, from %.1f ps" $leaf_name [llength $pins] $arrival $before]
     incr count
