@@ -10,3 +10,9 @@ proc stage_checks {kinds} {
 proc clock_tree_bounds {skew slew} {
   return [list -max_skew $skew -max_slew $slew]
 }
+
+# hold repair that pads only the ends under the margin, and leaves the
+# others as they are
+proc hold_repair_options {} {
+  return {-hold_missed_only}
+}
