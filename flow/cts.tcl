@@ -523,9 +523,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_setup_lvt_first 10
 # the delay cells serve hold alone, where each holds about twice a small
 # buffer's delay in less area
-unset_dont_use [lmap vt {R L} { string cat HB*xp67_ASAP7_75t_ $vt }]
-repair_timing -hold -hold_margin 10
-set_dont_use {HB*xp67_ASAP7_75t_*}
+# the top's hold waits for the global routes: repaired here as well, its
+# port paths took a second delay cell each at global route
+if {$level ne "oeta_rmx"} {
+  unset_dont_use [lmap vt {R L} { string cat HB*xp67_ASAP7_75t_ $vt }]
+  repair_timing -hold -hold_margin 10
+  set_dont_use {HB*xp67_ASAP7_75t_*}
+}
 detailed_placement
 check_placement
 write_db $out/6_cts.odb

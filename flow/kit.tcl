@@ -4,9 +4,13 @@ set corner $::env(CORNER)
 set srams {fakeram7_64x21 fakeram7_128x64 fakeram_256x64 fakeram_256x128}
 
 # hooks for what a layout tool adds to OpenROAD's commands; with OpenROAD
-# alone a stage runs no extra checks and the tree has no bounds
+# alone a stage runs no extra checks, the tree has no bounds and hold repair
+# pads every end near its margin
 proc stage_checks {kinds} {}
 proc clock_tree_bounds {skew slew} {
+  return {}
+}
+proc hold_repair_options {} {
   return {}
 }
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {

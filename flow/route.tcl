@@ -33,7 +33,14 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set setup_margin [dict get {rmx_lane_b 30 oeta_rmx 5} $::env(LEVEL)]
 repair_setup_lvt_first $setup_margin
 unset_dont_use [lmap vt {R L} { string cat HB*xp67_ASAP7_75t_ $vt }]
-repair_timing -hold -hold_margin 7
+# the top pads only the ends under its margin, since padding the rest too
+# took 857 cells for 320 failing ends; the wider margin covers what
+# extraction takes from the global routes, 5.5 ps at FF
+if {$::env(LEVEL) eq "oeta_rmx"} {
+  repair_timing -hold -hold_margin 12 {*}[hold_repair_options]
+} else {
+  repair_timing -hold -hold_margin 7
+}
 set_dont_use {HB*xp67_ASAP7_75t_*}
 # cells on paths with slack to spare are sized down, which took 42 um2 from
 # the top at global route for 4 ps of its worst slack; the partition keeps
