@@ -232,11 +232,9 @@ dict for {sram net} $sram_clocks {
 }
 
 # sinks onto upper branches
-# clock pins on one net move to a chain of one to three buffers of their own
-# on a net further up their branch. The first two upper nets are tried with
-# each chain and the one that brings the mean arrival of the measured
-# registers nearest the target is kept; each is timed, because the wire to
-# an upper net adds to what its arrival shows
+# clock pins on one net move to buffers of their own on a net further up
+# their branch. Each trial is timed, because the wire to an upper net adds
+# to what its arrival shows
 proc mean_arrival {pins} {
   expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}
 }
@@ -278,17 +276,33 @@ proc unhang_chain {iterms leaf buffers} {
     odb::dbNet_destroy $output
   }
 }
-proc hang_early {moved measured target name {earliest ""}} {
-  set iterms [lmap pin $moved { sta::sta_to_db_pin $pin }]
-  set leaf [[lindex $iterms 0] getNet]
-  set branch_nets {}
-  set net $leaf
-  while {[llength $branch_nets] < 2} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
-    lappend branch_nets $net
+# late arrival at one corner, where the session holds several
+proc corner_arrival {pin corner_name} {
+  with_output_to_variable text { report_arrival -scene $corner_name -digits 3 $pin }
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0} { set head "(pclk ^) r "; set at [string first $head $text] }
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival at [get_full_name $pin] in $corner_name"
   }
+  return $late
+}
+proc corner_mean {pins corner_name} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { corner_arrival $pin $corner_name }]] / [llength $pins]}
+}
+proc cluster_sinks {iterms size} {
+  if {[llength $iterms] <= $size} { return [list $iterms] }
+  lassign [sink_box $iterms] x0 y0 x1 y1
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    set pa [lindex [[$a getInst] getLocation] $axis]
+    set pb [lindex [[$b getInst] getLocation] $axis]
+    expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] [cluster_sinks [lrange $sorted $half end] $size]]
+}
+proc centre {iterms} {
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
@@ -296,27 +310,80 @@ proc hang_early {moved measured target name {earliest ""}} {
     incr sum_x $x
     incr sum_y $y
   }
-  set x [expr {$sum_x / [llength $iterms]}]
   set y [expr {$sum_y / [llength $iterms]}]
-  set y [expr {$y - $y % 270}]
-  set best [list [mean_arrival $measured] "" 0]
+  list [expr {$sum_x / [llength $iterms]}] [expr {$y - $y % 270}]
+}
+proc new_clock_buffer {master input location name} {
+  set block [ord::get_db_block]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+# a branch of its own: a feed buffer beside the driver of the upper net, so
+# that the long wire hangs on a buffer with one load, then one buffer for
+# each cluster of at most cluster_size registers at the cluster's centre
+proc hang_branch {iterms parent feeds cluster_size name} {
+  set buffers {}
+  set input $parent
+  lassign [[net_driver $parent] getLocation] x y
+  for {set stage 0} {$stage < $feeds} {incr stage} {
+    set feed [new_clock_buffer BUFx16f_ASAP7_75t_L $input [list $x [expr {$y - $y % 270}]] ${name}_feed_$stage]
+    lappend buffers $feed
+    set input [[$feed findITerm Y] getNet]
+  }
+  set index 0
+  foreach cluster [cluster_sinks $iterms $cluster_size] {
+    set buffer [new_clock_buffer BUFx12f_ASAP7_75t_L $input [centre $cluster] ${name}_$index]
+    lappend buffers $buffer
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    incr index
+  }
+  return $buffers
+}
+proc hang_early {moved target earliest name {spread_pins {}} {spread_bound 0}} {
+  set iterms [lmap pin $moved { sta::sta_to_db_pin $pin }]
+  set leaf [[lindex $iterms 0] getNet]
+  set branch_nets {}
+  set net $leaf
+  while {[llength $branch_nets] < 4} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    set upper [net_driver $net]
+    if {$upper eq "" || ![string match BUFx* [[$upper getMaster] getName]]} break
+    lappend branch_nets $net
+  }
+  set best [list [corner_mean $moved FF] "" 0]
   foreach parent $branch_nets {
-    foreach length {1 2 3} {
-      set buffers [hang_chain $iterms $parent $length $x $y $name]
+    foreach feeds {0 1 2 3} {
+      set buffers [hang_branch $iterms $parent $feeds 16 $name]
       estimate_parasitics -placement
-      set arrival [mean_arrival $measured]
-      set first [tcl::mathfunc::min {*}[lmap pin $measured { get_property $pin arrival_max_rise }]]
-      if {($earliest eq "" || $first >= $earliest) && abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-        set best [list $arrival $parent $length]
+      set arrival [corner_mean $moved FF]
+      set first [tcl::mathfunc::min {*}[lmap pin $moved { corner_arrival $pin SS }]]
+      set fits [expr {$first >= $earliest}]
+      if {[llength $spread_pins]} {
+        set latest [tcl::mathfunc::max {*}[lmap pin $spread_pins { get_property $pin arrival_max_rise }]]
+        set fits [expr {$fits && $latest - $first <= $spread_bound}]
+      }
+      if {$fits && abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $arrival $parent $feeds]
       }
       unhang_chain $iterms $leaf $buffers
     }
   }
-  lassign $best arrival parent length
+  lassign $best arrival parent feeds
   if {$parent eq ""} { return "" }
-  hang_chain $iterms $parent $length $x $y $name
+  hang_branch $iterms $parent $feeds 16 $name
   estimate_parasitics -placement
-  return [mean_arrival $measured]
+  return [corner_mean $moved FF]
 }
 
 # clock gates balanced
@@ -441,15 +508,19 @@ puts [format "clock gates balanced in %d trials: registers' mean %.1f ps, then %
 # pin registers early
 # the registers that capture input ports are clocked ahead of the mean
 # arrival from which the port budgets count, so that a port's hold needs
-# fewer buffers: at the fast corner the early derate of the mean and the late
-# one of the register cost about 20 ps, which a port's buffer and wire do not
-# give. Those of each leaf move to pin_offset ps ahead of the registers' mean
-# at the slow corner, with no register more than 2 ps further ahead. Without
-# that bound the earliest leaf came 35 ps ahead, which put the skew over both
-# levels at 53 ps once the gates were balanced.
-# The partition's input registers stay, since the top's registers that
-# launch into them carry the same clock
-set pin_offset 30
+# fewer buffers. The lead is set at the fast corner, where hold binds: at
+# FF the timer gives an input delay with a reference pin no reconvergence
+# credit, so the early derate of the reference and the late one of the
+# register cost 25 to 30 ps there, which a port's buffer and wire do not
+# give. A lead set at SS through long clock wires came back at FF, where the
+# wires do not speed up with the cells, so each leaf's registers get a
+# branch of their own with a feed buffer beside the upper net's driver and
+# short leaves of at most 16 registers. No register goes more than 32 ps
+# ahead of the mean at SS, nor more than 46 ps ahead of the level's latest,
+# which keeps 4 ps of the 50 ps over both levels for the later steps
+set pin_lead 15
+set pin_bound 32
+set pin_spread 46
 estimate_parasitics -placement
 if {$level eq "oeta_rmx"} {
   set groups {}
@@ -458,16 +529,27 @@ if {$level eq "oeta_rmx"} {
   }
   set targets {}
   foreach clock {clk pclk} {
-    dict set targets $clock [expr {[register_mean_arrival $clock] - $pin_offset}]
-    dict set earliest $clock [expr {[register_mean_arrival $clock] - $pin_offset - 2}]
+    set registers {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      lappend registers $pin
+    }
+    dict set targets $clock [expr {[corner_mean $registers FF] - $pin_lead}]
+    dict set earliest $clock [expr {[register_mean_arrival $clock] - $pin_bound}]
   }
   set count 0
   dict for {leaf_name pins} $groups {
     set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
-    set before [mean_arrival $pins]
-    set arrival [hang_early $pins $pins [dict get $targets $clock] pin_registers_$count [dict get $earliest $clock]]
+    set before [corner_mean $pins FF]
+    if {$clock eq "clk"} {
+      set arrival [hang_early $pins [dict get $targets $clock] [dict get $earliest $clock] pin_registers_$count \
+        $level_registers $pin_spread]
+    } else {
+      set arrival [hang_early $pins [dict get $targets $clock] [dict get $earliest $clock] pin_registers_$count]
+    }
     if {$arrival eq ""} continue
-    puts [format "pin registers on %s: %d at %.1f ps, from %.1f ps" $leaf_name [llength $pins] $arrival $before]
+    puts [format "pin registers on %s: %d at %.1f ps at FF against %.1f ps, from %.1f ps" $leaf_name [llength $pins] $arrival [dict get $targets $clock] $before]
     incr count
   }
 }
