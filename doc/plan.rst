@@ -499,7 +499,8 @@ Clocking
 
 ``clk`` (1.000 ns) and ``pclk`` (10 ns) are asynchronous. There are no
 generated or divided clocks. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
-``rmx_icg``. The CAM keys' gates take ``test_mode`` as their test enable and
+``rmx_icg``; the clock tree stage of the 1.0 GHz grade sizes the register
+gates up to ``ICGx2``, and the spare groups' gates stay ``ICGx1``. The CAM keys' gates take ``test_mode`` as their test enable and
 every other gate ``scan_en`` (Release 1.2: power recovery). The modes are
 ``func``, ``func_b_off`` (``b_isolate`` held at 1) and ``shift`` (scan shift,
 every clock 10 ns, ``test_mode`` and ``scan_en`` at 1, ``b_isolate`` at 0).

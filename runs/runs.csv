@@ -68,3 +68,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 032,oeta_rmx,placement,-422.8,-5248,,,,5900,"release 1.4's RTL at 1.000 ns, ideal clocks (eb92e96): 162 failing endpoints, worst reset synchronizer to spare clock-gate enables (unbuffered reset fanout); lane A at most -29.6"
 033,rmx_lane_b,placement,-17.5,-21.6,,,,3765,"RTL cuts at 2452543, ideal clocks: 6 endpoints under 20 ps, worst slot sample to the lane select; RTL frozen"
 033,oeta_rmx,placement,-135.4,-3231,,,,5708,"RTL cuts at 2452543, ideal clocks: 43 endpoints under 20 ps, worst b_isolate to offer_key_b clamps (layout), RTL paths above -20"
+034,rmx_lane_b,sign-off,+98.8,0,+6.8,0,0,4071,"release 1.5 layouts at 1.000 ns (e5611c9, clean clone, --record): SIGNOFF PASS 28 passed; 19.36 mW; SLVT 2.2%; 488 hold buffers"
+034,oeta_rmx,sign-off,+50.6,0,+8.7,0,0,6120,"release 1.5 layouts at 1.000 ns (e5611c9, clean clone, --record): SIGNOFF PASS 30 passed, 504 project check lines passed; 41.47 mW; skew 46.1 ps; 204 input-port hold buffers against 70 (pending)"

@@ -7,92 +7,98 @@ tracks each program's clock from its PCRs, queues packets per program in
 SRAM, and sends one packet every 12-cycle slot on one 128-bit output link,
 earliest deadline first, with each PCR restamped for its exact departure
 cycle. Link B's half of the slice (the partition `rmx_lane_b`) sits on a rail
-that the line card can switch off. Releases 1.0 to 1.4 are built in ASAP7 for 850 MHz at
-SS, 0.63 V, 100 C, with 14 SRAMs, in two levels: `oeta_rmx` and `rmx_lane_b`.
-Release 1.3 made the block ready for fixes after its base layers are made,
-with spare cell groups on both levels, spare crossings of domain B and a
-revision byte of ID that a metal change can set. Release 1.4 is the first
-such fix, made in metal only on release 1.3's layouts: ingest drops a packet
-that carries the transport error indicator as a framing error on both
-links, STATUS[1] tells software that link B's power was lost, and ID reads
-0x524D5802.
+that the line card can switch off. It is built in ASAP7 at SS, 0.63 V,
+100 C, with 14 SRAMs, in two levels: `oeta_rmx` and `rmx_lane_b`.
 
-![oeta_rmx routed, release 1.3, 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
+The head builds release 1.5, the 1.0 GHz grade: release 1.4's function,
+register map, ports, die, pins and pin order with the core clock at
+1.000 ns, on RTL re-timed inside the same port cycles and a new layout of
+both levels. Releases 1.0 to 1.4 are the 850 MHz grade (1.176 ns). Release
+1.3 made the block ready for fixes after its base layers are made, with
+spare cell groups on both levels, spare crossings of domain B and a
+revision byte of ID that a metal change can set; release 1.4 was the first
+such fix: ingest drops a packet that carries the transport error indicator
+as a framing error on both links, STATUS[1] tells software that link B's
+power was lost, and ID reads 0x524D5802.
 
-The table gives release 1.4's figures, from the sign-off runs of both ECO
-configurations and the project's checks on the ECO layouts of commit
-04b7d02 (run 030), with release 1.3's (run 028) beside them. The release
-run on commit 198357b (run 031) built the same layouts byte for byte and
-gave the same figures.
+![oeta_rmx routed, release 1.5, 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
 
-| target | required | release 1.4 | release 1.3 | run |
+The table gives release 1.5's figures from the whole sign-off run with
+`--record` and the project's checks on a clean checkout of commit
+e5611c9 (run 034), beside release 1.4's (run 030, at 1.176 ns).
+
+| target | required | release 1.5 | release 1.4 | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.176 ns, every mode; goal +0.020 ns | +53.6 ps top, +61.9 ps partition | +53.6, +61.9 | 030 |
-| hold at SS, TT and FF | met, every mode; goal +0.005 ns at FF | +12.5 ps top, +8.1 ps partition, both at FF | +12.5, +8.1 | 030 |
-| flat timing across both levels | the same margins | +42.0 ps setup at SS, +11.7 ps hold at FF, every mode (`make check-flat-timing`) | +42.0, +11.7 | 030 |
-| power, peak workload | goals 40.0 mW slice, 18.9 mW partition | 39.73 mW, of which 18.76 mW in the partition (estimate, see below) | 39.73, 18.76 | 030 |
-| cell area (sign-off) | goals: release 1.3's, 6,212.03 and 4,069.3 um2 | 6,212.0 and 4,069.3 um2 | the same | 030 |
-| metal-only change | no cell added, removed, moved or resized; base layers kept | 0 cells added, removed, moved or resized at both levels; 8 nets rerouted in the partition and 34 at the top, every other wire as in release 1.3; masks M2 to M7 and V1 to V6 (`make check-gds-layers`) | | 030 |
-| spare groups | every standard cell within 30 um of a group of its domain | 4 spares used in the partition and 14 at the top, in 1 and 3 groups; 584 and 1,099 left; largest distance 29.4 and 28.0 um (`make check-spares`) | 53 and 28 groups, none used | 030 |
-| spare crossings of domain B | four each way, clamped | unused, tied low and clamped | the same | 030 |
-| revision byte | metal-programmable | ID 0x524D5802, bits 0 and 1 moved within their pairs | 0x524D5801 | 030 |
-| throughput | 106 Gb/s, 12 cycles a packet | 106.6 Gb/s, 12.000 cycles a packet, on the patched testbench | the same | 030 |
-| decision to first beat | fixed, at most 9 cycles | 8 for each of 3,102 packets, on the patched RTL (`make check-latency`) | 8 | 030 |
-| cells | about 52,000, about 20,000 in domain B | 48,993 by sign-off's count, as release 1.3 | 48,993 | 030 |
-| utilization, die area, SLVT, hold buffers | 54%, 44,000 to 45,000 um2, at most 32% | release 1.3's: 54.1%, 44,748 um2, 3.8%, 1,449 and 567 hold buffers | | 028 |
-| unclamped nets out of domain B | 0 | 0 of 233 on the routed ECO top (`make check-unclamped`) | 0 of 233 | 030 |
-| power-cycle simulation, 50,000 cycles at most | link A bit for bit, no always-on flop unknown | passes on the routed ECO netlists with the patched testbench and model, in 41,113 cycles (`make check-acceptance`) | passes | 030 |
-| testbench on the routed netlists of both levels | every run | all 12 runs pass on the ECO netlists with the patched testbench (`make check-bench-routed`) | all 12 with the locked one | 030 |
-| static IR drop | 0.4% partition, 2.0% top | 0.15% VDD_B, 0.15% VSS in the partition; 0.87% VDD, 0.49% VDD_B, 0.63% VSS at the top | the same | 030 |
-| coverage | 90% of lines and branches | 99.85% and 99.78% top, 99.8% and 99.7% partition, on the patched RTL | 99.8, 99.8; 99.8, 99.7 | 030 |
-| mutants | 85%; none surviving in the changed logic | 100% top (control 85%), 93.3% partition (control 100%); 24 faults planted in the changed logic all caught, 21 by the testbench and 3 by a unit testbench of STATUS[1] (`make check-rtl-faults`) | 96.7%, 93.3% | 030 |
-| clock skew, both levels' registers together (`make check-skew-top`) | | 69.7 ps, 371.6 to 441.3 ps at SS; 51.9 ps at FF | 69.4 ps at SS, 51.8 at FF | 030 |
-| memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the patched RTL and the routed ECO netlists (`make check-mbist`) | the same | 030 |
+| core clock, setup at SS | 1.000 ns (1.176 ns for 1.4), every mode; goal +0.020 ns | +50.6 ps top, +98.8 ps partition | +53.6, +61.9 ps | 034 |
+| hold at SS, TT and FF | met, every mode; goal +0.005 ns at FF | +8.7 ps top, +6.8 ps partition, both at FF | +12.5, +8.1 ps | 034 |
+| flat timing across both levels | the same margins | +33.8 ps setup at SS, +8.6 ps hold at FF, every mode (`make check-flat-timing`) | +42.0 ps setup, +11.7 ps hold | 034 |
+| power, workload | goals 43.2 mW slice, 20.3 mW partition (40.0 and 18.9 at 1.176 ns) | 41.47 mW, of which 19.36 mW in the partition | 39.73, 18.76 mW | 034 |
+| leakage | | 0.916 mW top's own cells, 0.920 mW partition | 0.925, 0.927 mW | 034 |
+| cell area (sign-off) | goals 6,398 and 4,191 um2 (6,212.03 and 4,069.3 for 1.4) | 6,120.4 and 4,070.8 um2 | 6,212.0, 4,069.3 um2 | 034 |
+| cells | about 52,000, about 20,000 in domain B | 49,836 by sign-off's count | 48,993 | 034 |
+| utilization, die area | 54%, 44,000 to 45,000 um2 | 53.9%, 44,748 um2 (die and pins of 1.4, frozen check passed) | 54.1%, 44,748 um2 | 034 |
+| threshold voltage | LVT first, SLVT at most 32% of cells | LVT 9.9%, RVT 89.3%, SLVT 0.8% (top 0.0%, partition 2.2%) | SLVT 3.8% | 034 |
+| clock skew, both levels' registers together (`make check-skew-top`) | at most 50 ps at SS; partition's mean within 10 ps of the top's | 46.1 ps at SS (34.7 ps at FF); partition 1.9 ps early | 69.7 ps | 034 |
+| hold buffers on the top's input ports (`make hold-causes`) | at most 70 | **204, not met** (460 hold buffers at the top, 488 in the partition) | 697 (1,449 and 567) | 034 |
+| throughput | 125.3 Gb/s at 1.000 ns, 12 cycles a packet | 125.3 Gb/s, 12.000 cycles a packet | 106.6 Gb/s | 034 |
+| decision to first beat | fixed, at most 9 cycles | 8 for each of 3,102 packets (`make check-latency`) | 8 | 034 |
+| spare groups, crossings, revision | every standard cell within 30 um of a group of its domain; revision 0x02 | passed after every layout stage and on the routed levels; ID 0x524D5802; metal-only trial to 0x03 on the new top passes frozen, routing and DRC (`make metal-trial`) | passed | 034 |
+| unclamped nets out of domain B | 0 | 0 of 233 (`make check-unclamped`) | 0 of 233 | 034 |
+| power-cycle simulation, 50,000 cycles at most | link A bit for bit, no always-on flop unknown | passes on the RTL, the synthesized and the routed netlists, in 41,113 cycles (`make check-acceptance`) | passes | 034 |
+| testbench on the routed netlists of both levels | every run at 1.000 ns | all 12 runs pass on the routed netlists (`make check-bench-routed`) | all 12 | 034 |
+| static IR drop | 0.4% partition, 2.0% top | 0.24% partition, 0.90% top | 0.15%, 0.87% | 034 |
+| coverage | 90% of lines and branches | 99.86% and 99.79% top, 99.80% and 99.71% partition | 99.85, 99.78; 99.8, 99.7 | 034 |
+| mutants | 85% | 100% top (control 85%), 86.7% partition (control 100%) | 100%, 93.3% | 034 |
+| memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the RTL and the routed netlists (`make check-mbist`) | the same | 034 |
+
+The grade cost 1.75 mW of power on the workload at 1.000 ns (41.47 against
+39.73 mW, +4.4%, with 17.6% more packets a second), of which 0.59 mW in the
+partition. Cell area fell by 91.6 um2 at the top and rose by 1.5 um2 in
+the partition. Leakage did not rise (0.916 and 0.920 mW against 0.925 and
+0.927 mW), because the layout takes LVT before SLVT.
 
 ## Status
 
-### Release 1.5, the 1.0 GHz grade: in work at the head
+### Release 1.5, the 1.0 GHz grade
 
-The head is being made into release 1.5, a second speed grade with release
-1.4's function, register map, ports, die, pins and pin order and the core
-clock at 1.000 ns at SS. It is not built, signed off or released yet, and
-the figures in the table above are still release 1.4's.
+Release 1.5 is a second speed grade: release 1.4's function, register map,
+ports, die, pins and pin order, with the core clock at 1.000 ns at SS, so
+that the chip can use it in any of its four slice sites in place of the
+850 MHz grade. `doc/plan.rst` (section Release 1.5) gives the grade, its
+budgets and the re-timed stages; `doc/integration.rst` says what differs
+between the grades for the chip.
 
-Landed so far:
-
-* Release 1.4's RTL change is folded into `rtl/` and its testbench and model
-  are `tb/`, so that the lock check passes; release 1.4's metal-only build,
-  its configurations and `eco/` have left the head (1.4 is rebuilt from its
-  commit, see below).
-* The constraints of both levels are at 1.000 ns from one period setting
-  (`constraints/core_period.sdc`): the partition's port budgets at 500 ps
-  each side, the clock crossing bound at one period and the chain ports'
-  multicycles at 6 and 5 cycles. The top's port budgets keep their absolute
-  figures.
-* The sign-off configurations carry the grade's goals: `period_clk_ns` at
-  most 1.000, power at most 43.2 mW (slice) and 20.3 mW (partition), cell
-  area at most 6,398 and 4,191 um2, and the margins of every mode as before.
-* Run 032 placed release 1.4's RTL at 1.000 ns at both levels and grouped
-  the failing setup endpoints by unit and start register: -147.9 ps over
-  470 endpoints in the partition and -422.8 ps at the top, where the reset
-  synchronizer's unbuffered fanout to the spare groups is the worst
-  (`make failing-endpoints`).
-
-Open: the RTL cuts that run 032's table asks for (lane select, clock model
-and queue, ingest, scheduler), the layout of both levels at 1.000 ns with
-its clock trees, hold buffers and threshold voltage, the sign-off runs and
-every project check on the grade's layouts, the hand-off views and the
-release. The specification in `doc/` states the grade's clock, budgets and
-targets, and gives the re-timed stages' cycles as the plan has them until
-the RTL fixes them.
-The project's lockstep check of the gated registers against the ungated RTL
-differs in six of the twelve runs on the folded RTL (framing, reset_core,
-reset_apb, isolate_apb, registers, memory_fails) at the first cycle that
-release 1.4's change touches, so its reference is still to be given that
-change; it is open and counts as failing. CI at this commit runs the
-locked testbench, coverage and mutants on release 1.4's RTL at 1.000 ns, and
-the flow to placement with equivalence; no timing goal of the grade is met
-or judged yet.
+* Sign-off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+  e5611c9 gave `SIGNOFF PASS rmx_lane_b` (28 checks passed) and `SIGNOFF
+  PASS oeta_rmx` (30 passed, the frozen die, pins and pin order against
+  release 1.0's routed top, the levels and every goal included), and every
+  project check passed (run 034). The release run under the release bars is made at the commit that
+  records these figures in `runs/signoff.csv`.
+* RTL: the cuts that the trial's table asked for (run 032) were made
+  inside the port-visible cycles (run 033): ingest's linear PCR in two
+  halves, the lane select's head order formed in the slot before, the
+  clock model's steps and division re-timed, the enqueue deadline in two
+  halves, the queue's free-slot tree and the scheduler's final compare as
+  a tree. The drift products keep release 1.4's form, since they meet the
+  margin after the other cuts. No multicycle or false path inside `clk`
+  stands in for a cut; the chain ports' multicycles are 6 and 5 at
+  1.000 ns. **The RTL is frozen at commit 2452543**, after the first full
+  pass on it: the locked testbench's 12 runs at 1.000 ns, coverage,
+  mutants and equivalence of both levels. No RTL has changed since.
+* Layout: LVT before SLVT (0.8% SLVT over both levels against 3.8% in
+  release 1.4), a clock tree built for balance with the partition's mean
+  matched to the top's (1.9 ps apart; skew over both levels 46.1 ps at SS
+  against 69.7), the isolation enable's clamps placed amid their gates, and
+  the top's hold repaired once at global route (run 034).
+* **Not met: hold buffers on the top's input ports**, 204 against the
+  target of 70 (release 1.4: 697). Four attempts on the clock tree and the
+  hold repair brought them from 697 to 201 at best with 58 ps of skew, and
+  to 204 within the 50 ps skew target; the tree cannot lead the pin
+  registers further at FF without breaking the skew at SS, since these
+  paths get no reconvergence credit (run 034). It stands in
+  `signoff/pending` as a project row, and release 1.5 is not signed off at
+  that target. The next attempt is in placement (link B's pin registers
+  placed so that their data wires match link A's).
 
 ### Release 1.4
 
@@ -131,7 +137,7 @@ Release 1.4 against 1.3 (run 030 gives every figure):
   IR drop are release 1.3's; hold moved by 0.02 ps at most and power by
   0.001 mW.
 
-![oeta_rmx, release 1.4's change: the spares used in red and the changed nets in blue over release 1.3's top](doc/pictures/oeta_rmx_eco_changes.png)
+Pictures of the change are in `doc/pictures/` at 198357b.
 
 **Release 1.3 is commit b4ce4f0** (run 029): spare cell groups, spare
 crossings of domain B and a metal-programmable revision byte, a new layout
@@ -192,34 +198,40 @@ Open items and known weaknesses:
   ECO's netlists rest on sign-off's equivalence and rtl checks
   (`tools/README.rst`).
 * The lockstep check judges release 1.2's clock gates against the ungated
-  RTL of commit a244947, which predates release 1.4's function. With that
-  function folded into `rtl/`, 6 of its 12 runs fail at the head on the
-  first difference that the function makes (the indicator drop in the
-  framing run, ID 0x524D5802 and STATUS[1] in the register, reset and
-  memory test runs), and the other 6 pass. No commit holds release 1.4's
-  function without the gates, so the check has no base to compare with.
+  RTL of commit a244947 with release 1.4's change applied to it as a patch
+  (`tests/cases/lockstep_base_release_1_4.patch`), since no commit holds
+  release 1.4's function without the gates; all 12 runs agree on the
+  frozen RTL of release 1.5.
 * The partition's change joins two long nets that run on M5 to M7, which
   the router routes again whole, so 12 masks change; a change on fewer
   masks would need the new pins joined to those nets' existing wires,
   which the stage does not do.
 
-* Mutant survivors of run 030 on the patched RTL: in the partition the
-  error gate's reset term (7), which changes no output, and one address bit
-  of the memory test (9); in the top lane A's refusal term when an access
-  is issued (93), bit 23 of counter 5 (94) and the reset value of lane A's
-  write flag (100). Each is one of release 1.2's, whose reasons run 026
-  gives; the patched testbench now catches release 1.3's survivor 10 (a
-  read that clears counter 7). Sign-off's draw holds no mutant in the
-  changed logic, so `make check-rtl-faults` plants 24 faults there.
+* Mutant survivors of release 1.5 (run 034): in the partition the error
+  registers' clock gate held open in the clock model (7), which loads the
+  same values, and one address bit of the CAM's memory test (9), which
+  visits the same words in another order; in the top lane A's refusal term
+  when its memory test ends (94), bit 23 of counter 5 (95), which needs
+  2^23 events, and the reset value of lane A's write flag (101). Two
+  survivors in the re-timed lane select of an earlier draw (a stuck bit of
+  the head order and a lost carry in the lateness) are caught by the lane
+  select's unit bench (`make check-lane-select`), which sign-off's draw
+  does not run; one of them passes all 12 runs of the locked testbench.
+  `make check-rtl-faults` plants 24 faults in release 1.4's logic.
 * No replay of release 1.1's change on the spares was made; its fit rests
   on the count of groups along each lane. Release 1.4's STATUS[1] is the
   first fix with a spare flop, simulated in the routed netlists and proved
   by sign-off's equivalence check.
 * The spare check reads connections from the netlist alone, not from the
   DEF's nets, and does not see dont_touch or each cell's supply.
-* The top's 697 hold buffers on input ports (449 in release 1.2) come from
-  pin registers that the tree clocks about 39 ps after the registers' mean,
-  from which the ports' hold budgets count; the tree was left as built.
+* The top's 204 hold buffers on input ports (697 in release 1.4) are over
+  release 1.5's target of 70 and stand in `signoff/pending`; run 034 gives
+  the four attempts and the cause. Link B's 144 paths and the time count's
+  31 need them, link A's do not.
+* Sign-off's equivalence check proves all but 45 of 21,862 compare points
+  at the top and 42 of 15,475 in the partition, which rest on 20,000
+  random cycles (the descriptor SRAM's enable and the lane select's drift
+  products).
 * The power saving rests on the SRAM views' clock energy, as above. The
   workload's average duty includes configuration; in the measurement
   window, with both links at line rate, the SRAM gates save about 13 mW a
