@@ -101,6 +101,55 @@ longer. The repair's overshoot was a separate fault: in one global-route
 repair, hold met its margin at 463 buffers and the repair went on to 857;
 padding only the failing ends gives one cell a path.
 
+.. list-table:: Hold buffers after routing by cause (``make hold-causes``, FF, extracted)
+   :header-rows: 1
+
+   * - cause
+     - top, 1.4
+     - top, 1.5
+     - partition, 1.4
+     - partition, 1.5
+   * - scan hop, flop to next flop
+     - 437
+     - 183
+     - 378
+     - 306
+   * - scan input port to first flop
+     - 3
+     - 1
+     - 4
+     - 5
+   * - input port to a free register
+     - 697
+     - 204
+     - 133
+     - 152
+   * - register to register
+     - 201
+     - 19
+     - 52
+     - 25
+   * - into an SRAM behind its gate
+     - 0
+     - 53
+     - 0
+     - 0
+   * - out of the partition
+     - 111
+     - 0
+     - n/a
+     - n/a
+   * - all
+     - 1,449
+     - 460
+     - 567
+     - 488
+
+Release 1.4's columns are release 1.3's layouts (run 028). The top's 53
+buffers into SRAMs sit on write data to SRAMs whose clock passes through
+their gates, which the balanced tree leaves 19 to 52 ps ahead of the
+registers' mean at SS.
+
 The target of 70 is therefore not met (204 at best within the skew bound),
 and it stands in ``signoff/pending``. The next attempt is in placement:
 link B's pin registers moved away from their ports, so that their data

@@ -287,7 +287,8 @@ sign-off of both levels.
 * `make failing-endpoints` places both levels and lists every setup
   endpoint under 20 ps at SS, grouped by unit and start register.
 * `make checks` runs the project's own checks (`checks/`): unclamped nets, Vt
-  mix, utilization, latency, throughput, the four-state reset check, the
+  mix, utilization, latency, throughput, the lane select's unit bench
+  (`make check-lane-select`), the four-state reset check, the
   power-cycle simulation on the RTL, synthesized and routed netlists, flat
   timing from extracted parasitics, scan shift through every chain, the
   memory test of each lane with a fault planted in each of the 14 SRAMs,
@@ -297,7 +298,8 @@ sign-off of both levels.
   logic, each of which the testbench or the unit testbench of STATUS[1]
   must catch (`make check-rtl-faults`, `make check-power-lost`), the
   lockstep comparison of every gated register
-  with the ungated RTL, clock skew, the
+  with the ungated RTL (release 1.4's change applied to it), clock skew
+  over both levels, the
   spare cells, spare crossings and revision cells of both levels (`make
   check-spares`, which also runs after every layout stage), and sign-off's
   power table summed by unit (`make power-units`, after a whole sign-off
