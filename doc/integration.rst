@@ -55,7 +55,8 @@ The grade is told apart by the part's marking, not by a register, so
 software cannot read it from the block. The
 timing models, SDC files and SPEF of one grade must never be used with the
 other's GDS or netlist. The 1.0 GHz column gives targets. The measured
-figures of the 1.0 GHz layout are given by the release's run record.
+figures of the 1.0 GHz layout are given in the record of run 034 (release 1.5, commit
+5fcd4ca, run 035).
 
 Clocks and resets
 -----------------
@@ -284,8 +285,9 @@ its own 5% cell derate. The model leaves out the false path to ``scan_out``,
 so it is tighter there than the block. Timed with that derate, each model
 matched the routed top port by port within 0.8 ps in release 1.0 (run 018)
 and within 0.7 ps in release 1.2 (``make handoff-compare``, run 026). The
-1.0 GHz grade's models are written the same way at 1.000 ns, and their
-comparison with its routed top is given by the release's run record.
+1.0 GHz grade's models are written the same way at 1.000 ns and matched
+its routed top port by port within 0.9 ps at SS, 0.5 ps at TT and 0.3 ps at
+FF (run 034).
 
 The SDC files are the committed constraints with the port budgets resolved:
 each input and output delay counts from the clock port, with the mean

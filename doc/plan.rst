@@ -1866,4 +1866,4 @@ testbench at 1.000 ns.
 
 The locked testbench's 12 runs pass at 1.000 ns at both levels on the frozen
 RTL (sign-off's bench, run 033). The figures of the targets table are
-measured on the grade's layouts and are given by the release's run record.
+measured on the grade's layouts and are given in the record of run 034.

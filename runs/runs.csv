@@ -70,3 +70,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 033,oeta_rmx,placement,-135.4,-3231,,,,5708,"RTL cuts at 2452543, ideal clocks: 43 endpoints under 20 ps, worst b_isolate to offer_key_b clamps (layout), RTL paths above -20"
 034,rmx_lane_b,sign-off,+98.8,0,+6.8,0,0,4071,"release 1.5 layouts at 1.000 ns (e5611c9, clean clone, --record): SIGNOFF PASS 28 passed; 19.36 mW; SLVT 2.2%; 488 hold buffers"
 034,oeta_rmx,sign-off,+50.6,0,+8.7,0,0,6120,"release 1.5 layouts at 1.000 ns (e5611c9, clean clone, --record): SIGNOFF PASS 30 passed, 504 project check lines passed; 41.47 mW; skew 46.1 ps; 204 input-port hold buffers against 70 (pending)"
+035,rmx_lane_b,release,+98.8,0,+6.8,0,0,4071,"release run of 5fcd4ca (release 1.5): SIGNOFF PASS 29 passed under the release bars; layouts of run 034"
+035,oeta_rmx,release,+50.6,0,+8.7,0,0,6120,"release run of 5fcd4ca (release 1.5): SIGNOFF PASS 31 passed under the release bars, 504 project check lines passed; input-port hold buffers 204 against 70 stay in signoff/pending"

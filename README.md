@@ -25,7 +25,8 @@ power was lost, and ID reads 0x524D5802.
 
 The table gives release 1.5's figures from the whole sign-off run with
 `--record` and the project's checks on a clean checkout of commit
-e5611c9 (run 034), beside release 1.4's (run 030, at 1.176 ns).
+e5611c9 (run 034), which the release run on commit 5fcd4ca (run 035)
+repeated, beside release 1.4's (run 030, at 1.176 ns).
 
 | target | required | release 1.5 | release 1.4 | run |
 |---|---|---|---|---|
@@ -68,12 +69,17 @@ that the chip can use it in any of its four slice sites in place of the
 budgets and the re-timed stages; `doc/integration.rst` says what differs
 between the grades for the chip.
 
-* Sign-off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-  e5611c9 gave `SIGNOFF PASS rmx_lane_b` (28 checks passed) and `SIGNOFF
-  PASS oeta_rmx` (30 passed, the frozen die, pins and pin order against
-  release 1.0's routed top, the levels and every goal included), and every
-  project check passed (run 034). The release run under the release bars is made at the commit that
-  records these figures in `runs/signoff.csv`.
+* **Release 1.5 is commit 5fcd4ca** (run 035). `make signoff
+  SIGNOFF_FLAGS=--release` on it, in the clean checkout that had built
+  e5611c9 with `--record` (run 034), gave `SIGNOFF PASS rmx_lane_b` (29
+  checks passed) and `SIGNOFF PASS oeta_rmx` (31 passed, the frozen die,
+  pins and pin order against release 1.0's routed top, the levels, every
+  goal and the record included) under the release bars, and every project
+  check passed (504 result lines, none failing). Later commits change
+  records, documents and two check cases only: at the release commit the
+  flat timing case's short clock and the hand-off read-back case's budget
+  edit had not been moved to the new grade and passed where they must fail
+  (fixed in 7e13c36).
 * RTL: the cuts that the trial's table asked for (run 032) were made
   inside the port-visible cycles (run 033): ingest's linear PCR in two
   halves, the lane select's head order formed in the slot before, the
@@ -161,6 +167,11 @@ own commit, in a folder of its own:
 
     git worktree add ../oeta-rmx-1.3 b4ce4f0
     cd ../oeta-rmx-1.3 && make && make signoff SIGNOFF_FLAGS=--release
+
+Release 1.5 is rebuilt from its commit like releases 1.0 to 1.3:
+
+    git worktree add ../oeta-rmx-1.5 5fcd4ca
+    cd ../oeta-rmx-1.5 && make && make signoff SIGNOFF_FLAGS=--release
 
 Release 1.4 is rebuilt from its commit, where `make eco` builds its
 metal-only change on release 1.3's layouts:
