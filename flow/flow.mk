@@ -211,6 +211,12 @@ $(LANE)/final/final.def: $(LANE)/final.stamp
 	  $(call layout,$(@D)/run.json,flow/finish.tcl) > $(@D)/log.txt 2>&1
 	$(call stage_spares,rmx_lane_b,$(@D)/final)
 
+# files that a stage writes beside its target
+$(LANE)/place/5_placed.odb $(LANE)/place/scan_chains.txt: $(LANE)/place/placed.def ;
+$(TOP)/place/5_placed.odb $(TOP)/place/scan_chains.txt: $(TOP)/place/placed.def ;
+$(LANE)/final/final.odb: $(LANE)/final/final.def ;
+$(TOP)/final/final.odb: $(TOP)/final/final.def ;
+
 $(LANE)/gds.stamp: $(LANE)/final/final.def FORCE
 	$(call stamp,$(LANE)/final/final.def flow/stream.py,$(VTS))
 
