@@ -9,6 +9,9 @@ ir_drop_pct = 0.4
 top_layer = "M7"
 
 [power]
+# the drop limit holds at the peak workload, the bench's measurement window
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 macro_mw = { fakeram_256x128 = 2.5, fakeram_256x64 = 0.8, fakeram7_128x64 = 0.8, fakeram7_64x21 = 0.8 }
 
 [[timing.clock]]
