@@ -1,0 +1,190 @@
+include = ["signoff/oeta_rmx.limits.toml", "signoff/oeta_rmx_bumps.toml"]
+design = "designs/oeta_rmx_eco.json"
+
+[files]
+synth = "build/eco/oeta_rmx/synth/synth.v"
+def = "build/eco/oeta_rmx/final/final.def"
+gds = "build/eco/oeta_rmx/final/oeta_rmx.gds"
+
+# release 1.4 changes release 1.3's routed top in metal only, by rewiring
+# its spare and revision cells
+[frozen]
+start = "build/flow/oeta_rmx/final/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a change after the base layers are made may change only the wiring"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# release 1.3's power, margins in every mode and cell area, since no cell
+# is added; run 028 signed off 1.3's top at 6,212.03 um2
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6212.03
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_func_b_off_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_b_off_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oeta_rmx_func.sdc"]
+
+[[mode]]
+name = "func_b_off"
+sdc = ["constraints/oeta_rmx_func_b_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oeta_rmx_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["build/eco/source/sim/models/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/eco/source/sim/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/source/sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/source/sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "rmx_lane_b"
+lef = "build/eco/rmx_lane_b/final/views/rmx_lane_b.lef"
+lib = { slow = "build/eco/rmx_lane_b/final/views/rmx_lane_b_slow.lib", typical = "build/eco/rmx_lane_b/final/views/rmx_lane_b_typical.lib", fast = "build/eco/rmx_lane_b/final/views/rmx_lane_b_fast.lib" }
+gds = "build/eco/rmx_lane_b/final/rmx_lane_b.gds"
+report = "build/signoff/rmx_lane_b_eco/report.json"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["b_isolate"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["rxa_tready", "rxb_tready"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# shift mode keeps the functional budgets of the specification, which the
+# locked entries state for the functional modes only
+[[timing.port]]
+name = ["rxa_tdata*", "rxa_tkeep*", "rxa_tid*", "rxa_tlast", "rxa_tvalid", "rxb_tdata*", "rxb_tkeep*", "rxb_tid*", "rxb_tlast", "rxb_tvalid"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["time_count*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["time_count[31]", "time_count[32]", "time_count[33]", "time_count[34]", "time_count[35]", "time_count[36]", "time_count[37]", "time_count[38]", "time_count[39]", "time_count[40]", "time_count[41]"]
+reason = "the slice works in 27 MHz ticks modulo 2^24, base times 300 plus extension, to which only the base's low 22 bits contribute"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge", "u_apb.request"]
+reason = "the APB bridge's four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_reset_sync_core_seen.reset", "u_apb.u_reset_sync_core_seen.stage", "u_reset_sync.reset", "u_reset_sync.stage"]
+reason = "an outside reset, asserted at once and released through a reset synchronizer in clk, and through one in pclk so that the APB side sees the core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_reset_sync_apb.reset", "u_apb.u_reset_sync_apb.stage", "u_apb.u_reset_sync_apb_seen.reset", "u_apb.u_reset_sync_apb_seen.stage"]
+reason = "an outside reset, asserted at once and released through a reset synchronizer in pclk, and through one in clk so that the core side sees the APB reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_wdata"]
+to = ["u_apb.command_write", "u_apb.command_address", "u_apb.command_wdata"]
+reason = "held by the APB side from before the request rises until the acknowledge is seen; the core side takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.acknowledge_rdata", "u_apb.acknowledge_error"]
+to = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "held by the core side from before the acknowledge rises until the request falls; the APB side takes them only on the synchronized acknowledge"

@@ -1,0 +1,116 @@
+include = "signoff/rmx_lane_b.limits.toml"
+design = "designs/rmx_lane_b_eco.json"
+
+[files]
+synth = "build/eco/rmx_lane_b/synth/synth.v"
+def = "build/eco/rmx_lane_b/final/final.def"
+gds = "build/eco/rmx_lane_b/final/rmx_lane_b.gds"
+
+
+# release 1.4 changes release 1.3's routed partition in metal only, by
+# rewiring its spare cells
+[frozen]
+start = "build/flow/rmx_lane_b/final/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a change after the base layers are made may change only the wiring"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# release 1.3's power, margins in every mode and cell area, since no cell
+# is added
+[[goal]]
+figure = "power_mw"
+max = 18.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4069.3
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmx_lane_b_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmx_lane_b_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["build/eco/source/sim/models/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/eco/source/sim/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/source/sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/source/sim/models/fakeram_256x128.sv"]
+
+# every functional port is registered on both sides of the partition edge
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare crossings into domain b, reserved for a metal-only fix; each is driven low at the top and ends open here until a fix connects it"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare crossings out of domain b, reserved for a metal-only fix; each is driven by a tie-low cell until a fix connects a register to it"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no register of the lane's window has a field in bits 22 to 30, so those bits of the write data reach nothing"
