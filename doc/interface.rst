@@ -273,16 +273,16 @@ Register map
        done, [10] B test failed; reset 0x00000003
    * - 0x0010 to 0x0028
      - counters A
-     - RC
+     - RO, write clears
      - accepted, framing error, unknown PID, unconfigured program, buffer
        full, late drop, sent (one word each, in this order)
    * - 0x0030 to 0x0048
      - counters B
-     - RC
+     - RO, write clears
      - the same for link B
    * - 0x0050
      - NULLS
-     - RC
+     - RO, write clears
      - null packets sent
    * - 0x1000 + 4 *i*
      - A CAM key *i*
@@ -313,10 +313,12 @@ Register map
      - as A
      - the same layout at 0x2000
 
-Counters are 32 bits, wrap, and are cleared by any write. A packet dropped by
-ingest counts once, under the first reason that applies in the order framing
-error, buffer full, unknown PID, unconfigured program. "Accepted" counts
-packets that join a queue; "sent" counts granted packets.
+Bits outside the listed fields read 0 and ignore writes.
+
+Counters are 32 bits and wrap. The data of a clearing write is ignored. A
+packet dropped by ingest counts once, under the first reason that applies in
+the order framing error, buffer full, unknown PID, unconfigured program.
+"Accepted" counts packets that join a queue; "sent" counts granted packets.
 
 Link B power lost
 -----------------
@@ -351,8 +353,8 @@ bit for each SRAM of the lane. A bit is set when the test's compare of a word
 read from that SRAM finds it different from the value written, in the cycle
 in which STATUS's failed bit is set, and it stays set after the test ends.
 Every bit is cleared when the lane's test starts (the CTRL write) and when the
-lane is reset. STATUS's failed bit is always the OR of the seven bits. Bits
-[31:7] read 0, and a write is ignored.
+lane is reset. STATUS's failed bit is always the OR of the seven bits. A
+write is ignored.
 
 .. list-table::
    :header-rows: 1
