@@ -228,7 +228,9 @@ APB
 APB accesses take wait states (``pready`` 0) while the request crosses to
 ``clk`` and back. Registers are 32 bits wide and word aligned; ``paddr[1:0]``
 and ``pprot``-style attributes are not used. A read of an unmapped address
-returns 0 and a write to one is ignored, both with OKAY.
+returns 0 and a write to one is ignored, both with OKAY. Every address from
+0x1000 to 0x13FC targets link A's lane, and every address from 0x2000 to
+0x23FC link B's, whether a register is mapped there or not.
 
 An access ends with PSLVERR and has no effect when:
 
@@ -264,7 +266,11 @@ Register map
      - CTRL
      - WO
      - write 1 to [0] starts link A's memory test, to [1] link B's, to [2]
-       clears STATUS[1]; bits act together; reads 0
+       clears STATUS[1]; bits act together; reads 0. A start issued in slot
+       *k* is ignored when that lane's test runs during *s*\ :sub:`k` + 6,
+       and for link B when the registered isolation is 1 during
+       *s*\ :sub:`k` + 3 or *s*\ :sub:`k` + 4. A running test then goes on,
+       and no bit of MEMORY FAILS is cleared.
    * - 0x000C
      - STATUS
      - RO
@@ -381,6 +387,11 @@ with PSLVERR and returns 0, so the register is read once STATUS shows the
 test done. For link B a read ends with PSLVERR while the registered isolation
 is 1 or was 1 in the 16 cycles before the read. Power returning to domain B
 resets link B's lane, so its register reads 0 until its next test.
+
+When a CTRL write issued in slot *k* starts a lane's test, beats 9 to 11 of
+that lane's packet of slot *k* - 1 and every beat of its packet of slot *k*
+are sent as zeros. ``tx_tkeep`` and ``tx_tlast`` are unchanged, the zeros do
+not set ``tx_tuser``, and both packets count as sent.
 
 Requests that meet
 ------------------
