@@ -95,7 +95,8 @@ registers, as maximum over minimum. Every data input is driven by a
      - west, at the seam
      - 0.470 / 0
      - system time in PCR form: bits 41 to 9 the 90 kHz base, bits 8 to 0
-       the extension (0 to 299); it changes at most once in 37 cycles
+       the extension (0 to 299); it changes at most once in 37 cycles, and a
+       change may be of any size
    * - ``tx_tdata[127:0]``, ``tx_tkeep[15:0]``, ``tx_tlast``,
        ``tx_tvalid``, ``tx_tuser``
      - out
@@ -465,7 +466,8 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
        lane's entry register during *n* + 2
    * - ``rx_ready``
      - out
-     - 0 in reset and memory test
+     - 0 in reset and memory test; ``rx_valid`` is 1 during *m* only if
+       ``rx_ready`` was 1 during *m* - 2
    * - ``arrival_ref[23:0]``
      - in
      - the lane's entry register holds lin(``time_count`` during *m* - 21)
@@ -485,8 +487,8 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
        slot *k*
    * - ``beat_data[127:0]``
      - out
-     - beat *b* of the granted packet during *s*\ :sub:`k` + 11 + *b*; 0 in
-       every other cycle
+     - beat *b* of the granted packet during *s*\ :sub:`k` + 11 + *b*, with
+       bytes 12 to 15 of beat 11 at 0; 0 in every other cycle
    * - ``pcr_valid``, ``offset_base[15:0]``, ``offset_ext[8:0]``
      - out
      - the granted packet's PCR flag and restamp offset (quotient and
@@ -498,7 +500,7 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
        ``cfg_addr`` is the word index within the lane's window
    * - ``cfg_rdata[31:0]``
      - out
-     - read data during *s*\ :sub:`k` + 9 for a request of slot *k*; 0 in
+     - read data during *s*\ :sub:`k` + 9 for a read of slot *k*; 0 in
        every other cycle
    * - ``ev_accepted``, ``ev_framing``, ``ev_unknown_pid``,
        ``ev_unconfigured``, ``ev_buffer_full``, ``ev_late_drop``
@@ -509,7 +511,9 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
      - one-cycle pulse that starts the memory test
    * - ``bist_busy``, ``bist_done``, ``bist_fail``
      - out
-     - memory test state; done and failed hold until the next start or reset
+     - memory test state; ``bist_busy`` is 1 for 2,562 cycles from the cycle
+       after ``bist_start`` is in the entry register; done and failed hold
+       until the next start or reset
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - scan controls and chains; ``scan_out`` passes clamps in the top
