@@ -263,9 +263,10 @@ state word in memory with the last PCR and the last arrival stamp.
 
 1. A discontinuity indicator sets count to 0 and *d* to 0 first.
 2. Count 0: a PCR loads the state word; count becomes 1.
-3. Count 1 or 2: with dP = pcr - last PCR, dA = arrival - last arrival and
-   e = dP - dA (signed), the step is out of range when
-   \|e\| x 2\ :sup:`14` >= dA. Out of range: load, count 1, *d* = 0.
+3. Count 1 or 2: with dP = pcr - last PCR, dA = arrival - last arrival
+   (unsigned, 0 to 2\ :sup:`24` - 1) and e = dP - dA (signed), the step is
+   out of range when \|e\| x 2\ :sup:`14` >= dA in an unsigned compare.
+   Out of range: load, count 1, *d* = 0.
    Otherwise m = trunc(e x 2\ :sup:`24` / dA) (toward zero, \|m\| < 1024);
    with count 1, *d* = m; with count 2, *d* = *d* + floor((m - *d*) / 4);
    count becomes 2, and the state word is loaded.
