@@ -95,7 +95,8 @@ registers, as maximum over minimum. Every data input is driven by a
      - west, at the seam
      - 0.470 / 0
      - system time in PCR form: bits 41 to 9 the 90 kHz base, bits 8 to 0
-       the extension (0 to 299); it changes at most once in 37 cycles
+       the extension (0 to 299); it changes at most once in 37 cycles, and a
+       change may be of any size
    * - ``tx_tdata[127:0]``, ``tx_tkeep[15:0]``, ``tx_tlast``,
        ``tx_tvalid``, ``tx_tuser``
      - out
@@ -228,7 +229,9 @@ APB
 APB accesses take wait states (``pready`` 0) while the request crosses to
 ``clk`` and back. Registers are 32 bits wide and word aligned; ``paddr[1:0]``
 and ``pprot``-style attributes are not used. A read of an unmapped address
-returns 0 and a write to one is ignored, both with OKAY.
+returns 0 and a write to one is ignored, both with OKAY. Every address from
+0x1000 to 0x13FC targets link A's lane, and every address from 0x2000 to
+0x23FC link B's, whether a register is mapped there or not.
 
 An access ends with PSLVERR and has no effect when:
 
@@ -264,7 +267,11 @@ Register map
      - CTRL
      - WO
      - write 1 to [0] starts link A's memory test, to [1] link B's, to [2]
-       clears STATUS[1]; bits act together; reads 0
+       clears STATUS[1]; bits act together; reads 0. A start issued in slot
+       *k* is ignored when that lane's test runs during *s*\ :sub:`k` + 6,
+       and for link B when the registered isolation is 1 during
+       *s*\ :sub:`k` + 3 or *s*\ :sub:`k` + 4. A running test then goes on,
+       and no bit of MEMORY FAILS is cleared.
    * - 0x000C
      - STATUS
      - RO
@@ -273,16 +280,16 @@ Register map
        done, [10] B test failed; reset 0x00000003
    * - 0x0010 to 0x0028
      - counters A
-     - RC
+     - RO, write clears
      - accepted, framing error, unknown PID, unconfigured program, buffer
        full, late drop, sent (one word each, in this order)
    * - 0x0030 to 0x0048
      - counters B
-     - RC
+     - RO, write clears
      - the same for link B
    * - 0x0050
      - NULLS
-     - RC
+     - RO, write clears
      - null packets sent
    * - 0x1000 + 4 *i*
      - A CAM key *i*
@@ -313,10 +320,12 @@ Register map
      - as A
      - the same layout at 0x2000
 
-Counters are 32 bits, wrap, and are cleared by any write. A packet dropped by
-ingest counts once, under the first reason that applies in the order framing
-error, buffer full, unknown PID, unconfigured program. "Accepted" counts
-packets that join a queue; "sent" counts granted packets.
+Bits outside the listed fields read 0 and ignore writes.
+
+Counters are 32 bits and wrap. The data of a clearing write is ignored. A
+packet dropped by ingest counts once, under the first reason that applies in
+the order framing error, buffer full, unknown PID, unconfigured program.
+"Accepted" counts packets that join a queue; "sent" counts granted packets.
 
 Link B power lost
 -----------------
@@ -351,8 +360,8 @@ bit for each SRAM of the lane. A bit is set when the test's compare of a word
 read from that SRAM finds it different from the value written, in the cycle
 in which STATUS's failed bit is set, and it stays set after the test ends.
 Every bit is cleared when the lane's test starts (the CTRL write) and when the
-lane is reset. STATUS's failed bit is always the OR of the seven bits. Bits
-[31:7] read 0, and a write is ignored.
+lane is reset. STATUS's failed bit is always the OR of the seven bits. A
+write is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +388,11 @@ with PSLVERR and returns 0, so the register is read once STATUS shows the
 test done. For link B a read ends with PSLVERR while the registered isolation
 is 1 or was 1 in the 16 cycles before the read. Power returning to domain B
 resets link B's lane, so its register reads 0 until its next test.
+
+When a CTRL write issued in slot *k* starts a lane's test, beats 9 to 11 of
+that lane's packet of slot *k* - 1 and every beat of its packet of slot *k*
+are sent as zeros. ``tx_tkeep`` and ``tx_tlast`` are unchanged, the zeros do
+not set ``tx_tuser``, and both packets count as sent.
 
 Requests that meet
 ------------------
@@ -452,7 +466,8 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
        lane's entry register during *n* + 2
    * - ``rx_ready``
      - out
-     - 0 in reset and memory test
+     - 0 in reset and memory test; ``rx_valid`` is 1 during *m* only if
+       ``rx_ready`` was 1 during *m* - 2
    * - ``arrival_ref[23:0]``
      - in
      - the lane's entry register holds lin(``time_count`` during *m* - 21)
@@ -472,8 +487,8 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
        slot *k*
    * - ``beat_data[127:0]``
      - out
-     - beat *b* of the granted packet during *s*\ :sub:`k` + 11 + *b*; 0 in
-       every other cycle
+     - beat *b* of the granted packet during *s*\ :sub:`k` + 11 + *b*, with
+       bytes 12 to 15 of beat 11 at 0; 0 in every other cycle
    * - ``pcr_valid``, ``offset_base[15:0]``, ``offset_ext[8:0]``
      - out
      - the granted packet's PCR flag and restamp offset (quotient and
@@ -485,7 +500,7 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
        ``cfg_addr`` is the word index within the lane's window
    * - ``cfg_rdata[31:0]``
      - out
-     - read data during *s*\ :sub:`k` + 9 for a request of slot *k*; 0 in
+     - read data during *s*\ :sub:`k` + 9 for a read of slot *k*; 0 in
        every other cycle
    * - ``ev_accepted``, ``ev_framing``, ``ev_unknown_pid``,
        ``ev_unconfigured``, ``ev_buffer_full``, ``ev_late_drop``
@@ -496,7 +511,9 @@ own sign-off. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and
      - one-cycle pulse that starts the memory test
    * - ``bist_busy``, ``bist_done``, ``bist_fail``
      - out
-     - memory test state; done and failed hold until the next start or reset
+     - memory test state; ``bist_busy`` is 1 for 2,562 cycles from the cycle
+       after ``bist_start`` is in the entry register; done and failed hold
+       until the next start or reset
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - scan controls and chains; ``scan_out`` passes clamps in the top
