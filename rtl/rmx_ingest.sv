@@ -195,7 +195,12 @@ module rmx_ingest
       header_discontinuity <= rx_data[29] && rx_data[39:32] != 8'd0 && rx_data[47];
       header_base <= {rx_data[60:56], rx_data[71:64], rx_data[79:72], rx_data[87]};
       header_ext <= {rx_data[80], rx_data[95:88]};
-      packet_tag <= !packet_tag;
+      // a one-beat packet looks nothing up and keeps the tag. Otherwise the
+      // packet after it takes the tag of the lookup before it, whose result a
+      // register access can delay past that packet's first beat
+      if (!rx_last) begin
+        packet_tag <= !packet_tag;
+      end
     end
   end
 
@@ -281,7 +286,10 @@ module rmx_ingest
       hold_cam_ready <= 1'b0;
     end
     else begin
-      if (start_2) begin
+      // start_2 with end_2 is a one-beat packet, which holds no beat 0. Its
+      // allocation comes after the next packet's first beat, so it must not
+      // ready that packet's hold
+      if (start_2 && !end_2) begin
         hold_slot_ready <= 1'b1;
       end
       if (cam_strobe && cam_tag == packet_tag) begin
