@@ -1,5 +1,7 @@
 // a reset synchronizer whose output never asserts
-module rmx_reset_sync (
+module rmx_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic reset_in_n,
   output logic reset
