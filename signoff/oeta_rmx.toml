@@ -153,25 +153,31 @@ from = ["u_apb.acknowledge", "u_apb.request"]
 reason = "the APB bridge's four-phase request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_reset_sync_apb.reset"]
+to = ["u_apb.u_sync_apb_reset.stage"]
+reason = "the APB reset as the pclk side's reset synchronizer gives it, into clk through a two-flop synchronizer, after which the core side takes no request until it has seen the request low; that reset lasts at least two pclk cycles, so the core side cannot miss it"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_apb.u_reset_sync_core_seen.reset", "u_apb.u_reset_sync_core_seen.stage", "u_reset_sync.reset", "u_reset_sync.stage"]
-reason = "an outside reset, asserted at once and released through a reset synchronizer of three stages in clk, so that even a pulse with no clk edge in it holds the core in reset until the lanes have cleared their outputs, and through one of two stages in pclk so that the APB side sees the core reset"
+reason = "an outside reset, asserted at once and released through a reset synchronizer of three stages in clk, so that even a pulse with no clk edge in it holds the core in reset until the lanes have cleared their outputs. A reset synchronizer of two stages in pclk holds any pulse for two pclk edges; its output is the synchronous reset of the APB request and its active flag and reaches other logic only through the two-flop synchronizer u_apb.u_sync_core_reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb.u_reset_sync_apb.reset", "u_apb.u_reset_sync_apb.stage", "u_apb.u_reset_sync_apb_seen.reset", "u_apb.u_reset_sync_apb_seen.stage"]
-reason = "an outside reset, asserted at once and released through a reset synchronizer in pclk, and through one in clk so that the core side sees the APB reset"
+to = ["u_apb.u_reset_sync_apb.reset", "u_apb.u_reset_sync_apb.stage"]
+reason = "an outside reset, asserted at once and released through a reset synchronizer in pclk, whose output crosses to clk through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_wdata"]
 to = ["u_apb.command_write", "u_apb.command_address", "u_apb.command_wdata"]
-reason = "held by the APB side from before the request rises until the acknowledge is seen; the core side takes them only on the synchronized request"
+reason = "held by the APB side from before the request rises until the acknowledge is seen, and through an APB reset until the pclk edge after the request has fallen, by when the core side's synchronized copy of that reset has stopped it taking them; the core side takes them only on the synchronized request while that copy is low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.acknowledge_rdata", "u_apb.acknowledge_error"]
 to = ["u_apb.prdata", "u_apb.pslverr"]
-reason = "held by the core side from before the acknowledge rises until the request falls; the APB side takes them only on the synchronized acknowledge"
+reason = "held by the core side from before the acknowledge rises until the request is seen low with no acknowledge, through a core reset too, since the APB side can still take them with an acknowledge that it saw before the reset; the APB side takes them only on the synchronized acknowledge"
