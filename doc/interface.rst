@@ -206,10 +206,15 @@ Resets
    * - ``rst_n``
      - Every ``clk`` register returns to its reset value: both lanes with
        their queues, configuration and clock state, the scheduler, the output
-       stage and all counters. ``rx*_tready`` and ``tx_tvalid`` are 0. An APB
+       stage and all counters. ``rx*_tready`` and ``tx_tvalid`` are 0 until
+       the lanes have left reset. A pulse of any length, one with no ``clk``
+       edge in it included, resets the block as a long one does. An APB
        access in progress or started while it is asserted, or while its
        release has not reached ``pclk``, ends with PSLVERR and has no effect
-       beyond the reset. The APB side keeps its state.
+       beyond the reset. The exception is an access whose response has
+       reached ``pclk`` by the first ``pclk`` edge after ``rst_n`` falls:
+       it ends with OKAY and its whole read data. The APB side keeps its
+       state.
    * - ``presetn``
      - Only the APB side returns to reset. Traffic and configuration are
        untouched. An access that was in progress is performed at most once;

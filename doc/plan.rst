@@ -323,7 +323,11 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` assert asynchronously and each passes a reset
-synchronizer (``rmx_reset_sync``). Every other flop resets synchronously,
+synchronizer (``rmx_reset_sync``). The core reset's synchronizer has three
+stages, so that even after a pulse with no ``clk`` edge in it the top's
+registers stay in reset for three edges. The lanes take the reset two
+registers later, and the top's registers that sample lane outputs must stay
+in reset until those outputs are cleared. Every other flop resets synchronously,
 because ASAP7 scan flops have no asynchronous reset. The time reference in
 ``rmx_time`` is the exception: it has no reset, so that a packet accepted as
 soon as ``rx*_tready`` rises is stamped with the count of 19 cycles earlier,
@@ -336,12 +340,19 @@ lane has its own synchronous reset: ``rst_n``'s for link A, and for link B
 that or the registered isolation.
 
 The APB bridge uses a four-phase request and acknowledge between ``pclk`` and
-``clk``, each crossing through ``rmx_sync``. Each side sees the other's reset:
-``rst_n`` passes a reset synchronizer clocked by ``pclk``, and ``presetn`` one
-clocked by ``clk``. While ``clk`` is in reset as seen from ``pclk``, the APB
-side drops its request and ends every access with PSLVERR. After either reset,
-the ``clk`` side serves a new request only once it has seen the request low,
-so no access is repeated.
+``clk``, each crossing through ``rmx_sync``. Each side sees the other's reset
+only through ``rmx_sync`` on its own clock, because an asynchronously asserted
+copy would reach the flops that it steers at different edges. ``rst_n``
+first passes a reset synchronizer clocked by ``pclk``, which holds a short
+pulse for a ``pclk`` cycle and is otherwise only the synchronous reset of the
+request and its active flag. The APB side ends with PSLVERR every access
+that was in progress at an edge where that synchronizer was asserted, judged
+two cycles later from the synchronized copy. The held request is cleared by
+the APB reset only once no request is up, and the held response is not
+cleared by the core reset, so that neither side takes data that the other
+side's reset is changing. That relies on two ``clk`` cycles being shorter
+than a ``pclk`` cycle. After either reset, the ``clk`` side serves a new
+request only once it has seen the request low, so no access is repeated.
 
 Configuration and register access
 ---------------------------------
