@@ -14,6 +14,7 @@ include checks/config_reset.mk
 include checks/power_estimate.mk
 include checks/lockstep.mk
 include checks/rtl_faults.mk
+include checks/short_packet.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 

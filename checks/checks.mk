@@ -60,6 +60,23 @@ define check_simulation
 	  $(call $(8),$(3),$(1)/files.f,$(4),$(5),$(6))
 endef
 
+# case inputs kept as copies of release 1.5's modules: below its first line,
+# each copy must still be the module as that release holds it. Words: the
+# copies, the run folder, the name of the case
+RELEASE_1_5 := 5fcd4ca
+release_copy = tests/cases/$(basename $(notdir $(1)))_release_1_5.sv
+
+define release_copies_check
+	@mkdir -p $(2)/release
+	@for copy in $(1); do \
+	  module=$$(basename $$copy _release_1_5.sv); \
+	  git show $(RELEASE_1_5):rtl/$$module.sv > $(2)/release/$$module.sv 2> /dev/null || \
+	    { echo "FAIL  $(3): rtl/$$module.sv of release commit $(RELEASE_1_5) cannot be read"; exit 1; }; \
+	  tail -n +2 $$copy | cmp -s - $(2)/release/$$module.sv || \
+	    { echo "FAIL  $(3): $$copy differs from release 1.5's rtl/$$module.sv"; exit 1; }; \
+	done
+endef
+
 # unclamped nets leaving domain b
 check-unclamped:
 	python3 checks/unclamped_nets.py $(UNCLAMPED_NETLIST) --partition-lef $(LANE)/final/views/rmx_lane_b.lef \
