@@ -15,6 +15,7 @@ include checks/power_estimate.mk
 include checks/lockstep.mk
 include checks/rtl_faults.mk
 include checks/short_packet.mk
+include checks/short_reset.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 
