@@ -16,6 +16,7 @@ include checks/lockstep.mk
 include checks/rtl_faults.mk
 include checks/short_packet.mk
 include checks/short_reset.mk
+include checks/apb_reset.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 
