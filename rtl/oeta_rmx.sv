@@ -162,7 +162,13 @@ module oeta_rmx
   logic [SPARE_CROSSINGS-1:0]  lane_spare_b;
 
   // core reset
-  rmx_reset_sync u_reset_sync (
+  // three stages hold the top in reset for three edges even after a pulse
+  // with no clk edge in it. The lanes take the reset two registers later, and
+  // the top's registers that sample their outputs must not leave reset before
+  // the lanes have cleared them
+  rmx_reset_sync #(
+    .STAGES (3)
+  ) u_reset_sync (
     .clk        (clk),
     .reset_in_n (rst_n),
     .reset      (reset)

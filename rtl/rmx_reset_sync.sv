@@ -1,19 +1,21 @@
-module rmx_reset_sync (
+module rmx_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic reset_in_n,
   output logic reset
 );
 
-  logic stage;
+  logic [STAGES-2:0] stage;
 
-  // asserts at once, releases on the second edge
+  // asserts at once, releases on the last of STAGES edges
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
-      stage <= 1'b1;
+      stage <= '1;
       reset <= 1'b1;
     end else begin
-      stage <= 1'b0;
-      reset <= stage;
+      stage <= stage << 1;
+      reset <= stage[STAGES-2];
     end
   end
 

@@ -156,7 +156,7 @@ reason = "the APB bridge's four-phase request and acknowledge, each through a tw
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_apb.u_reset_sync_core_seen.reset", "u_apb.u_reset_sync_core_seen.stage", "u_reset_sync.reset", "u_reset_sync.stage"]
-reason = "an outside reset, asserted at once and released through a reset synchronizer in clk, and through one in pclk so that the APB side sees the core reset"
+reason = "an outside reset, asserted at once and released through a reset synchronizer of three stages in clk, so that even a pulse with no clk edge in it holds the core in reset until the lanes have cleared their outputs, and through one of two stages in pclk so that the APB side sees the core reset"
 
 [[crossing]]
 scheme = "reset"
