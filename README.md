@@ -307,7 +307,11 @@ sign-off of both levels.
   the testbench on the routed netlists of both levels (`make
   check-bench-routed`), the 24 faults planted in release 1.4's changed
   logic, each of which the testbench or the unit testbench of STATUS[1]
-  must catch (`make check-rtl-faults`, `make check-power-lost`), the
+  must catch (`make check-rtl-faults`, `make check-power-lost`), a
+  packet that follows a one-beat packet into a full lane (`make
+  check-short-packet`), rst_n pulses with no clk edge in them (`make
+  check-short-reset`), the APB bridge with a reset reaching part of its
+  registers an edge late (`make check-apb-reset`), the
   lockstep comparison of every gated register
   with the ungated RTL (release 1.4's change applied to it), clock skew
   over both levels, the
