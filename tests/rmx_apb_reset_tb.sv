@@ -18,10 +18,13 @@ module rmx_apb_reset_tb;
   localparam int SHOWN = 3;
 
   // registers that L takes from E: for presetn the command port on clk,
-  // for rst_n the completion on pclk
-  localparam int MIXES = 7;
-  localparam bit [5:0] COMMAND_MIXES [MIXES] = '{6'b001100, 6'b110000, 6'b000100, 6'b101000, 6'b010101, 6'b000001, 6'b100010};
-  localparam bit [3:0] COMPLETION_MIXES [MIXES] = '{4'b0100, 4'b1000, 4'b0010, 4'b0101, 4'b1010, 4'b0001, 4'b1110};
+  // for rst_n the completion on pclk, and beside them wait_low, active and
+  // request, which every version of the bridge has so far
+  localparam int MIXES = 10;
+  localparam bit [6:0] COMMAND_MIXES [MIXES] = '{7'b0001100, 7'b0110000, 7'b0000100, 7'b0101000, 7'b0010101, 7'b0000001,
+                                                 7'b0100010, 7'b1000000, 7'b1001100, 7'b1000001};
+  localparam bit [5:0] COMPLETION_MIXES [MIXES] = '{6'b000100, 6'b001000, 6'b000010, 6'b000101, 6'b001010, 6'b000001,
+                                                    6'b001110, 6'b010000, 6'b100000, 6'b110000};
 
   localparam bit [13:0] ADDRESS [3] = '{14'h0A5C, 14'h35A3, 14'h1234};
   localparam bit [31:0] WDATA [2] = '{32'h3C5A_96F0, 32'hC3A5_690F};
@@ -210,53 +213,67 @@ module rmx_apb_reset_tb;
   logic mixed_write;
   logic [13:0] mixed_address;
   logic [31:0] mixed_wdata;
+  logic mixed_wait;
   logic mixed_ready;
   logic mixed_error;
   logic [31:0] mixed_rdata;
+  logic mixed_active;
+  logic mixed_request;
 
-  task automatic mix_command(bit [5:0] mix);
+  task automatic mix_command(bit [6:0] mix);
     mixed_valid = mix[0] ? u_early.command_valid : u_late.command_valid;
     mixed_write = mix[1] ? u_early.command_write : u_late.command_write;
     mixed_address = {mix[3] ? u_early.command_address[13:7] : u_late.command_address[13:7],
                      mix[2] ? u_early.command_address[6:0] : u_late.command_address[6:0]};
     mixed_wdata = {mix[5] ? u_early.command_wdata[31:16] : u_late.command_wdata[31:16],
                    mix[4] ? u_early.command_wdata[15:0] : u_late.command_wdata[15:0]};
-    if ({mixed_valid, mixed_write, mixed_address, mixed_wdata} !==
-        {u_late.command_valid, u_late.command_write, u_late.command_address, u_late.command_wdata})
+    mixed_wait = mix[6] ? u_early.wait_low : u_late.wait_low;
+    if ({mixed_valid, mixed_write, mixed_address, mixed_wdata, mixed_wait} !==
+        {u_late.command_valid, u_late.command_write, u_late.command_address, u_late.command_wdata, u_late.wait_low})
       mixed_trials[0]++;
+    force u_late.wait_low = mixed_wait;
     force u_late.command_valid = mixed_valid;
     force u_late.command_write = mixed_write;
     force u_late.command_address = mixed_address;
     force u_late.command_wdata = mixed_wdata;
     #0.001;
+    release u_late.wait_low;
     release u_late.command_valid;
     release u_late.command_write;
     release u_late.command_address;
     release u_late.command_wdata;
     #0.001;
-    if ({mixed_valid, mixed_write, mixed_address, mixed_wdata} !==
-        {u_late.command_valid, u_late.command_write, u_late.command_address, u_late.command_wdata})
+    if ({mixed_valid, mixed_write, mixed_address, mixed_wdata, mixed_wait} !==
+        {u_late.command_valid, u_late.command_write, u_late.command_address, u_late.command_wdata, u_late.wait_low})
       if (unheld++ == 0)
-        unheld_text = "the command registers did not keep their mixed value until the next edge";
+        unheld_text = "the clk side's registers did not keep their mixed value until the next edge";
   endtask
 
-  task automatic mix_completion(bit [3:0] mix);
+  task automatic mix_completion(bit [5:0] mix);
     mixed_ready = mix[0] ? u_early.pready : u_late.pready;
     mixed_error = mix[1] ? u_early.pslverr : u_late.pslverr;
     mixed_rdata = {mix[3] ? u_early.prdata[31:16] : u_late.prdata[31:16], mix[2] ? u_early.prdata[15:0] : u_late.prdata[15:0]};
-    if ({mixed_ready, mixed_error, mixed_rdata} !== {u_late.pready, u_late.pslverr, u_late.prdata})
+    mixed_active = mix[4] ? u_early.active : u_late.active;
+    mixed_request = mix[5] ? u_early.request : u_late.request;
+    if ({mixed_ready, mixed_error, mixed_rdata, mixed_active, mixed_request} !==
+        {u_late.pready, u_late.pslverr, u_late.prdata, u_late.active, u_late.request})
       mixed_trials[1]++;
+    force u_late.active = mixed_active;
+    force u_late.request = mixed_request;
     force u_late.pready = mixed_ready;
     force u_late.pslverr = mixed_error;
     force u_late.prdata = mixed_rdata;
     #0.001;
+    release u_late.active;
+    release u_late.request;
     release u_late.pready;
     release u_late.pslverr;
     release u_late.prdata;
     #0.001;
-    if ({mixed_ready, mixed_error, mixed_rdata} !== {u_late.pready, u_late.pslverr, u_late.prdata})
+    if ({mixed_ready, mixed_error, mixed_rdata, mixed_active, mixed_request} !==
+        {u_late.pready, u_late.pslverr, u_late.prdata, u_late.active, u_late.request})
       if (unheld++ == 0)
-        unheld_text = "the completion registers did not keep their mixed value until the next edge";
+        unheld_text = "the pclk side's registers did not keep their mixed value until the next edge";
   endtask
 
   // a reset whose copies reach E at split - SKEW and L at split + SKEW
@@ -424,9 +441,10 @@ module rmx_apb_reset_tb;
     return $sformatf("%s %s %0d %s edges from the %s, pclk phase %0.2f ns%s", side == EARLY ? "E" : "L",
                      trial.kind == 0 ? "presetn" : "rst_n", trial.position, trial.kind == 0 ? "clk" : "pclk",
                      trial.kind == 0 ? "command's load" : "read's pready", PHASE[trial.phase],
-                     !trial.do_mix ? "" : trial.kind == 0 ? $sformatf(", L given E's data high, data low, address high, address low, write, valid %b",
-                                                                     COMMAND_MIXES[trial.mix]) :
-                     $sformatf(", L given E's data high, data low, pslverr, pready %b", COMPLETION_MIXES[trial.mix]));
+                     !trial.do_mix ? "" : trial.kind == 0 ?
+                       $sformatf(", L given E's wait_low, data high, data low, address high, address low, write, valid %b",
+                                 COMMAND_MIXES[trial.mix]) :
+                       $sformatf(", L given E's request, active, data high, data low, pslverr, pready %b", COMPLETION_MIXES[trial.mix]));
   endfunction
 
   // one line over a set of judged outcomes
