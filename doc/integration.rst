@@ -25,10 +25,10 @@ Speed grades
      - links 530 ps, time count 470 ps, output link 470 ps, ``b_isolate``
        300 ps, APB 5 ns
      - the same in ns, so the chip's paths to the pins need not change
-   * - power on the peak workload, sign-off's figure at TT
-     - 39.73 mW, 18.76 mW of it in the partition (run 030)
-     - at most 43.2 mW, 20.3 mW of it in the partition, on the workload at
-       1.000 ns
+   * - power on the workload's measurement window (the peak workload),
+       sign-off's figure at TT
+     - 48.37 mW, 22.59 mW of it in the partition
+     - at most 53.9 mW, 25.0 mW of it in the partition, at 1.000 ns
    * - views (GDS, LEF, timing models, SDC, SPEF, netlist, scan
        description)
      - built at commit 198357b, under ``build/eco/``

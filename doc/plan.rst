@@ -1831,9 +1831,9 @@ Targets
    * - hold slack at FF, every mode
      - +12.5 ps top, +8.1 ps partition, +11.7 ps flat
      - at least +5 ps at each level and flat
-   * - power on the peak workload
-     - 39.73 mW slice, 18.76 mW partition
-     - at most 43.2 mW and 20.3 mW at 1.0 GHz
+   * - power on the workload's measurement window
+     - 48.37 mW slice, 22.59 mW partition
+     - at most 53.9 mW and 25.0 mW at 1.0 GHz
    * - cell area
      - 6,212.0 and 4,069.3 um2
      - at most 6,398 and 4,191 um2
@@ -1856,14 +1856,18 @@ Targets
      - 697 (run 028, release 1.3's layout, which release 1.4 keeps)
      - at most 70
 
-The power targets start from release 1.4's measured power, less the fixed
+Power is measured over the workload's measurement window, from the
+testbench's ``window_start_ns`` to its ``window_end_ns``: both links at line
+rate, every program active and every slot filled, which is the peak workload
+that the static drop limits are stated for. The power targets start from
+release 1.4's power on that window (its layouts at 1.176 ns), less the fixed
 SRAM power of the limits (24.8 mW for the slice, 12.4 mW for the partition),
 which does not depend on the clock. The rest is scaled by the clock ratio
 1.176, with 5% more for the grade's added cells and leakage, and the SRAM
 power is added again::
 
-   slice      (39.73 - 24.8) x 1.176 x 1.05 + 24.8 = 43.2 mW
-   partition  (18.76 - 12.4) x 1.176 x 1.05 + 12.4 = 20.3 mW
+   slice      (48.37 - 24.8) x 1.176 x 1.05 + 24.8 = 53.9 mW
+   partition  (22.59 - 12.4) x 1.176 x 1.05 + 12.4 = 25.0 mW
 
 The cell-area targets are release 1.4's plus 3%. With the taps and SRAMs of
 the fixed outline (199 and 13,486 um2) they fill (6,398 + 4,191 + 199 +

@@ -12,16 +12,17 @@ gds = "build/flow/oeta_rmx/final/oeta_rmx.gds"
 start = "build/release/1565f4a/build/flow/oeta_rmx/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# release 1.5, the 1.0 GHz grade: release 1.4's power less the fixed SRAM
-# power (24.8 mW), scaled by 1.176 with 5% for added cells and leakage, plus
-# the SRAM power; cell area release 1.4's plus 3%; timing margins in every mode
+# release 1.5, the 1.0 GHz grade: release 1.4's power on the workload's
+# measurement window (48.37 mW) less the fixed SRAM power (24.8 mW), scaled by
+# 1.176 with 5% for added cells and leakage, plus the SRAM power; cell area release 1.4's plus 3%; timing margins in
+# every mode
 [[goal]]
 figure = "period_clk_ns"
 max = 1.000
 
 [[goal]]
 figure = "power_mw"
-max = 43.2
+max = 53.9
 
 [[goal]]
 figure = "cell_area_um2"

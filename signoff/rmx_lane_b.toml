@@ -7,16 +7,17 @@ def = "build/flow/rmx_lane_b/final/final.def"
 gds = "build/flow/rmx_lane_b/final/rmx_lane_b.gds"
 
 
-# release 1.5, the 1.0 GHz grade: release 1.4's power less the fixed SRAM
-# power (12.4 mW), scaled by 1.176 with 5% for added cells and leakage, plus
-# the SRAM power; cell area release 1.4's plus 3%; timing margins in every mode
+# release 1.5, the 1.0 GHz grade: release 1.4's power on the workload's
+# measurement window (22.59 mW) less the fixed SRAM power (12.4 mW), scaled by
+# 1.176 with 5% for added cells and leakage, plus the SRAM power; cell area release 1.4's plus 3%; timing margins in
+# every mode
 [[goal]]
 figure = "period_clk_ns"
 max = 1.000
 
 [[goal]]
 figure = "power_mw"
-max = 20.3
+max = 25.0
 
 [[goal]]
 figure = "cell_area_um2"
