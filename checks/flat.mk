@@ -63,14 +63,26 @@ check-flat-timing:
 	  $(FLAT_TIMING)/results.tsv || status=1; \
 	exit $$status
 
-# the check fails on a core clock 100 ps shorter, on a partition netlist
-# without the partition, on a corner whose parasitics are missing, and on port
-# budgets that count from the clock edge rather than from registers
+# the check fails on a core clock 100 ps shorter, on a setup slack at SS and a
+# hold slack at FF that are positive but under their margins, on a partition
+# netlist without the partition, on a corner whose parasitics are missing, and
+# on port budgets that count from the clock edge rather than from registers
 FLAT_CASES := $(CHECKS)/flat_timing_cases
+
+# the slack of the unchanged functional constraints at a corner, for the
+# margin cases: corner, column of result.txt
+flat_reference_slack = $(call flat_session,$(FLAT_CASES)/reference_$(1),func,$(1),constraints/oeta_rmx_func.sdc,$(TOP),$(LANE)/final/final.v,$(LANE)/final/spef) > /dev/null; \
+  cut -f$(2) $(FLAT_CASES)/reference_$(1)/result.txt
 
 check-flat-cases:
 	! $(call flat_session,$(FLAT_CASES)/short_clock,func,SS,tests/cases/flat_func_short_clock.sdc,$(TOP),$(LANE)/final/final.v,$(LANE)/final/spef)
 	grep -q '^FAIL  flat timing func SS: setup WNS -' $(FLAT_CASES)/short_clock/log.txt
+	export SETUP_SLACK=$$( $(call flat_reference_slack,SS,4)) && expr "$$SETUP_SLACK" : '-\{0,1\}[0-9][0-9.]*$$' > /dev/null && \
+	  ! $(call flat_session,$(FLAT_CASES)/setup_under_margin,func,SS,tests/cases/flat_func_setup_under_margin.sdc,$(TOP),$(LANE)/final/final.v,$(LANE)/final/spef)
+	grep -q '^FAIL  flat timing func SS: setup WNS [0-9][0-9.]* ps, .*; setup under its 20 ps margin' $(FLAT_CASES)/setup_under_margin/log.txt
+	export HOLD_SLACK=$$( $(call flat_reference_slack,FF,6)) && expr "$$HOLD_SLACK" : '-\{0,1\}[0-9][0-9.]*$$' > /dev/null && \
+	  ! $(call flat_session,$(FLAT_CASES)/hold_under_margin,func,FF,tests/cases/flat_func_hold_under_margin.sdc,$(TOP),$(LANE)/final/final.v,$(LANE)/final/spef)
+	grep -q '^FAIL  flat timing func FF: .* hold WHS [0-9][0-9.]* ps, .*; hold under its 5 ps margin' $(FLAT_CASES)/hold_under_margin/log.txt
 	! $(call flat_session,$(FLAT_CASES)/lane_missing,func,SS,constraints/oeta_rmx_func.sdc,$(TOP),tests/cases/flat_lane_missing.v,$(LANE)/final/spef)
 	grep -q '^FAIL  flat timing func SS: link failed' $(FLAT_CASES)/lane_missing/log.txt
 	rm -rf $(FLAT_CASES)/spef_slow_only && mkdir -p $(FLAT_CASES)/spef_slow_only

@@ -65,6 +65,16 @@ proc worst_slack_of {delay args} {
 if {[llength $corner] != 1} {
   finish 0 "one corner a session, got '$corner'"
 }
+
+# margins in ps, the specification's: setup at the slow corner and hold at the
+# fast one, and no negative slack at the other
+set margins [dict create SS {setup 20 hold 0} FF {setup 0 hold 5}]
+if {![dict exists $margins $corner]} {
+  finish 0 "no margins for corner $corner"
+}
+set setup_margin [dict get $margins $corner setup]
+set hold_margin [dict get $margins $corner hold]
+
 foreach name {TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     finish 0 "$name: no file [expr {[info exists ::env($name)] ? $::env($name) : {}}]"
@@ -277,4 +287,14 @@ set line "setup WNS $wns ps, TNS [dict get $figures tns] ps, hold WHS $whs ps, T
 if {![string is double -strict $wns] || ![string is double -strict $whs] || abs($wns) > 1e6 || abs($whs) > 1e6} {
   finish 0 "no path was timed: $line"
 }
-finish [expr {$wns >= 0 && $whs >= 0}] $line
+set short {}
+if {$wns < $setup_margin} {
+  lappend short "setup under its $setup_margin ps margin"
+}
+if {$whs < $hold_margin} {
+  lappend short "hold under its $hold_margin ps margin"
+}
+if {[llength $short]} {
+  finish 0 "$line; [join $short {, }]"
+}
+finish 1 "$line; margins $setup_margin ps setup, $hold_margin ps hold"
