@@ -104,6 +104,12 @@ name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# scan_en is held by case analysis in the functional modes
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 # shift mode keeps the functional budgets of the specification, which the
 # locked entries state for the functional modes only
 [[timing.port]]

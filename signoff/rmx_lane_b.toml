@@ -72,7 +72,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
