@@ -33,6 +33,15 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set setup_margin [dict get {rmx_lane_b 30 oeta_rmx 5} $::env(LEVEL)]
 repair_setup_lvt_first $setup_margin
 unset_dont_use [lmap vt {R L} { string cat HB*xp67_ASAP7_75t_ $vt }]
+# scan_en's tree is repaired for hold as the shift mode times it, from 0 at
+# the registers' mean clock arrival of each clock, since the functional
+# constraints hold it at 0 and leave it untimed; it gets no latest arrival
+# here, so its setup at the shift period is left to sign-off
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+foreach clock [all_clocks] {
+  set_input_delay {*}[at_mean_arrival [get_name $clock]] -add_delay -min 0 $scan_enable
+}
 # the top pads only the ends under its margin, since padding the rest too
 # took 857 cells for 320 failing ends; the wider margin covers what
 # extraction takes from the global routes, 5.5 ps at FF
@@ -41,6 +50,7 @@ if {$::env(LEVEL) eq "oeta_rmx"} {
 } else {
   repair_timing -hold -hold_margin 7
 }
+set_case_analysis 0 $scan_enable
 set_dont_use {HB*xp67_ASAP7_75t_*}
 # cells on paths with slack to spare are sized down, which took 42 um2 from
 # the top at global route for 4 ps of its worst slack; the partition keeps
