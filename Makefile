@@ -32,8 +32,8 @@ test: ci
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/oeta_rmx.toml --only lock,design,bench,mutants -j 6 --out $(CI)/oeta_rmx
-	signoff run signoff/rmx_lane_b.toml --only lock,design,bench --out $(CI)/rmx_lane_b
+	signoff run signoff/oeta_rmx.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI)/oeta_rmx
+	signoff run signoff/rmx_lane_b.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI)/rmx_lane_b
 
 ci-flow: place-lane_b equiv-lane_b place-top equiv-top
 	python3 checks/floorplan_check.py --level rmx_lane_b --def $(LANE)/place/placed.def
@@ -41,16 +41,17 @@ ci-flow: place-lane_b equiv-lane_b place-top equiv-top
 	  --lef $(LANE)/views/rmx_lane_b.lef --partition-def $(LANE)/place/placed.def
 	$(MAKE) --no-print-directory check-bumps
 
-ci-early: place-lane_b synth-top
+# the placed top is judged with the placed partition's views
+ci-early: place-lane_b place-top
 	signoff run signoff/rmx_lane_b.toml --early $(LANE)/place/placed.def --out $(CI)/rmx_lane_b.early
-	signoff run signoff/oeta_rmx.toml --early $(TOP)/synth/synth.v --out $(CI)/oeta_rmx.early
+	signoff run signoff/oeta_rmx.toml --early $(TOP)/place/placed.def -D lane_views=$(LANE)/views --out $(CI)/oeta_rmx.early
 
 # constraints and taps before routing
 early-lane_b: place-lane_b
 	signoff run signoff/rmx_lane_b.toml --early $(LANE)/place/placed.def
 
-early-top: synth-top
-	signoff run signoff/oeta_rmx.toml --early $(TOP)/synth/synth.v
+early-top: place-lane_b place-top
+	signoff run signoff/oeta_rmx.toml --early $(TOP)/place/placed.def -D lane_views=$(LANE)/views
 
 # every check of both levels, the partition before the top, since the top
 # reads its run, then the project's own checks; each runs whatever the one

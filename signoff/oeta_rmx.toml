@@ -1,6 +1,11 @@
 include = ["signoff/oeta_rmx.limits.toml", "signoff/oeta_rmx_bumps.toml"]
 design = "design.json"
 
+# the partition's views: the routed ones, or the placed ones for an early run
+# on the placed top (-D lane_views=build/flow/rmx_lane_b/views)
+[vars]
+lane_views = "build/flow/rmx_lane_b/final/views"
+
 [files]
 synth = "build/flow/oeta_rmx/synth/synth.v"
 def = "build/flow/oeta_rmx/final/final.def"
@@ -81,8 +86,8 @@ model = ["sim/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rmx_lane_b"
-lef = "build/flow/rmx_lane_b/final/views/rmx_lane_b.lef"
-lib = { slow = "build/flow/rmx_lane_b/final/views/rmx_lane_b_slow.lib", typical = "build/flow/rmx_lane_b/final/views/rmx_lane_b_typical.lib", fast = "build/flow/rmx_lane_b/final/views/rmx_lane_b_fast.lib" }
+lef = "$lane_views/rmx_lane_b.lef"
+lib = { slow = "$lane_views/rmx_lane_b_slow.lib", typical = "$lane_views/rmx_lane_b_typical.lib", fast = "$lane_views/rmx_lane_b_fast.lib" }
 gds = "build/flow/rmx_lane_b/final/rmx_lane_b.gds"
 
 [[timing.port]]

@@ -281,11 +281,11 @@ The test command, which `.ci/run` runs on every landing, is
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks at the top, the
-lock, design and bench checks of the partition, all at 1.000 ns; both levels' flows through
-global placement with their equivalence proofs; the floorplan check of each
-level and the check of the bump map against the placed top; and the early
-sign-off of both levels.
+It runs sign-off's lock, design, bench, coverage and mutant checks of both
+levels at 1.000 ns; both levels' flows through global placement with their
+equivalence proofs; the floorplan check of each level and the check of the
+bump map against the placed top; and the early sign-off of each level on
+its placed layout, the top's with the placed partition's views.
 
 * `make` builds both levels to GDS and every hand-off view under
   `build/flow/` (`doc/integration.rst` lists them with their paths and
