@@ -15,6 +15,7 @@ include checks/power_estimate.mk
 include checks/lockstep.mk
 include checks/rtl_faults.mk
 include checks/short_packet.mk
+include checks/lookup_tag.mk
 include checks/short_reset.mk
 include checks/apb_reset.mk
 
