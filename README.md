@@ -309,7 +309,9 @@ sign-off of both levels.
   logic, each of which the testbench or the unit testbench of STATUS[1]
   must catch (`make check-rtl-faults`, `make check-power-lost`), a
   packet that follows a one-beat packet into a full lane (`make
-  check-short-packet`), rst_n pulses with no clk edge in them (`make
+  check-short-packet`), the lookup result that the lane's ingest takes for
+  each packet around a one-beat packet while a register access holds up the
+  CAM (`make check-lookup-tag`), rst_n pulses with no clk edge in them (`make
   check-short-reset`), the APB bridge with a reset reaching part of its
   registers an edge late (`make check-apb-reset`), the
   lockstep comparison of every gated register
