@@ -515,7 +515,11 @@ generated or divided clocks. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 gates up to ``ICGx2``, and the spare groups' gates stay ``ICGx1``. The CAM keys' gates take ``test_mode`` as their test enable and
 every other gate ``scan_en`` (Release 1.2: power recovery). The modes are
 ``func``, ``func_b_off`` (``b_isolate`` held at 1) and ``shift`` (scan shift,
-every clock 10 ns, ``test_mode`` and ``scan_en`` at 1, ``b_isolate`` at 0).
+every clock 10 ns, ``test_mode`` at 1, ``b_isolate`` at 0). Shift mode
+times ``scan_en`` as an input with its budget of 5.0 ns and 0 from the
+registers' mean clock arrival of each clock, so its tree to every scan
+enable and test enable is timed; the layout repairs that tree for hold at
+global route.
 
 Each level's tree is built after placement from BUFx12f and BUFx16f under a
 BUFx24 root (LVT), on M4 to M7, with a skew bound of 25 ps and a slew bound
