@@ -26,6 +26,15 @@ set_dont_use {*_ASAP7_75t_SL}
 # every port that switches meets a buffer first; the tool leaves out the
 # inputs that the functional SDC holds constant, so those get theirs by hand
 buffer_ports
+# the resets' buffers are kept, since repair takes out a buffer whose few
+# loads the port can drive itself
+foreach port {rst_n presetn} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
 foreach port {test_mode scan_en} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port
