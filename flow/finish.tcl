@@ -17,7 +17,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # extracted (the top's link inputs lost up to 12 ps at FF), so ends still
 # under the margin get delay cells on the routed database, and only the nets
 # that those cells split are routed again. The top's margin is wider, since
-# sign-off read its link inputs 4.7 ps worse than this extraction at FF
+# sign-off read its link inputs up to 8 ps worse than this extraction at FF
 set reports $out/reports
 file mkdir $reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -34,7 +34,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 unset_dont_use [lmap vt {R L} { string cat HB*xp67_ASAP7_75t_ $vt }]
 global_route -start_incremental
 if {$level eq "oeta_rmx"} {
-  repair_timing -hold -hold_margin 11 -setup_margin 5 {*}[hold_repair_options]
+  repair_timing -hold -hold_margin 14 -setup_margin 5 {*}[hold_repair_options]
 } else {
   repair_timing -hold -hold_margin 5 -setup_margin 30
 }
