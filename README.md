@@ -60,7 +60,56 @@ the partition. Leakage did not rise (0.916 and 0.920 mW against 0.925 and
 
 ## Status
 
+### Head: repairs of the 1.0 GHz grade, not signed off
+
+The head mends three faults of release 1.5's RTL, which release 1.4 has as
+well, and four checks or constraints, and lays both levels out again once.
+It is not a release: the whole sign-off run and the project's checks have
+not run on it. Figures below are from run 036 (`signoff run --only` stages
+on the working folder's layouts of commit f177d78 and the next finishing
+margin), not from a whole run.
+
+* RTL (frozen again at commit 72d76ad, the last RTL change): a one-beat packet no longer readies
+  the next packet's beat 0 hold, so that packet no longer leaves with an
+  older packet's first beat, and it no longer takes a CAM lookup tag
+  (`rmx_ingest`); the core reset synchronizer has three stages, so an
+  `rst_n` pulse with no `clk` edge in it keeps the top's lane-output
+  registers in reset until the lanes have cleared them; the APB bridge
+  takes the other side's reset only through a synchronizer on its own
+  clock, and the data that cross are held while the other side can take
+  them. Each has a bench of its own that fails on release 1.5's module
+  (`make check-short-packet`, `check-lookup-tag`, `check-short-reset`,
+  `check-apb-reset`, and their cases in `make check-cases`). The lookup tag
+  mend is seen only through the ingest's tag handshake: under the one
+  access a slot that the specification allows, no sent packet shows it.
+* Constraints and checks: shift mode times `scan_en` against its 5.0 ns
+  budget at both levels and the hand-off SDC carries it; the layout repairs
+  its tree for hold at global route. The flat timing check holds 20 ps of
+  setup at SS and 5 ps of hold at FF. CI adds coverage at both levels, the
+  partition's mutants and the top's early run on its placed DEF (636 s on
+  a clean clone with 8 CPUs).
+* Power and static drop are taken over the workload's measurement window
+  (the peak workload); the goals are 53.9 mW and 25.0 mW from release 1.4's
+  48.37 and 22.59 mW on that window (run 036).
+* Layout: the resets' port buffers are kept through repair, and the
+  finishing stage repairs hold on the extracted wires of the routed
+  database. Run 036 gave, by sign-off's slack stage: partition setup
+  +68.9 ps at SS, hold +13.2 ps at FF; top setup +80.4 ps, hold +3.0 ps at
+  FF with the 11 ps finishing margin (under the 5 ps goal), which a 14 ps
+  margin is to cover. Routing and electrical checks passed at both levels.
+* Open: the whole sign-off run with `--record` and every project check on
+  the new layouts, the top's hold margin, coverage and mutants on the
+  mended RTL inside sign-off's whole run, and the input-port hold buffers
+  (`signoff/pending`).
+
 ### Release 1.5, the 1.0 GHz grade
+
+Release 1.5 and release 1.4 have the three RTL faults that the head mends:
+a one-beat packet that finds no free slot followed at once by a good packet
+sends that packet with another packet's beat 0; an `rst_n` pulse with no
+`clk` edge in it lets `rx*_tready` rise for a cycle inside the lanes' reset;
+and the APB bridge's asynchronously asserted reset copies can complete an
+access with mixed data or address.
 
 Release 1.5 is a second speed grade: release 1.4's function, register map,
 ports, die, pins and pin order, with the core clock at 1.000 ns at SS, so
@@ -107,6 +156,11 @@ between the grades for the chip.
   placed so that their data wires match link A's).
 
 ### Release 1.4
+
+Release 1.4 has the three RTL faults described under release 1.5. The
+scripts and patches of the metal-only changes of releases 1.1 and 1.4 are
+kept in `eco/` (see `eco/README.rst`), outside the build and CI; they run
+at commits 9bd097b and 198357b.
 
 **Release 1.4 is commit 198357b** (run 031). `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of it gave `SIGNOFF PASS` for
