@@ -21,7 +21,7 @@ such fix: ingest drops a packet that carries the transport error indicator
 as a framing error on both links, STATUS[1] tells software that link B's
 power was lost, and ID reads 0x524D5802.
 
-![oeta_rmx routed, release 1.5, 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
+![oeta_rmx routed, the head (run 036), 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
 
 The table gives release 1.5's figures from the whole sign-off run with
 `--record` and the project's checks on a clean checkout of commit
