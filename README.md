@@ -33,7 +33,7 @@ repeated, beside release 1.4's (run 030, at 1.176 ns).
 | core clock, setup at SS | 1.000 ns (1.176 ns for 1.4), every mode; goal +0.020 ns | +50.6 ps top, +98.8 ps partition | +53.6, +61.9 ps | 034 |
 | hold at SS, TT and FF | met, every mode; goal +0.005 ns at FF | +8.7 ps top, +6.8 ps partition, both at FF | +12.5, +8.1 ps | 034 |
 | flat timing across both levels | the same margins | +33.8 ps setup at SS, +8.6 ps hold at FF, every mode (`make check-flat-timing`) | +42.0 ps setup, +11.7 ps hold | 034 |
-| power, workload | goals 43.2 mW slice, 20.3 mW partition (40.0 and 18.9 at 1.176 ns) | 41.47 mW, of which 19.36 mW in the partition | 39.73, 18.76 mW | 034 |
+| power, workload | goals 53.9 mW slice, 25.0 mW partition on the workload's measurement window (release 1.5 was judged over the whole run against 43.2 and 20.3) | 41.47 mW, of which 19.36 mW in the partition, over the whole run; 52.05 and 24.12 mW on the window (run 036) | 39.73, 18.76 mW; 48.37, 22.59 on the window | 034, 036 |
 | leakage | | 0.916 mW top's own cells, 0.920 mW partition | 0.925, 0.927 mW | 034 |
 | cell area (sign-off) | goals 6,398 and 4,191 um2 (6,212.03 and 4,069.3 for 1.4) | 6,120.4 and 4,070.8 um2 | 6,212.0, 4,069.3 um2 | 034 |
 | cells | about 52,000, about 20,000 in domain B | 49,836 by sign-off's count | 48,993 | 034 |
