@@ -58,8 +58,9 @@ Layouts
 The finishing stage added 171 delay cells in the partition and 46 at the
 top and routed 342 and 92 nets again, with no routing violation. The top's
 hold margin at finishing was then raised to 14 ps, since sign-off read the
-link inputs up to 8 ps worse than the stage's own extraction; that layout
-had not been judged when this record was written.
+link inputs up to 8 ps worse than the stage's own extraction. With it the
+stage added 247 cells at the top, and sign-off's slack stage passed with
+setup +80.4 ps at SS and hold +6.6 ps at FF (commit 8fda4ad).
 
 Not run
 -------

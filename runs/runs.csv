@@ -74,3 +74,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 035,oeta_rmx,release,+50.6,0,+8.7,0,0,6120,"release run of 5fcd4ca (release 1.5): SIGNOFF PASS 31 passed under the release bars, 504 project check lines passed; input-port hold buffers 204 against 70 stay in signoff/pending"
 036,rmx_lane_b,slack,+68.9,0,+13.2,0,,,"mended RTL, finishing hold repair (f177d78): --only slack,clocks,electrical,routing PASS; whole run not made"
 036,oeta_rmx,slack,+80.4,0,+3.0,0,,,"mended RTL, finishing hold repair at 11 ps (f177d78): --only slack,electrical,routing PASS; hold under the 5 ps goal; whole run not made"
+036,oeta_rmx,slack,+80.4,0,+6.6,0,,,"finishing hold margin 14 ps (8fda4ad): --only slack PASS; whole run not made"

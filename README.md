@@ -95,10 +95,10 @@ margin), not from a whole run.
   finishing stage repairs hold on the extracted wires of the routed
   database. Run 036 gave, by sign-off's slack stage: partition setup
   +68.9 ps at SS, hold +13.2 ps at FF; top setup +80.4 ps, hold +3.0 ps at
-  FF with the 11 ps finishing margin (under the 5 ps goal), which a 14 ps
-  margin is to cover. Routing and electrical checks passed at both levels.
+  FF with an 11 ps finishing margin, and +6.6 ps hold (setup +80.4 ps)
+  with the 14 ps margin of the head's flow. Routing and electrical checks passed at both levels.
 * Open: the whole sign-off run with `--record` and every project check on
-  the new layouts, the top's hold margin, coverage and mutants on the
+  the new layouts, coverage and mutants on the
   mended RTL inside sign-off's whole run, and the input-port hold buffers
   (`signoff/pending`).
 
