@@ -183,7 +183,11 @@ proc classify {check} {
 set report [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] hold_causes_[pid].json]
 set causes [dict create]
 set buffer_count 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers] {
+# one buffer: its worst hold path, its cause and its clock arrival
+# difference; returns 0 when no hold path passes it under the present
+# constraints
+proc measure {inst {wanted_start ""}} {
+  global causes buffer_count report
   set name [$inst getName]
   set input ""
   foreach iterm [$inst getITerms] {
@@ -192,7 +196,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {$input eq ""} { fail "$name: no connected input" }
   set pin $name/[$input getName]
   set ends [find_timing_paths -path_delay min -through [get_pins $pin] -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
-  if {[llength $ends] == 0} { fail "$name: no hold path through $pin" }
+  if {[llength $ends] == 0} { return 0 }
   set endpoints [lsort -unique [lmap end $ends { get_full_name [get_property $end endpoint] }]]
   # the worst path through the buffer, with its clock paths
   if {[catch {report_checks -path_delay min -through [get_pins $pin] -format json -digits 4 > $report} message]} {
@@ -204,7 +208,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   foreach key {startpoint endpoint source_clock target_clock slack} {
     if {![dict exists $check $key]} { fail "$name: the path through $pin has no $key" }
   }
+  if {$wanted_start ne "" && [dict get $check startpoint] ne $wanted_start} {
+    fail "$name: its hold path starts at [dict get $check startpoint], not at $wanted_start"
+  }
   if {[catch {classify $check} cause]} { fail "$name: $cause" }
+  if {$wanted_start ne ""} { set cause "$wanted_start tree, shift mode" }
   # the clock arrival difference, less the pessimism of the common path
   set launch [lindex [dict get $check source_clock_path] end 3]
   set capture [lindex [dict get $check target_clock_path] end 3]
@@ -219,6 +227,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     [llength $endpoints] [expr {[llength $endpoints] > 1 ? " ([join [lrange $endpoints 0 3] {, }][expr {[llength $endpoints] > 4 ? ", ..." : ""}])" : ""}]]
   puts "hold buffer $name cause: $cause; clock: $relation"
   incr buffer_count
+  return 1
+}
+set untimed {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers] {
+  if {![measure $inst]} { lappend untimed $inst }
+}
+# the functional constraints hold scan_en at 0, so the buffers that the
+# layout added to its tree, repaired as the shift mode times it (from 0 at
+# each clock's mean register arrival), have no hold path there: they are
+# timed again so, and each must have its path from scan_en
+if {[llength $untimed]} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  foreach clock [all_clocks] {
+    set_input_delay {*}[at_mean_arrival [get_name $clock]] -add_delay -min 0 $scan_enable
+  }
+  foreach inst $untimed {
+    if {![measure $inst scan_en]} {
+      fail "[$inst getName]: no hold path through it, scan_en timed or not"
+    }
+  }
 }
 file delete $report
 
