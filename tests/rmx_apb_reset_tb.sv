@@ -416,6 +416,71 @@ module rmx_apb_reset_tb;
     trials.push_back(trial);
   endtask
 
+  // the bridge clears its held access at a pclk edge that finds the APB
+  // reset asserted and no request up, which is every edge from the second
+  // of that reset on. No port shows the held access, so it is read inside
+  wire [46:0] held [2];
+  wire apb_reset_inside [2];
+  bit apb_reset_last [2];
+  int held_checked;
+  int held_kept;
+  string held_text;
+
+  assign held[EARLY] = {u_early.request_write, u_early.request_address, u_early.request_wdata};
+  assign held[LATE] = {u_late.request_write, u_late.request_address, u_late.request_wdata};
+  assign apb_reset_inside[EARLY] = u_early.apb_reset;
+  assign apb_reset_inside[LATE] = u_late.apb_reset;
+
+  always @(posedge pclk) begin
+    bit second [2];
+    for (int side = 0; side < 2; side++) begin
+      second[side] = apb_reset_last[side] && apb_reset_inside[side] === 1'b1;
+      apb_reset_last[side] = apb_reset_inside[side] === 1'b1;
+    end
+    #0.001;
+    for (int side = 0; side < 2; side++) begin
+      if (!second[side])
+        continue;
+      held_checked++;
+      if (held[side] !== '0 && held_kept++ == 0)
+        held_text = $sformatf("; first %s at %0.3f ns: write %b, address 0x%04h, data 0x%08h", side == EARLY ? "E" : "L",
+                              $realtime, held[side][46], held[side][45:32], held[side][31:0]);
+    end
+  end
+
+  // the clk side takes no request once its copy of the APB reset is up, from
+  // the third clk edge after presetn falls, for as long as presetn is low
+  int presetn_edges [2];
+  int commands_late;
+  int commands_near;
+  int windows;
+  string command_text;
+
+  always @(posedge clk) begin
+    bit valid_before [2];
+    for (int side = 0; side < 2; side++) begin
+      valid_before[side] = command_valid[side] === 1'b1;
+      if (presetn[side] === 1'b1) begin
+        presetn_edges[side] = 0;
+      end else begin
+        presetn_edges[side]++;
+        if (presetn_edges[side] == 3)
+          windows++;
+      end
+    end
+    #0.001;
+    for (int side = 0; side < 2; side++) begin
+      if (valid_before[side] || command_valid[side] !== 1'b1 || presetn_edges[side] == 0)
+        continue;
+      if (presetn_edges[side] < 3) begin
+        commands_near++;
+      end else if (commands_late++ == 0) begin
+        command_text = $sformatf("; first %s at %0.3f ns, clk edge %0d after presetn fell", side == EARLY ? "E" : "L",
+                                 $realtime, presetn_edges[side]);
+      end
+    end
+  end
+
   bit finished;
 
   initial begin
@@ -481,6 +546,12 @@ module rmx_apb_reset_tb;
     summarize("rst_n during a read at zero delay", 1, 1'b0, 1'b0);
     summarize("presetn during a write with late arrival", 0, 1'b1, 1'b0);
     summarize("rst_n during a read with late arrival", 1, 1'b1, 1'b0);
+    result("presetn clears the held access", finished && held_checked > 0 && held_kept == 0,
+           $sformatf("held access left set after %0d of %0d pclk edges in the APB reset's second cycle or later%s",
+                     held_kept, held_checked, held_text));
+    result("no command once presetn reaches clk", finished && windows > 0 && commands_late == 0,
+           $sformatf("%0d commands issued from the third clk edge after presetn fell, %0d in its first two, over %0d presetn pulses%s",
+                     commands_late, commands_near, windows, command_text));
     result("late arrival emulated", finished && measured && unheld == 0,
            $sformatf("edges measured %0d, forced values lost %0d%s; L changed by the mix in %0d presetn and %0d rst_n trials",
                      measured, unheld, unheld > 0 ? {", ", unheld_text} : "", mixed_trials[0], mixed_trials[1]));
