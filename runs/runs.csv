@@ -75,3 +75,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2
 036,rmx_lane_b,slack,+68.9,0,+13.2,0,,,"mended RTL, finishing hold repair (f177d78): --only slack,clocks,electrical,routing PASS; whole run not made"
 036,oeta_rmx,slack,+80.4,0,+3.0,0,,,"mended RTL, finishing hold repair at 11 ps (f177d78): --only slack,electrical,routing PASS; hold under the 5 ps goal; whole run not made"
 036,oeta_rmx,slack,+80.4,0,+6.6,0,,,"finishing hold margin 14 ps (8fda4ad): --only slack PASS; whole run not made"
+037,rmx_lane_b,signoff,+68.9,0,+13.2,0,0,4017,"whole run with --record on the layouts of run 036 (cc9d21d): SIGNOFF PASS 28 passed; power 24.03 mW on the window, drop 0.30%"
+037,oeta_rmx,signoff,+80.4,0,+6.6,0,0,6119,"whole run with --record on the layouts of run 036 (cc9d21d): SIGNOFF PASS 30 passed; power 52.38 mW on the window, drop 1.07%; 533 project check lines passed; input-port hold buffers 260 against 70 stay in signoff/pending"

@@ -23,36 +23,39 @@ power was lost, and ID reads 0x524D5802.
 
 ![oeta_rmx routed, the head (run 036), 298.6 x 149.9 um: the partition in the north-west, link A's SRAMs along the south edge](doc/pictures/oeta_rmx_routed.png)
 
-The table gives release 1.5's figures from the whole sign-off run with
-`--record` and the project's checks on a clean checkout of commit
-e5611c9 (run 034), which the release run on commit 5fcd4ca (run 035)
-repeated, beside release 1.4's (run 030, at 1.176 ns).
+The table gives the head's figures from the whole sign-off run with
+`--record` and the project's checks on the layouts of run 036, in the
+working folder at commit cc9d21d (run 037), beside release 1.5's from a
+clean checkout of commit e5611c9 (run 034, repeated by the release run of
+5fcd4ca, run 035) and release 1.4's (run 030, at 1.176 ns). Power and
+static drop of the head are taken on the workload's measurement window,
+those of the releases over the whole run unless the row says otherwise.
 
-| target | required | release 1.5 | release 1.4 | run |
+| target | required | head (run 037) | release 1.5 (run 034) | release 1.4 (run 030) |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.000 ns (1.176 ns for 1.4), every mode; goal +0.020 ns | +50.6 ps top, +98.8 ps partition | +53.6, +61.9 ps | 034 |
-| hold at SS, TT and FF | met, every mode; goal +0.005 ns at FF | +8.7 ps top, +6.8 ps partition, both at FF | +12.5, +8.1 ps | 034 |
-| flat timing across both levels | the same margins | +33.8 ps setup at SS, +8.6 ps hold at FF, every mode (`make check-flat-timing`) | +42.0 ps setup, +11.7 ps hold | 034 |
-| power, workload | goals 53.9 mW slice, 25.0 mW partition on the workload's measurement window (release 1.5 was judged over the whole run against 43.2 and 20.3) | 41.47 mW, of which 19.36 mW in the partition, over the whole run; 52.05 and 24.12 mW on the window (run 036) | 39.73, 18.76 mW; 48.37, 22.59 on the window | 034, 036 |
-| leakage | | 0.916 mW top's own cells, 0.920 mW partition | 0.925, 0.927 mW | 034 |
-| cell area (sign-off) | goals 6,398 and 4,191 um2 (6,212.03 and 4,069.3 for 1.4) | 6,120.4 and 4,070.8 um2 | 6,212.0, 4,069.3 um2 | 034 |
-| cells | about 52,000, about 20,000 in domain B | 49,836 by sign-off's count | 48,993 | 034 |
-| utilization, die area | 54%, 44,000 to 45,000 um2 | 53.9%, 44,748 um2 (die and pins of 1.4, frozen check passed) | 54.1%, 44,748 um2 | 034 |
-| threshold voltage | LVT first, SLVT at most 32% of cells | LVT 9.9%, RVT 89.3%, SLVT 0.8% (top 0.0%, partition 2.2%) | SLVT 3.8% | 034 |
-| clock skew, both levels' registers together (`make check-skew-top`) | at most 50 ps at SS; partition's mean within 10 ps of the top's | 46.1 ps at SS (34.7 ps at FF); partition 1.9 ps early | 69.7 ps | 034 |
-| hold buffers on the top's input ports (`make hold-causes`) | at most 70 | **204, not met** (460 hold buffers at the top, 488 in the partition) | 697 (1,449 and 567) | 034 |
-| throughput | 125.3 Gb/s at 1.000 ns, 12 cycles a packet | 125.3 Gb/s, 12.000 cycles a packet | 106.6 Gb/s | 034 |
-| decision to first beat | fixed, at most 9 cycles | 8 for each of 3,102 packets (`make check-latency`) | 8 | 034 |
-| spare groups, crossings, revision | every standard cell within 30 um of a group of its domain; revision 0x02 | passed after every layout stage and on the routed levels; ID 0x524D5802; metal-only trial to 0x03 on the new top passes frozen, routing and DRC (`make metal-trial`) | passed | 034 |
-| unclamped nets out of domain B | 0 | 0 of 233 (`make check-unclamped`) | 0 of 233 | 034 |
-| power-cycle simulation, 50,000 cycles at most | link A bit for bit, no always-on flop unknown | passes on the RTL, the synthesized and the routed netlists, in 41,113 cycles (`make check-acceptance`) | passes | 034 |
-| testbench on the routed netlists of both levels | every run at 1.000 ns | all 12 runs pass on the routed netlists (`make check-bench-routed`) | all 12 | 034 |
-| static IR drop | 0.4% partition, 2.0% top | 0.24% partition, 0.90% top | 0.15%, 0.87% | 034 |
-| coverage | 90% of lines and branches | 99.86% and 99.79% top, 99.80% and 99.71% partition | 99.85, 99.78; 99.8, 99.7 | 034 |
-| mutants | 85% | 100% top (control 85%), 86.7% partition (control 100%) | 100%, 93.3% | 034 |
-| memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the RTL and the routed netlists (`make check-mbist`) | the same | 034 |
+| core clock, setup at SS | 1.000 ns (1.176 ns for 1.4), every mode; goal +0.020 ns | +80.4 ps top, +68.9 ps partition | +50.6, +98.8 ps | +53.6, +61.9 ps |
+| hold at SS, TT and FF | met, every mode; goal +0.005 ns at FF | +6.6 ps top, +13.2 ps partition, both at FF | +8.7, +6.8 ps | +12.5, +8.1 ps |
+| flat timing across both levels | the same margins | +48.1 ps setup at SS, +7.3 ps hold at FF, every mode (`make check-flat-timing`) | +33.8, +8.6 ps | +42.0, +11.7 ps |
+| power, workload | goals 53.9 mW slice, 25.0 mW partition on the measurement window | 52.38 mW, of which 24.03 mW in the partition | 52.05, 24.12 mW on the window (run 036); 41.47, 19.36 mW over the whole run | 48.37, 22.59 mW on the window (run 036); 39.73, 18.76 mW over the whole run |
+| leakage | | 0.928 mW top's own cells, 0.912 mW partition | 0.916, 0.920 mW | 0.925, 0.927 mW |
+| cell area (sign-off) | goals 6,398 and 4,191 um2 | 6,119.2 and 4,017.3 um2 | 6,120.4, 4,070.8 um2 | 6,212.0, 4,069.3 um2 |
+| cells | about 52,000, about 20,000 in domain B | 49,504 by sign-off's count | 49,836 | 48,993 |
+| utilization, die area | 54%, 44,000 to 45,000 um2 | 53.8%, 44,748 um2 (die and pins of 1.4, frozen check passed) | 53.9%, 44,748 um2 | 54.1%, 44,748 um2 |
+| threshold voltage | LVT first, SLVT at most 32% of cells | LVT 9.0%, RVT 89.3%, SLVT 1.7% (top 2.8%, partition 0.0%) | SLVT 0.8% | SLVT 3.8% |
+| clock skew, both levels' registers together (`make check-skew-top`) | at most 50 ps at SS; partition's mean within 10 ps of the top's | 46.1 ps at SS (51.5 ps at FF); partition's registers' mean latency 383.7 ps against the top's 392.7 ps at SS | 46.1 ps; 1.9 ps early | 69.7 ps |
+| hold buffers on the top's input ports (`make hold-causes`) | at most 70 | **260, not met** (875 hold buffers at the top, 646 in the partition) | 204 (460 and 488) | 697 (1,449 and 567) |
+| throughput | 125.3 Gb/s at 1.000 ns, 12 cycles a packet | 125.3 Gb/s, 12.000 cycles a packet | the same | 106.6 Gb/s |
+| decision to first beat | fixed, at most 9 cycles | 8 for each of 3,101 packets (`make check-latency`) | 8 | 8 |
+| spare groups, crossings, revision | every standard cell within 30 um of a group of its domain; revision 0x02 | passed on the routed levels; ID 0x524D5802; metal-only trial to 0x03 passes frozen, routing and DRC (`make metal-trial`, on the same layouts before run 037) | passed | passed |
+| unclamped nets out of domain B | 0 | 0 of 233 (`make check-unclamped`) | 0 of 233 | 0 of 233 |
+| power-cycle simulation, 50,000 cycles at most | link A bit for bit, no always-on flop unknown | passes on the RTL, the synthesized and the routed netlists, in 41,113 cycles (`make check-acceptance`) | passes | passes |
+| testbench on the routed netlists of both levels | every run at 1.000 ns | all 12 runs pass (`make check-bench-routed`) | all 12 | all 12 |
+| static IR drop | 0.4% partition, 2.0% top | 0.30% partition, 1.07% top, on the measurement window | 0.24%, 0.90% | 0.15%, 0.87% |
+| coverage | 90% of lines and branches | 99.86% and 99.79% top, 99.80% and 99.71% partition | the same | 99.85, 99.78; 99.8, 99.7 |
+| mutants | 85% | 93.3% top (control 85%), 86.7% partition (control 100%) | 100%, 86.7% | 100%, 93.3% |
+| memory test result | the failing SRAM named | each of 14 planted faults sets its own bit of MEMORY FAILS alone, on the RTL and the routed netlists (`make check-mbist`) | the same | the same |
 
-The grade cost 1.75 mW of power on the workload at 1.000 ns (41.47 against
+Release 1.5's grade cost 1.75 mW of power on the workload at 1.000 ns (41.47 against
 39.73 mW, +4.4%, with 17.6% more packets a second), of which 0.59 mW in the
 partition. Cell area fell by 91.6 um2 at the top and rose by 1.5 um2 in
 the partition. Leakage did not rise (0.916 and 0.920 mW against 0.925 and
@@ -60,14 +63,20 @@ the partition. Leakage did not rise (0.916 and 0.920 mW against 0.925 and
 
 ## Status
 
-### Head: repairs of the 1.0 GHz grade, not signed off
+### Head: repairs of the 1.0 GHz grade, signed off
 
 The head mends three faults of release 1.5's RTL, which release 1.4 has as
 well, and four checks or constraints, and lays both levels out again once.
-It is not a release: the whole sign-off run and the project's checks have
-not run on it. Figures below are from run 036 (`signoff run --only` stages
-on the working folder's layouts of commit f177d78 and the next finishing
-margin), not from a whole run.
+`make signoff SIGNOFF_FLAGS=--record` on the layouts of run 036, in the
+working folder at commit cc9d21d, gave `SIGNOFF PASS rmx_lane_b` (28
+checks passed) and `SIGNOFF PASS oeta_rmx` (30 passed, the frozen die, pins
+and pin order, the levels and every goal included), and every project check
+passed (533 result lines, none failing); this is run 037. It is not a
+release: no `--release` run was made, and the run was made in the working
+folder, not on a clean checkout. Later commits add the hold-cause report's
+handling of `scan_en`'s tree, two lines of the bridge's reset bench with
+their planted faults, and records; the RTL, constraints and flow are those
+of the run.
 
 * RTL (frozen again at commit 72d76ad, the last RTL change): a one-beat packet no longer readies
   the next packet's beat 0 hold, so that packet no longer leaves with an
@@ -86,21 +95,16 @@ margin), not from a whole run.
   budget at both levels and the hand-off SDC carries it; the layout repairs
   its tree for hold at global route. The flat timing check holds 20 ps of
   setup at SS and 5 ps of hold at FF. CI adds coverage at both levels, the
-  partition's mutants and the top's early run on its placed DEF (636 s on
-  a clean clone with 8 CPUs).
+  partition's mutants and the top's early run on its placed DEF.
 * Power and static drop are taken over the workload's measurement window
   (the peak workload); the goals are 53.9 mW and 25.0 mW from release 1.4's
-  48.37 and 22.59 mW on that window (run 036).
+  48.37 and 22.59 mW on that window (run 036). The head gives 52.38 and
+  24.03 mW, and 1.07% and 0.30% of static drop (run 037).
 * Layout: the resets' port buffers are kept through repair, and the
   finishing stage repairs hold on the extracted wires of the routed
-  database. Run 036 gave, by sign-off's slack stage: partition setup
-  +68.9 ps at SS, hold +13.2 ps at FF; top setup +80.4 ps, hold +3.0 ps at
-  FF with an 11 ps finishing margin, and +6.6 ps hold (setup +80.4 ps)
-  with the 14 ps margin of the head's flow. Routing and electrical checks passed at both levels.
-* Open: the whole sign-off run with `--record` and every project check on
-  the new layouts, coverage and mutants on the
-  mended RTL inside sign-off's whole run, and the input-port hold buffers
-  (`signoff/pending`).
+  database, with a 14 ps margin at the top and 5 ps in the partition.
+* Open: the input-port hold buffers, 260 against 70, stand in
+  `signoff/pending` (the new layout has 56 more than release 1.5's).
 
 ### Release 1.5, the 1.0 GHz grade
 
@@ -272,16 +276,23 @@ Open items and known weaknesses:
   masks would need the new pins joined to those nets' existing wires,
   which the stage does not do.
 
-* Mutant survivors of release 1.5 (run 034): in the partition the error
+* Mutant survivors of the head (run 037): in the partition the error
   registers' clock gate held open in the clock model (7), which loads the
-  same values, and one address bit of the CAM's memory test (9), which
-  visits the same words in another order; in the top lane A's refusal term
-  when its memory test ends (94), bit 23 of counter 5 (95), which needs
-  2^23 events, and the reset value of lane A's write flag (101). Two
-  survivors in the re-timed lane select of an earlier draw (a stuck bit of
-  the head order and a lost carry in the lateness) are caught by the lane
-  select's unit bench (`make check-lane-select`), which sign-off's draw
-  does not run; one of them passes all 12 runs of the locked testbench.
+  same values, one address bit of the CAM's memory test (9), which visits
+  the same words in another order, a lost carry of the lane select's
+  lateness (5) and a stuck bit of its head order (23); at the top the APB
+  bridge's clear of the held access with `!active` inverted (8) and the
+  `clk` side's copy of the APB reset stuck at 0 (18), and in the control
+  draw lane A's refusal term when its memory test ends (94), bit 23 of
+  counter 5 (95), which needs 2^23 events, and the reset value of lane A's
+  write flag (101). Release 1.5's draw (run 034) left the same ones but the
+  bridge's. The lane select's unit bench (`make check-lane-select`) catches
+  planted copies of 5 and 23 (`make check-lane-select-cases`), and the
+  bridge's reset bench catches planted copies of 8 and 18
+  (`make check-apb-reset-faults`), the first only by reading the bridge's
+  held access, since neither changes an outcome that the interface document
+  rules on; sign-off's mutant stage has not run since those lines were
+  added. 7, 9, 94, 95 and 101 have no test that catches them.
   `make check-rtl-faults` plants 24 faults in release 1.4's logic.
 * No replay of release 1.1's change on the spares was made; its fit rests
   on the count of groups along each lane. Release 1.4's STATUS[1] is the
@@ -289,14 +300,14 @@ Open items and known weaknesses:
   by sign-off's equivalence check.
 * The spare check reads connections from the netlist alone, not from the
   DEF's nets, and does not see dont_touch or each cell's supply.
-* The top's 204 hold buffers on input ports (697 in release 1.4) are over
-  release 1.5's target of 70 and stand in `signoff/pending`; run 034 gives
-  the four attempts and the cause. Link B's 144 paths and the time count's
-  31 need them, link A's do not.
-* Sign-off's equivalence check proves all but 45 of 21,862 compare points
-  at the top and 42 of 15,475 in the partition, which rest on 20,000
-  random cycles (the descriptor SRAM's enable and the lane select's drift
-  products).
+* The top's 260 hold buffers on input ports (204 in release 1.5, 697 in
+  release 1.4) are over the target of 70 and stand in `signoff/pending`;
+  run 034 gives the four attempts and the cause.
+* Sign-off's equivalence check proves all but 107 of 21,879 compare points
+  at the top and 44 of 15,472 in the partition, which rest on 20,000
+  random cycles (run 037): at the top lane A's drift products and
+  PCR value registers and the descriptor SRAM's address and enable, in the
+  partition the lane select's drift products.
 * The power saving rests on the SRAM views' clock energy, as above. The
   workload's average duty includes configuration; in the measurement
   window, with both links at line rate, the SRAM gates save about 13 mW a
