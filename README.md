@@ -292,7 +292,16 @@ Open items and known weaknesses:
   (`make check-apb-reset-faults`), the first only by reading the bridge's
   held access, since neither changes an outcome that the interface document
   rules on; sign-off's mutant stage has not run since those lines were
-  added. 7, 9, 94, 95 and 101 have no test that catches them.
+  added. The register block's directed unit bench (`make
+  check-regs-directed`) catches planted copies of 94, 95 and 101
+  (`make check-regs-directed-faults`). It loads each counter by force two
+  below every carry and counts two real events across it, in place of the
+  2^23 events that 95 needs at the ports. 101 changes no output of the top,
+  because the lanes read the write flag only with a request, so the bench
+  holds it to the block's own reset value, which the interface document
+  does not state. Sign-off's mutant stage runs only the design's testbench,
+  so it still lists all three.
+  7 and 9 have no test that catches them.
   `make check-rtl-faults` plants 24 faults in release 1.4's logic.
 * No replay of release 1.1's change on the spares was made; its fit rests
   on the count of groups along each lane. Release 1.4's STATUS[1] is the
@@ -378,7 +387,9 @@ its placed layout, the top's with the placed partition's views.
   each packet around a one-beat packet while a register access holds up the
   CAM (`make check-lookup-tag`), rst_n pulses with no clk edge in them (`make
   check-short-reset`), the APB bridge with a reset reaching part of its
-  registers an edge late (`make check-apb-reset`), the
+  registers an edge late (`make check-apb-reset`), the register block
+  alone on lane accesses at the edges of a memory test, counter carries and
+  the lane strobes across resets (`make check-regs-directed`), the
   lockstep comparison of every gated register
   with the ungated RTL (release 1.4's change applied to it), clock skew
   over both levels, the
