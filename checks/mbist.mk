@@ -9,7 +9,7 @@ MBIST_RTL ?= $(CHECK_RTL)
 MBIST_TOP ?= $(TOP)/final/final.v
 MBIST_LANE ?= $(LANE)/final/final.v
 MBIST_BENCH := $(CHECK_TESTS)/rmx_mbist_tb.sv
-MBIST_RESULTS := register access,lane A memory test,lane B memory test,status at the end
+MBIST_RESULTS := register access,lane A memory test,lane B memory test,status at the end,march order in lane A,march order in lane B
 
 # planted faults, one macro of each kind in each lane: part of the instance
 # path, word, bit and stuck value
@@ -96,5 +96,43 @@ check-mbist-cases:
 	! $(call mbist_case,map_kept,mbist-rtl-b_clock,MBIST_RTL="$(filter-out %/rmx_mbist.sv,$(MBIST_RTL)) tests/cases/rmx_mbist_map_kept.sv")
 	grep -q '^FAIL  memory fails cleared at the next start: lane B 0x00000002 before its second test, expected 0x00000002; after it A 0x00000000, B 0x00000002;' $(MBIST_CASES)/map_kept.log
 	@echo "PASS  memory test cases: 4 bad inputs failed as they must"
+
+
+# faults planted in a copy of one SRAM wrapper, each a sed script that must
+# change it. The clean run with the copy must fail the result line named for
+# the fault while every other line passes. The fault is sign-off's survivor
+# of the partition that visits lane B's CAM results in another order, which
+# the memory test's verdict alone cannot see
+MARCH_FAULTS := $(sort $(basename $(notdir $(wildcard tests/cases/march_order/*.sed))))
+MARCH_FAULT_CASES := $(CHECKS)/march_order_faults
+MARCH_FAULT_FILE.cam_result_address_bit1 := rtl/rmx_sram_64x21.sv
+MARCH_FAULT_RESULT.cam_result_address_bit1 := march order in lane B
+
+define march_fault
+	@file=$(MARCH_FAULT_FILE.$(1)); failing="$(MARCH_FAULT_RESULT.$(1))"; \
+	  copy=$(MARCH_FAULT_CASES)/$(1)/$$(basename $$file); log=$(MARCH_FAULT_CASES)/$(1).log; \
+	  test -n "$$file" -a -n "$$failing" || { echo "FAIL  march order fault $(1): no file or result line is named for it"; exit 1; }; \
+	  mkdir -p $(MARCH_FAULT_CASES)/$(1); \
+	  sed -f tests/cases/march_order/$(1).sed $$file > $$copy || exit 1; \
+	  if cmp -s $$file $$copy; then echo "FAIL  march order fault $(1): the fault changes nothing"; exit 1; fi; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f checks/mbist.mk --no-print-directory mbist-rtl-clean \
+	      CHECKS=$(MARCH_FAULT_CASES)/$(1) MBIST_RTL="$(filter-out $(MARCH_FAULT_FILE.$(1)),$(MBIST_RTL)) $$copy" > $$log 2>&1; then \
+	    echo "FAIL  march order fault $(1): the check passed (log $$log)"; exit 1; fi; \
+	  if grep -q '^FAIL  simulation: ' $$log; then echo "FAIL  march order fault $(1): the simulation failed (log $$log)"; exit 1; fi; \
+	  results="$(call mbist_results,clean)"; IFS=,; for name in $$results; do \
+	    verdict=PASS; test "$$name" != "$$failing" || verdict=FAIL; \
+	    grep -q "^$$verdict  $$name: " $$log || { echo "FAIL  march order fault $(1): '$$name' did not $$verdict (log $$log)"; exit 1; }; \
+	  done; \
+	  grep -m 1 "^FAIL  $$failing: " $$log | cut -c 1-300 | sed "s/^/$(1): /"
+
+endef
+
+.PHONY: check-march-order-faults
+check-cases: check-march-order-faults
+
+check-march-order-faults:
+	@test -n "$(MARCH_FAULTS)" || { echo "FAIL  march order faults: no fault in tests/cases/march_order"; exit 1; }
+	$(foreach fault,$(MARCH_FAULTS),$(call march_fault,$(fault)))
+	@echo "PASS  march order faults: $(words $(MARCH_FAULTS)) planted faults each failed its own result line and no other"
 
 endif

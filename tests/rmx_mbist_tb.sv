@@ -1,12 +1,22 @@
 `timescale 1ns/1ps
 
+// each SRAM's accesses as its own pins see them, against March C-
+package rmx_march_pkg;
+
+  int    passes[string];
+  int    operations[string];
+  string problem[string];
+
+endpackage
+
 // runs the memory test of each lane through CTRL and STATUS, one lane after
 // the other; +expect_fail=a or b names the lane whose test must fail, and
 // every other lane must pass. MEMORY FAILS of both lanes is read after each
 // test, and must hold bit +fail_bit in the failing lane's word alone. With
 // +retest the failing lane is tested once more with its fault taken away,
 // and the start of that test must clear its word. ID must end in the byte
-// of +revision.
+// of +revision. Every SRAM's pins must show each of its lane's tests as one
+// whole March C- in order.
 module rmx_mbist_tb;
 
   localparam int RESET_CYCLES = 40;
@@ -200,6 +210,17 @@ module rmx_mbist_tb;
   logic [31:0] retest_status;
   logic [31:0] retest_fails [2];
 
+  // the memory test's order on each macro's pins, in the rtl and in the
+  // netlists alike
+  bind fakeram7_64x21 rmx_march_probe #(.DEPTH(64)) u_march (.clk(clk), .enable(ce_in), .write(we_in), .address(8'(addr_in)),
+                                                           .ones(&wd_in), .zeros(~|wd_in));
+  bind fakeram7_128x64 rmx_march_probe #(.DEPTH(128)) u_march (.clk(clk), .enable(ce_in), .write(we_in), .address(8'(addr_in)),
+                                                             .ones(&wd_in), .zeros(~|wd_in));
+  bind fakeram_256x64 rmx_march_probe #(.DEPTH(256)) u_march (.clk(clk), .enable(ce_in), .write(we_in), .address(8'(addr_in)),
+                                                            .ones(&wd_in), .zeros(~|wd_in));
+  bind fakeram_256x128 rmx_march_probe #(.DEPTH(256)) u_march (.clk(clk), .enable(ce_in), .write(we_in), .address(8'(addr_in)),
+                                                             .ones(&wd_in), .zeros(~|wd_in));
+
 `ifdef RMX_STUCK_BIT
   // bind finds every SRAM model by its module name, which is the same in the
   // rtl and in the netlists
@@ -277,6 +298,17 @@ module rmx_mbist_tb;
     $finish;
   end
 
+  // lane of an SRAM from its instance path, -1 outside both
+  function automatic int lane_of(string macro);
+    for (int i = 0; i + 8 <= macro.len(); i++) begin
+      if (macro.substr(i, i + 7) == "u_lane_a")
+        return 0;
+      if (macro.substr(i, i + 7) == "u_lane_b")
+        return 1;
+    end
+    return -1;
+  endfunction
+
   function automatic void result(string name, bit passed, string figure);
     $display("%s  %s: %s", passed ? "PASS" : "FAIL", name, figure);
   endfunction
@@ -341,6 +373,29 @@ module rmx_mbist_tb;
                        NAMES[retest_lane], retest_before, 32'(1) << fail_bit, retest_fails[0], retest_fails[1],
                        retest_error ? ", a read with PSLVERR" : "", retest_status[11:0], retest_busy_seen));
     end
+
+    // every SRAM of a lane must have seen each of the lane's tests as one
+    // whole March C- in order, and nothing else
+    for (int lane = 0; lane < 2; lane++) begin
+      automatic int tests = 1 + (retest && retest_lane == lane);
+      automatic int macros = 0;
+      automatic int whole = 0;
+      automatic string first_problem = "";
+      foreach (rmx_march_pkg::passes[macro]) begin
+        if (lane_of(macro) == lane) begin
+          macros++;
+          if (rmx_march_pkg::problem[macro] == "" && rmx_march_pkg::passes[macro] == tests && rmx_march_pkg::operations[macro] == 0)
+            whole++;
+          else if (first_problem == "")
+            first_problem = rmx_march_pkg::problem[macro] != "" ? rmx_march_pkg::problem[macro] :
+                            $sformatf("%s: %0d whole passes and %0d operations more", macro,
+                                      rmx_march_pkg::passes[macro], rmx_march_pkg::operations[macro]);
+        end
+      end
+      result($sformatf("march order in lane %s", NAMES[lane]), finished && macros == 7 && whole == 7,
+             $sformatf("%0d of %0d SRAMs saw each of the lane's tests (%0d) as one whole March C- in order, expected 7 of 7%s%s", whole, macros, tests,
+                       first_problem == "" ? "" : "; ", first_problem));
+    end
     $display("note  clk cycles simulated: %0d", clk_cycles);
   end
 
@@ -354,5 +409,96 @@ module rmx_mbist_fault_switch (
 
   always @(enable)
     stuck_enable = enable;
+
+endmodule
+
+// March C- on one macro, checked on its pins at each clock edge with the chip
+// enable high: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0.
+// The first and last elements may run either way, since the algorithm leaves
+// their order free. The ascending and descending elements must visit the
+// addresses in that order on the pins, word 0 to the last word
+module rmx_march_probe #(
+  parameter int DEPTH = 64
+) (
+  input logic       clk,
+  input logic       enable,
+  input logic       write,
+  input logic [7:0] address,
+  input logic       ones,
+  input logic       zeros
+);
+
+  string macro;
+  int    operation;
+  bit    down_first;
+  bit    down_last;
+
+  initial begin
+    string scope;
+    scope = $sformatf("%m");
+    for (int i = 0; i < scope.len(); i++) begin
+      if (scope[i] != "\\" && scope[i] != " ")
+        macro = {macro, scope.substr(i, i)};
+    end
+    rmx_march_pkg::passes[macro] = 0;
+    rmx_march_pkg::operations[macro] = 0;
+    rmx_march_pkg::problem[macro] = "";
+  end
+
+  always @(posedge clk) begin
+    if (enable === 1'b1 && rmx_march_pkg::problem[macro] == "") begin
+      int element;
+      int step;
+      bit expected_write;
+      bit expected_value;
+      bit descending;
+      int expected_address;
+
+      // element and position of this operation
+      if (operation < DEPTH) begin
+        element = 0;
+        step = operation;
+      end
+      else if (operation < 9 * DEPTH) begin
+        element = 1 + (operation - DEPTH) / (2 * DEPTH);
+        step = ((operation - DEPTH) % (2 * DEPTH)) / 2;
+      end
+      else begin
+        element = 5;
+        step = operation - 9 * DEPTH;
+      end
+
+      if (element == 0 || element == 5) begin
+        expected_write = element == 0;
+        expected_value = 1'b0;
+      end
+      else begin
+        expected_write = (operation - DEPTH) % 2 == 1;
+        expected_value = expected_write ? element == 1 || element == 3 : element == 2 || element == 4;
+      end
+
+      if (step == 0 && element == 0)
+        down_first = 32'(address) == DEPTH - 1;
+      if (step == 0 && element == 5)
+        down_last = 32'(address) == DEPTH - 1;
+      descending = element == 3 || element == 4 || (element == 0 && down_first) || (element == 5 && down_last);
+      expected_address = descending ? DEPTH - 1 - step : step;
+
+      if (write !== expected_write || address !== 8'(expected_address) ||
+          (expected_write && !(expected_value ? ones === 1'b1 : zeros === 1'b1))) begin
+        rmx_march_pkg::problem[macro] = $sformatf("%s: operation %0d (element %0d) %s word %0d, expected %s%0d word %0d", macro,
+                                                  operation, element, write === 1'b1 ? "wrote" : write === 1'b0 ? "read" : "unknown access to",
+                                                  address, expected_write ? "a write of " : "a read of ", expected_value, expected_address);
+      end
+      else if (operation == 10 * DEPTH - 1) begin
+        operation = 0;
+        rmx_march_pkg::passes[macro]++;
+      end
+      else begin
+        operation++;
+      end
+      rmx_march_pkg::operations[macro] = operation;
+    end
+  end
 
 endmodule
