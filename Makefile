@@ -18,6 +18,7 @@ include checks/short_packet.mk
 include checks/lookup_tag.mk
 include checks/short_reset.mk
 include checks/apb_reset.mk
+include checks/clock_model_gate.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 

@@ -291,8 +291,14 @@ Open items and known weaknesses:
   bridge's reset bench catches planted copies of 8 and 18
   (`make check-apb-reset-faults`), the first only by reading the bridge's
   held access, since neither changes an outcome that the interface document
-  rules on; sign-off's mutant stage has not run since those lines were
-  added. 7, 9, 94, 95 and 101 have no test that catches them.
+  rules on. The clock model's gate bench (`make check-clock-model-gate`)
+  catches a planted copy of 7 at the gate's output, against the slot cycle
+  that the plan gives the error registers, and the memory test bench's
+  march order lines catch a planted copy of 9 on the CAM result SRAM's
+  address pins (`make check-clock-model-gate-faults`,
+  `make check-march-order-faults`). Sign-off's mutant stage has not run
+  since those lines were added. 94, 95 and 101 have no test that catches
+  them.
   `make check-rtl-faults` plants 24 faults in release 1.4's logic.
 * No replay of release 1.1's change on the spares was made; its fit rests
   on the count of groups along each lane. Release 1.4's STATUS[1] is the
@@ -367,7 +373,10 @@ its placed layout, the top's with the placed partition's views.
   (`make check-lane-select`), the four-state reset check, the
   power-cycle simulation on the RTL, synthesized and routed netlists, flat
   timing from extracted parasitics, scan shift through every chain, the
-  memory test of each lane with a fault planted in each of the 14 SRAMs,
+  memory test of each lane with a fault planted in each of the 14 SRAMs
+  and its March C- order on every SRAM's pins, the clock model's error
+  gate against the slot cycle of its registers (`make
+  check-clock-model-gate`),
   the configuration read back after each lane's memory test, every run of
   the testbench on the routed netlists of both levels (`make
   check-bench-routed`), the 24 faults planted in release 1.4's changed
