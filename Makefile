@@ -19,6 +19,7 @@ include checks/lookup_tag.mk
 include checks/short_reset.mk
 include checks/apb_reset.mk
 include checks/regs_directed.mk
+include checks/clock_model_gate.mk
 
 .PHONY: all test ci ci-function ci-flow ci-early early-lane_b early-top signoff clean
 
