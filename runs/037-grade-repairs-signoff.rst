@@ -86,7 +86,15 @@ The other survivors are those of run 034: in the partition, a lost carry
 of the lane select's lateness (5) and a stuck bit of its head order (23),
 whose planted copies the lane select's unit bench catches, the error
 registers' clock gate held open (7) and one address bit of the CAM's
-memory test (9); at the top, control survivors 94, 95 and 101.
+memory test (9); at the top, control survivors 94, 95 and 101. Each of
+these five now has a unit check that fails on a planted copy of it and
+passes on the RTL: the clock model's error gate judged at its output
+against the slot cycle in which its registers load (c973eb4), the order of
+every SRAM's March C- on its pins (301ab86), and a directed bench of the
+register block for lane accesses at the edges of a memory test, counter
+carries and the lane strobes across resets (4c978b9). None of them changes
+an output of the top that the documents rule on. The memory test's new
+lines pass on the RTL and the routed netlists.
 
 Hold causes
 -----------
@@ -112,4 +120,6 @@ Not run
 -------
 
 A clean checkout was not rebuilt for this run, and no ``--release`` run was
-made. CI ran on the commit that records this run.
+made. Sign-off's mutant stage did not run again after the new unit checks.
+CI (``.ci/run`` on a clean clone of caa6679, with an empty HOME) passed in
+827 s, beside a ``make check-cases`` run, which passed.
