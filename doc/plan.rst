@@ -1009,7 +1009,7 @@ ungated. In the table *c* is the lane's slot cycle and *r* the lane reset.
    * - clock model
      - PCR and arrival steps
      - 48
-     - *c* = 3 with state needed
+     - *c* = 2 or 3 with state needed
    * - clock model
      - triple drift
      - 13
