@@ -74,9 +74,9 @@ and pin order, the levels and every goal included), and every project check
 passed (533 result lines, none failing); this is run 037. It is not a
 release: no `--release` run was made, and the run was made in the working
 folder, not on a clean checkout. Later commits add the hold-cause report's
-handling of `scan_en`'s tree, two lines of the bridge's reset bench with
-their planted faults, and records; the RTL, constraints and flow are those
-of the run.
+handling of `scan_en`'s tree, unit checks with planted faults for every
+mutant that survived the run, a correction to the plan and records; the
+RTL, constraints and flow are those of the run.
 
 * RTL (frozen again at commit 72d76ad, the last RTL change): a one-beat packet no longer readies
   the next packet's beat 0 hold, so that packet no longer leaves with an
