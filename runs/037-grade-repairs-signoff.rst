@@ -112,7 +112,12 @@ these layouts:
    hold cause into an SRAM clocked through its gate:         257
    hold cause scan_en tree, shift mode:                        1
 
-The new layout has 56 more buffers on the input ports than run 034's, with
+By port, link B's data takes 141 of the 260 (its keep 16, id 4), the time
+count 53, the APB write data 19 and link A's data 16 (its keep and id 4
+each). Their capture registers are clocked a median of 21.6 ps after the
+mean register arrival at FF on link B's data, 23.8 ps on link A's and
+12.5 ps on the time count, and the buffered paths end with about 22 ps of
+hold slack. The new layout has 56 more buffers on the input ports than run 034's, with
 the finishing stage's hold repair at a 14 ps margin, so the project row for
 them stays in ``signoff/pending`` at 260 against 70.
 
