@@ -114,7 +114,7 @@ these layouts:
 
 By port, link B's data takes 141 of the 260 (its keep 16, id 4), the time
 count 53, the APB write data 19 and link A's data 16 (its keep and id 4
-each). Their capture registers are clocked a median of 21.6 ps after the
+each). Their capture registers are clocked on average 21.6 ps after the
 mean register arrival at FF on link B's data, 23.8 ps on link A's and
 12.5 ps on the time count, and the buffered paths end with about 22 ps of
 hold slack. The new layout has 56 more buffers on the input ports than run 034's, with
