@@ -66,6 +66,16 @@ Static drop is now taken on the measurement window's power, the peak
 workload, where run 034 took it over the whole run, so the two columns of
 that row are on different bases.
 
+Clean checkout
+--------------
+
+A clean checkout of commit 9c94efa, built with ``make`` from an empty build
+folder, gave both final DEFs byte for byte equal to the working folder's,
+and its ``make signoff SIGNOFF_FLAGS=--record`` gave the same two verdicts
+and the same recorded figures in ``runs/signoff.csv``. Its project checks,
+with the unit checks added after the first run, gave 601 PASS lines and no
+FAIL.
+
 Mutants
 -------
 
@@ -124,7 +134,6 @@ them stays in ``signoff/pending`` at 260 against 70.
 Not run
 -------
 
-A clean checkout was not rebuilt for this run, and no ``--release`` run was
-made. Sign-off's mutant stage did not run again after the new unit checks.
+No ``--release`` run was made. Sign-off's mutant stage did not run again after the new unit checks.
 CI (``.ci/run`` on a clean clone of caa6679, with an empty HOME) passed in
 827 s, beside a ``make check-cases`` run, which passed.

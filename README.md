@@ -72,8 +72,10 @@ working folder at commit cc9d21d, gave `SIGNOFF PASS rmx_lane_b` (28
 checks passed) and `SIGNOFF PASS oeta_rmx` (30 passed, the frozen die, pins
 and pin order, the levels and every goal included), and every project check
 passed (533 result lines, none failing); this is run 037. It is not a
-release: no `--release` run was made, and the run was made in the working
-folder, not on a clean checkout. Later commits add the hold-cause report's
+release: no `--release` run was made. A clean checkout of commit 9c94efa
+built the same layouts byte for byte, and its whole run gave the same
+verdicts and recorded figures, with 601 project check lines passed and
+none failing. Commits after cc9d21d add the hold-cause report's
 handling of `scan_en`'s tree, unit checks with planted faults for every
 mutant that survived the run, a correction to the plan and records; the
 RTL, constraints and flow are those of the run.
